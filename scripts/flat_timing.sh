@@ -1,7 +1,7 @@
 #!/bin/bash
 # Flat timing across pcs_top and its pcs_port instances (OpenSTA)
 # Usage: scripts/flat_timing.sh [--level top|port] [--modes "func shift"] [--corners "slow fast"]
-#          [--sdc MODE=FILE] [--period PS] [--drop-spef INSTANCE] [output folder]
+#          [--sdc MODE=FILE] [--period PS] [--drop-spef INSTANCE] [--kit-liberty] [output folder]
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 level=top
@@ -9,6 +9,7 @@ modes="func shift"
 corners="slow fast"
 period=""
 drop=""
+kit_liberty=""
 out=/var/cache/gemsbok-work/flat
 declare -A sdc_override
 while [ $# -gt 0 ]; do
@@ -19,6 +20,7 @@ while [ $# -gt 0 ]; do
     --sdc) sdc_override[${2%%=*}]=${2#*=}; shift ;;
     --period) period=$2; shift ;;
     --drop-spef) drop=$2; shift ;;
+    --kit-liberty) kit_liberty=1 ;;
     -*) echo "ERROR unknown option $1"; exit 2 ;;
     *) out=$1 ;;
   esac
@@ -83,13 +85,13 @@ if [ -n "$period" ]; then
   sdc[func]=$copy
 fi
 
-# Sessions, one corner each, two side by side
+# Sessions, one mode and corner each, one after the other
 unset SCAN_EN_FREE TIMING_VIEW
 run_session() {
   local mode=$1 corner=$2 folder=$out/$design/$1/$2
   rm -rf "$folder"
   mkdir -p "$folder"
-  FLAT_ROOT=$root FLAT_OUT=$folder FLAT_LEVEL=$level FLAT_SDC=${sdc[$mode]} FLAT_DROP_SPEF=$drop \
+  FLAT_ROOT=$root FLAT_OUT=$folder FLAT_LEVEL=$level FLAT_SDC=${sdc[$mode]} FLAT_DROP_SPEF=$drop FLAT_KIT_LIBERTY=$kit_liberty \
     LIB_CORNER=$corner MACRO_LIBS=$macro_libs FLOW_HOME=$flow_home \
     timeout $limit sta -no_init -no_splash -threads 4 -exit "$root/scripts/flat_timing.tcl" \
     > "$folder/sta.log" 2>&1
@@ -99,9 +101,8 @@ run_session() {
 start=$(date +%s)
 for mode in $modes; do
   for corner in $corners; do
-    run_session $mode $corner &
+    run_session $mode $corner
   done
-  wait
 done
 seconds=$(( $(date +%s) - start ))
 
@@ -143,6 +144,7 @@ for mode in $modes; do
     read -r _ setup_wns setup_tns setup_count < <(grep '^SETUP ' "$result" 2> /dev/null)
     read -r _ hold_wns hold_tns hold_count < <(grep '^HOLD ' "$result" 2> /dev/null)
     read -r _ _ unannotated _ partial _ floating < <(grep '^ANNOTATION ' "$result" 2> /dev/null)
+    read -r _ _ clock_pin_count _ _ _ unclocked < <(grep '^CLOCKED ' "$result" 2> /dev/null)
     number='^-?[0-9]+\.[0-9]$'
     if ! [[ $setup_wns =~ $number && $setup_tns =~ $number && $hold_wns =~ $number && $hold_tns =~ $number ]] ||
        ! [[ $setup_count =~ ^[0-9]+$ && $hold_count =~ ^[0-9]+$ ]]; then
@@ -151,6 +153,14 @@ for mode in $modes; do
     fi
     if ! [[ $unannotated =~ ^[0-9]+$ && $partial =~ ^[0-9]+$ ]]; then
       problem "$name: no annotation figures in $result"
+      continue
+    fi
+    if ! [[ $clock_pin_count =~ ^[0-9]+$ && $unclocked =~ ^[0-9]+$ ]] || [ "$clock_pin_count" -eq 0 ]; then
+      problem "$name: no clock pin count in $result"
+      continue
+    fi
+    if [ "$unclocked" -ne "$(wc -l < "$folder/unclocked.rpt")" ]; then
+      problem "$name: $folder/unclocked.rpt does not list $unclocked clock pins"
       continue
     fi
     verdict=PASS
@@ -167,9 +177,15 @@ for mode in $modes; do
       grep -E '^(UNANNOTATED|PARTIAL) ' "$result" | head -5
       verdict=FAIL
     fi
+    if [ "$unclocked" -ne 0 ]; then
+      while read -r pin; do
+        report "  no clock: $pin"
+      done < <(head -10 "$folder/unclocked.rpt")
+      verdict=FAIL
+    fi
     grep -q '^FAIL' "$result" && verdict=FAIL
-    report "$(printf 'SUMMARY %-8s %-5s %-4s setup WNS %7s ps TNS %9s ps (%d failing)  hold WNS %7s ps TNS %9s ps (%d failing)  unannotated %d  %s' \
-      $design $mode $corner $setup_wns $setup_tns $setup_count $hold_wns $hold_tns $hold_count $unannotated $verdict)"
+    report "$(printf 'SUMMARY %-8s %-5s %-4s setup WNS %7s ps TNS %9s ps (%d failing)  hold WNS %7s ps TNS %9s ps (%d failing)  unannotated %d  no clock %d of %d  %s' \
+      $design $mode $corner $setup_wns $setup_tns $setup_count $hold_wns $hold_tns $hold_count $unannotated $unclocked $clock_pin_count $verdict)"
   done
 done
 
@@ -194,6 +210,38 @@ for mode in $modes; do
 done
 report "reference: mean arrival at $([ $level = top ] && echo "the top's own pcs_clk registers" || echo "every pcs_clk register of the partition")"
 report "clock_pin: first cells inside the partition on its pcs_clk net; registers: those behind or ahead of the phy_, tp_ and reg_ ports"
+
+# Clock arrivals at every register of each partition (ps)
+report ""
+report "Clock arrivals of pcs_clk at every register of the partition (ps):"
+report "$(printf '%-5s %-4s %-9s %9s %9s %9s %9s %9s %9s' mode corner partition registers mean min max reference offset)"
+for mode in $modes; do
+  for corner in $corners; do
+    result=$out/$design/$mode/$corner/result.txt
+    count=0
+    while read -r _ partition _ registers _ mean _ minimum _ maximum _ reference _ offset; do
+      report "$(printf '%-5s %-4s %-9s %9s %9s %9s %9s %9s %9s' $mode $corner $partition $registers $mean $minimum $maximum $reference $offset)"
+      count=$((count + 1))
+    done < <(grep '^INSIDE ' "$result" 2> /dev/null)
+    expected=$(awk '/^PARTITIONS /{ print $2 }' "$result" 2> /dev/null)
+    if [ -z "$expected" ] || [ "$expected" -eq 0 ] || [ $count -ne "$expected" ]; then
+      problem "$design $mode $corner: $count register arrival rows for ${expected:-no} partitions"
+    fi
+  done
+done
+
+# Worst hold endpoints (ps)
+report ""
+report "Worst hold endpoints (ps):"
+for mode in $modes; do
+  for corner in $corners; do
+    result=$out/$design/$mode/$corner/result.txt
+    grep -q '^HOLD_END ' "$result" 2> /dev/null || problem "$design $mode $corner: no hold endpoints in $result"
+    while read -r _ slack endpoint startpoint; do
+      report "$(printf '%-5s %-4s %7s  %s  from %s' $mode $corner $slack "$endpoint" "$startpoint")"
+    done < <(grep '^HOLD_END ' "$result" 2> /dev/null)
+  done
+done
 
 report ""
 report "Run time $seconds s, reports in $out/$design"

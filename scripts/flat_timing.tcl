@@ -15,8 +15,48 @@ proc fail {text} {
   puts "FAIL $text"
 }
 
+# Clock gate views
+# Each ASAP7 clock gate (ICG*) has two conditional falling arcs from CLK to GCLK
+# beside one without a condition, which alone carries the rising edge. Once case
+# analysis makes the condition ENA + !ENA SE true (SE held high in shift mode),
+# OpenSTA disables the unconditional arc, and no rising edge reaches the gated
+# registers. We read a copy of each library with that condition taken out, as
+# sign-off does. FLAT_KIT_LIBERTY reads the kit's files unchanged.
+set kit_liberty [expr {[info exists ::env(FLAT_KIT_LIBERTY)] && $::env(FLAT_KIT_LIBERTY) ne ""}]
+set gate_condition {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+set mended_views 0
+proc liberty_view {path} {
+  if {$::kit_liberty || [file extension $path] ne ".lib"} {
+    return $path
+  }
+  set input [open $path]
+  set text [read $input]
+  close $input
+  set gates [regexp -all -line {^\s*cell \(ICG} $text]
+  if {!$gates} {
+    return $path
+  }
+  set mended [regsub -all $::gate_condition $text {\1} text]
+  if {$mended != $gates} {
+    error "$path: $mended clock gate arcs mended for $gates clock gates"
+  }
+  file mkdir $::out/liberty
+  set copy $::out/liberty/[file tail $path]
+  set output [open $copy w]
+  puts -nonewline $output $text
+  close $output
+  record VIEW [file tail $path] gates $gates mended $mended
+  incr ::mended_views
+  return $copy
+}
+
 # Libraries and netlists
 source $::env(FLAT_ROOT)/flow/scripts/read_corner_libs.tcl
+if {$kit_liberty} {
+  record NOTE "kit Liberty read unchanged on request"
+} elseif {!$mended_views} {
+  fail "no clock gate view mended"
+}
 read_verilog $::env(PORT_NETLIST)
 if {$level eq "top"} {
   read_verilog $::env(TOP_NETLIST)
@@ -160,6 +200,13 @@ record HOLD {*}[endpoint_summary min]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/hold.rpt
 
+# Worst hold endpoints
+set hold_ends [find_timing_paths -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+foreach end [lrange $hold_ends 0 9] {
+  record HOLD_END [format %.1f [sta::time_sta_ui [$end slack]]] [get_full_name [$end pin]] \
+    [get_full_name [get_property $end startpoint]]
+}
+
 # Clock arrivals
 # An arrival is midway between the early and the late arrival of the rising
 # edge, as the SDC's port budgets count it.
@@ -196,10 +243,15 @@ foreach pin [all_registers -clock_pins] {
     lappend unclocked [get_full_name $pin]
   }
 }
-if {[llength $unclocked]} {
-  fail "[llength $unclocked] of $clock_pin_count register clock pins see no clock, such as [lrange $unclocked 0 2]"
+set listing [open $out/unclocked.rpt w]
+foreach name $unclocked {
+  puts $listing $name
 }
-record CLOCKED $clock_pin_count register clock pins, [dict size $clock_pins] on pcs_clk, [llength $unclocked] without a clock
+close $listing
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] of $clock_pin_count register clock pins see no clock, listed in $out/unclocked.rpt"
+}
+record CLOCKED pins $clock_pin_count pcs_clk [dict size $clock_pins] unclocked [llength $unclocked]
 
 proc arrival {pin} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
@@ -353,6 +405,24 @@ foreach instance $partitions {
   record ARRIVAL $label pin $pin_mean ports $port_count registers [llength $registers] \
     mean $mean min $minimum max $maximum reference $reference_mean \
     offset [format %.1f [expr {$mean - $reference_mean}]]
+}
+
+# Every pcs_clk register inside each partition, against the same reference
+foreach instance $partitions {
+  set times {}
+  foreach {name pin} $clock_pins {
+    if {[inside $pin $instance]} {
+      lappend times [arrival $pin]
+    }
+  }
+  set label [expr {$instance eq "" ? $design : $instance}]
+  if {![llength $times] || "" in $times} {
+    fail "$label: clock arrivals missing at the partition's pcs_clk registers"
+    continue
+  }
+  lassign [statistics $times] mean minimum maximum
+  record INSIDE $label registers [llength $times] mean $mean min $minimum max $maximum \
+    reference $reference_mean offset [format %.1f [expr {$mean - $reference_mean}]]
 }
 
 record END
