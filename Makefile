@@ -18,7 +18,8 @@ TOP_RESULTS = $(WORK)/results/asap7/pcs_top/base
 .PHONY: flat-timing flat-timing-port flat-timing-bad signoff check-layout check-layout-port check-layout-top check-layout-bad views port-scan port-scan-bad top-scan reset-x reset-x-bad reset-x-gates synth floorplan place port-synth port-floorplan port-place \
   top-synth top-floorplan top-place port-abstract ci-flow check-floorplan \
   check-floorplan-bad port-gp port-timing check-constraints-bad port-image \
-  top-timing top-image top-constraints top-cts top-route top-final top-eco port-cts port-route port-final port-eco ci ci-early-port ci-early-top
+  top-timing top-image top-constraints top-cts top-route top-final top-eco port-cts port-route port-final port-eco ci ci-early-port ci-early-top \
+  handoff check-partition-lef check-partition-lef-bad check-gds-bad
 
 # Register file views for sign-off, without the kit's placeholder power tables
 VIEWS = build/views/fakeregfile_64x64.lib build/views/fakeregfile_128x64.lib
@@ -44,8 +45,13 @@ place: port-place top-place
 port-synth:
 	$(call orfs,pcs_port) synth
 
+# Routed cell area over the scan netlist's, measured on the last routed run
+# (cells and taps 5095.6 um2 routed against 4802.1 um2 synthesized, less about
+# 100 um2 of shift-path hold buffers that the split repair no longer inserts)
+PORT_ROUTED_GROWTH = 1.040
+
 $(WORK)/pcs_port_core.mk: $(PORT_RESULTS)/1_synth.odb flow/scripts/size_core.tcl
-	RESULTS_DIR=$(PORT_RESULTS) CORE_SIZE_FILE=$@ UTILIZATION=0.52 ASPECT=0.5 \
+	RESULTS_DIR=$(PORT_RESULTS) CORE_SIZE_FILE=$@ UTILIZATION=0.52 ASPECT=0.5 ROUTED_GROWTH=$(PORT_ROUTED_GROWTH) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/size_core.tcl
 
 $(PORT_RESULTS)/1_synth.odb: port-synth
@@ -284,6 +290,38 @@ check-layout-bad:
 	! $(LAYOUT_CHECK) --odb build/cases/layout_top_reservation.odb --level pcs_top > build/cases/layout_top_reservation.log
 	grep -E "^m6_reservation .* FAIL" build/cases/layout_top_reservation.log
 
+# Hand-off views of both levels with their checks and a manifest, in build/handoff. It
+# fails while a manufacturability rule counts a violation, after writing what it can.
+PYTHON_EXE ?= python3
+handoff:
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) WORK=$(WORK) THREADS=4 \
+	  bash scripts/handoff.sh
+
+# The partition's abstract against its routed database, and three broken copies of it
+# that must each fail on their own line.
+PARTITION_LEF_CHECK = $(OPENROAD) -python -exit -no_init -no_splash -threads 4 scripts/check_partition_lef.py
+check-partition-lef:
+	$(PARTITION_LEF_CHECK) --lef $(PORT_RESULTS)/pcs_port.lef --odb $(PORT_RESULTS)/6_final.odb
+
+LEF_FAULTS = m6_on_track:m6_reserved m7_not_pad:m7_pads m6_band_missing:m6_covered
+check-partition-lef-bad:
+	mkdir -p build/cases/partition_lef
+	python3 tests/cases/bad_partition_lef.py $(PORT_RESULTS)/pcs_port.lef build/cases/partition_lef
+	for fault in $(LEF_FAULTS); do case=$${fault%%:*}; line=$${fault##*:}; \
+	  ! $(PARTITION_LEF_CHECK) --lef build/cases/partition_lef/$$case.lef --odb $(PORT_RESULTS)/6_final.odb \
+	    > build/cases/partition_lef/$$case.log 2>&1 || exit 1; \
+	  grep -E "^$$line +[1-9][0-9]* +FAIL" build/cases/partition_lef/$$case.log || \
+	    { echo "check_partition_lef missed $$case"; exit 1; }; \
+	done
+
+# The top's GDS check must fail on a top whose partitions are empty references.
+check-gds-bad:
+	mkdir -p build/cases
+	$(PYTHON_EXE) tests/cases/bad_top_gds.py build/cases/empty_partition.gds
+	! $(PYTHON_EXE) scripts/check_gds.py --gds build/cases/empty_partition.gds --top pcs_top --partition pcs_port \
+	  --partition-gds $(PORT_RESULTS)/6_final.gds --instances 4 > build/cases/empty_partition.log
+	grep -E "^partition_geometry +FAIL" build/cases/empty_partition.log
+
 # Flat timing across both levels, one sta session per mode and corner, with the
 # partition registers' clock arrivals listed
 FLAT_OUT ?= $(CURDIR)/build/flat
@@ -293,12 +331,21 @@ flat-timing-port:
 flat-timing:
 	bash scripts/flat_timing.sh --level top $(FLAT_OUT)/pcs_top
 
-# It must fail without one partition's parasitics and with a tighter pcs_clk.
+# It must fail without one partition's parasitics, with a tighter pcs_clk, with
+# the kit's clock gate views in shift mode and with one clock gate held closed.
+FLAT_CASES ?= build/cases
 flat-timing-bad:
-	mkdir -p build/cases
-	bash scripts/flat_timing.sh --modes func --corners slow --drop-spef u_port2 build/cases/flat_no_spef \
-	  > build/cases/flat_no_spef.log; test $$? -eq 1
-	grep "FAIL pcs_top func slow: [0-9]* unannotated" build/cases/flat_no_spef.log
-	bash scripts/flat_timing.sh --modes func --corners slow --period 700 build/cases/flat_period \
-	  > build/cases/flat_period.log; test $$? -eq 1
-	grep "FAIL pcs_top func slow: setup WNS -" build/cases/flat_period.log
+	mkdir -p $(FLAT_CASES)
+	bash scripts/flat_timing.sh --modes func --corners slow --drop-spef u_port2 $(FLAT_CASES)/flat_no_spef \
+	  > $(FLAT_CASES)/flat_no_spef.log; test $$? -eq 1
+	grep "FAIL pcs_top func slow: [0-9]* unannotated" $(FLAT_CASES)/flat_no_spef.log
+	bash scripts/flat_timing.sh --modes func --corners slow --period 700 $(FLAT_CASES)/flat_period \
+	  > $(FLAT_CASES)/flat_period.log; test $$? -eq 1
+	grep "FAIL pcs_top func slow: setup WNS -" $(FLAT_CASES)/flat_period.log
+	bash scripts/flat_timing.sh --modes shift --corners slow --kit-liberty $(FLAT_CASES)/flat_kit_liberty \
+	  > $(FLAT_CASES)/flat_kit_liberty.log; test $$? -eq 1
+	grep "FAIL pcs_top shift slow: [0-9]* of [0-9]* register clock pins see no clock" $(FLAT_CASES)/flat_kit_liberty.log
+	bash scripts/flat_timing.sh --level port --modes func --corners slow --sdc func=tests/cases/flat_gate_closed.sdc \
+	  $(FLAT_CASES)/flat_gate_closed > $(FLAT_CASES)/flat_gate_closed.log; test $$? -eq 1
+	grep "FAIL pcs_port func slow: [0-9]* of [0-9]* register clock pins see no clock" $(FLAT_CASES)/flat_gate_closed.log
+	! grep -v "^g_lane\[1\]\." $(FLAT_CASES)/flat_gate_closed/pcs_port/func/slow/unclocked.rpt

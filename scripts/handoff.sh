@@ -1,0 +1,237 @@
+#!/usr/bin/env bash
+# Hand-off views of both levels for chip integration
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+OPENROAD=${OPENROAD:-openroad}
+PYTHON_EXE=${PYTHON_EXE:-python3}
+THREADS=${THREADS:-4}
+WORK=$(realpath -s --relative-to=. "${WORK:-build/orfs}")
+OUT=${OUT:-build/handoff}
+RCX_RULES=${RCX_RULES:-$FLOW_HOME/platforms/asap7/rcx_patterns.rules}
+PORT_RESULTS=$WORK/results/asap7/pcs_port/base
+TOP_RESULTS=$WORK/results/asap7/pcs_top/base
+CORNERS="slow typical fast"
+
+failed=()
+fail() {
+  echo "FAIL handoff: $2"
+  failed+=("$1")
+}
+
+# The run of each level is the last row of runs/runs.csv for it, unless given.
+last_run() {
+  awk -F, -v level="$1" '$2 == level { run = $1 } END { print run }' runs/runs.csv
+}
+PORT_RUN=${PORT_RUN:-$(last_run pcs_port)}
+TOP_RUN=${TOP_RUN:-$(last_run pcs_top)}
+declare -A RUN=([pcs_port]=$PORT_RUN [pcs_top]=$TOP_RUN)
+declare -A RESULTS=([pcs_port]=$PORT_RESULTS [pcs_top]=$TOP_RESULTS)
+
+rm -rf "$OUT"
+mkdir -p "$OUT/pcs_port" "$OUT/pcs_top" "$OUT/logs"
+commit=$(git rev-parse HEAD 2>/dev/null) || { commit=unknown; fail commit "git rev-parse HEAD failed"; }
+echo "Hand-off of commit $commit: pcs_port run ${PORT_RUN:-none}, pcs_top run ${TOP_RUN:-none}"
+[ -n "$PORT_RUN" ] && [ -n "$TOP_RUN" ] || fail runs "no run of a level in runs/runs.csv"
+
+# Each delivered file: its path under OUT, then level, source and note for the manifest
+entries=()
+deliver() {
+  local target=$1 level=$2 source=$3 note=$4
+  entries+=("$target"$'\t'"$level"$'\t'"$source"$'\t'"$note")
+}
+copy() {
+  local from=$1 target=$2 level=$3 source=$4 note=$5
+  if [ ! -s "$from" ]; then
+    fail "$target" "missing or empty $from"
+    return 1
+  fi
+  cp "$from" "$OUT/$target"
+  deliver "$target" "$level" "$source" "$note"
+}
+
+for level in pcs_port pcs_top; do
+  [ -f "${RESULTS[$level]}/6_final.odb" ] || fail "$level" "no routed database ${RESULTS[$level]}/6_final.odb"
+done
+port_odb=$PORT_RESULTS/6_final.odb
+top_odb=$TOP_RESULTS/6_final.odb
+
+# Partition views
+# They are the files that the top's flow reads, written by make port-abstract.
+copy "$PORT_RESULTS/pcs_port.lef" pcs_port/pcs_port.lef pcs_port "$port_odb" "LEF abstract, write_abstract.tcl"
+for corner in $CORNERS; do
+  copy "$PORT_RESULTS/pcs_port_$corner.lib" "pcs_port/pcs_port_$corner.lib" pcs_port "$port_odb" \
+    "Liberty timing model, $corner corner, write_abstract.tcl"
+  copy "$PORT_RESULTS/pcs_port_${corner}_insertion.tcl" "pcs_port/pcs_port_${corner}_insertion.tcl" pcs_port \
+    "$port_odb" "mean clock arrival at the partition's registers, $corner corner, write_abstract.tcl"
+done
+for view in "$PORT_RESULTS"/pcs_port.lef "$PORT_RESULTS"/pcs_port_*.lib; do
+  if [ -f "$view" ] && [ "$port_odb" -nt "$view" ]; then
+    fail stale_views "$view is older than $port_odb (make port-abstract)"
+  fi
+done
+if [ -f "$TOP_RESULTS/1_synth.odb" ] && [ "$PORT_RESULTS/pcs_port.lef" -nt "$TOP_RESULTS/1_synth.odb" ]; then
+  echo "NOTE: the partition's views are newer than the top's synthesis, so the top was built on an earlier copy of them"
+  view_note="the partition views are newer than the top's synthesis (1_synth.odb), which read an earlier copy of them"
+fi
+
+# Netlists and GDS
+for level in pcs_port pcs_top; do
+  copy "${RESULTS[$level]}/6_final.v" "$level/$level.v" "$level" "${RESULTS[$level]}/6_final.odb" \
+    "netlist, flow final stage (6_final.v)"
+done
+copy "$PORT_RESULTS/6_final.gds" pcs_port/pcs_port.gds pcs_port "$port_odb" "GDS, flow final stage (6_final.gds)"
+copy "$TOP_RESULTS/6_final.gds" pcs_top/pcs_top.gds pcs_top "$top_odb" \
+  "GDS with the four partitions merged from $PORT_RESULTS/6_final.gds, flow final stage (6_final.gds)"
+
+# The merged top must hold the partition's own layout, once for each instance in its netlist.
+instances=$(grep -cE '^\s*pcs_port\s' "$TOP_RESULTS/6_final.v" 2>/dev/null) || instances=0
+"$PYTHON_EXE" scripts/check_gds.py --gds "$TOP_RESULTS/6_final.gds" --top pcs_top --partition pcs_port \
+  --partition-gds "$PORT_RESULTS/6_final.gds" --instances "$instances" > "$OUT/pcs_top/pcs_top_gds.rpt" 2>&1 \
+  || fail gds "the top's GDS check did not pass (pcs_top/pcs_top_gds.rpt)"
+deliver pcs_top/pcs_top_gds.rpt pcs_top "$TOP_RESULTS/6_final.gds" "partitions in the merged GDS, scripts/check_gds.py"
+grep -E "^\S+ +(PASS|FAIL|INFO) " "$OUT/pcs_top/pcs_top_gds.rpt"
+
+# Parasitics
+# The kit's rules hold one RC model, which serves every corner; more models would need a
+# corner for each, which is not set here.
+models=$(awk '$1 == "DensityRate" { print $2; exit }' "$RCX_RULES" 2>/dev/null)
+if [ "$models" != 1 ]; then
+  fail spef "expected one RC model in $RCX_RULES, found '${models:-none}'"
+else
+  for level in pcs_port pcs_top; do
+    if ODB=${RESULTS[$level]}/6_final.odb MODEL_INDEX=0 RCX_RULES=$RCX_RULES SPEF=$OUT/$level/$level.spef \
+        "$OPENROAD" -exit -no_init -no_splash -threads "$THREADS" scripts/extract_spef.tcl \
+        > "$OUT/logs/${level}_spef.log" 2>&1 && [ -s "$OUT/$level/$level.spef" ]; then
+      deliver "$level/$level.spef" "$level" "${RESULTS[$level]}/6_final.odb" \
+        "OpenRCX with $(basename "$RCX_RULES") model 0, the kit's only one, for the slow, typical and fast corners"
+    else
+      fail spef "extraction of $level failed (logs/${level}_spef.log)"
+    fi
+  done
+fi
+
+# Constraints
+# They source the sign-off command's sdc.tcl for the mean clock arrival of the port budgets.
+for level in pcs_port pcs_top; do
+  for mode in func shift; do
+    copy "constraints/${level}_$mode.sdc" "$level/${level}_$mode.sdc" "$level" "constraints/${level}_$mode.sdc" \
+      "$mode mode, sources /opt/signoff/sdc.tcl"
+  done
+done
+
+# Partition LEF against its database
+"$OPENROAD" -python -exit -no_init -no_splash -threads "$THREADS" scripts/check_partition_lef.py \
+  --lef "$PORT_RESULTS/pcs_port.lef" --odb "$port_odb" 2>&1 | grep -v "^swig/python detected" \
+  > "$OUT/pcs_port/pcs_port_lef.rpt" || fail lef "the partition LEF check did not pass (pcs_port/pcs_port_lef.rpt)"
+deliver pcs_port/pcs_port_lef.rpt pcs_port "$port_odb" "reserved M6 tracks and M7 pads of the LEF, scripts/check_partition_lef.py"
+grep -E "^\S+ +(\S+) +(PASS|FAIL) " "$OUT/pcs_port/pcs_port_lef.rpt"
+
+# Manufacturability rules
+# check_layout.py also judges utilization and the SLVT share, so only its three rule lines
+# decide here, and a missing or unjudged line counts as a miss.
+declare -A COUNTED=(
+  [pcs_port:clock_trunk_layers]="trunk wire of pcs_clk off M5-M6 (um)"
+  [pcs_top:clock_trunk_layers]="trunk wire of pcs_clk and fab_clk off M6-M7 (um)"
+  [pcs_port:cell_padding]="cells of five or more signal pins nearer than one site to a neighbour"
+  [pcs_top:cell_padding]="cells of five or more signal pins nearer than one site to a neighbour"
+  [pcs_port:m6_reservation]="partition shapes within a wire and a spacing of a reserved M6 track"
+  [pcs_top:m6_reservation]="reserved-track gaps of the partition abstracts holding no top M6 track"
+)
+for level in pcs_port pcs_top; do
+  odb=${RESULTS[$level]}/6_final.odb
+  log=$OUT/logs/${level}_check_layout.log
+  extra=()
+  [ "$level" = pcs_top ] && extra=(--partition-lib "$PORT_RESULTS/pcs_port_slow.lib")
+  "$OPENROAD" -python -exit -no_init -no_splash -threads "$THREADS" scripts/check_layout.py --odb "$odb" \
+    --level "$level" --spef "${RESULTS[$level]}/6_final.spef" "${extra[@]}" > "$log" 2>&1
+  echo "check_layout.py $level exited with $?"
+  report=$OUT/$level/${level}_rules.rpt
+  {
+    echo "Manufacturability rules of $level"
+    echo "Database: $odb"
+    echo "Run: ${RUN[$level]}"
+    echo "Commit: $commit"
+    echo "Counted by: scripts/check_layout.py"
+    echo
+    printf "%-20s %-72s %10s %6s  %s\n" rule counted count limit result
+  } > "$report"
+  for rule in clock_trunk_layers cell_padding m6_reservation; do
+    read -r value limit status detail < <(awk -v rule="$rule" '$1 == rule { $1 = ""; print; exit }' "$log")
+    count=${value%um}
+    if [ -z "${status:-}" ]; then
+      status=MISSING
+      count=-
+      detail="no $rule line in check_layout.py's output (logs/${level}_check_layout.log)"
+    elif [ "$status" = NOT ]; then
+      status="NOT JUDGED"
+      detail=${detail#JUDGED }
+    fi
+    printf "%-20s %-72s %10s %6s  %s\n" "$rule" "${COUNTED[$level:$rule]}" "$count" 0 "$status" >> "$report"
+    details+=("$rule: $detail")
+    if [ "$status" != PASS ] || ! awk -v count="$count" 'BEGIN { exit !(count + 0 == 0) }'; then
+      fail "$level:$rule" "$level $rule is $count ($status), 0 is required"
+    fi
+    unset value limit status detail
+  done
+  {
+    echo
+    printf "%s\n" "${details[@]}"
+  } >> "$report"
+  unset details
+  deliver "$level/${level}_rules.rpt" "$level" "$odb" "manufacturability rules, scripts/check_layout.py"
+  sed -n '7,10p' "$report"
+done
+
+# Sign-off runs
+# The databases and views handed off must be those that the last sign-off run of each
+# level judged, as its report lists them with their hashes.
+signoff_lines=$(python3 - "$PORT_RESULTS/6_final.odb" "$TOP_RESULTS/6_final.odb" <<'PYTHON'
+import hashlib, json, os, sys
+for level, database in zip(("pcs_port", "pcs_top"), sys.argv[1:]):
+    path = os.path.join("build/signoff", level, "report.json")
+    if not os.path.exists(path):
+        print(f"FAIL {level}: no sign-off report {path}")
+        continue
+    report = json.load(open(path))
+    inputs = report.get("inputs", {})
+    judged = [name for name in inputs if "/results/" in name]
+    if os.path.relpath(database) not in map(os.path.normpath, judged):
+        print(f"FAIL {level}: {database} is not among the inputs of {path}")
+    for name in sorted(judged):
+        digest = hashlib.sha256(open(name, "rb").read()).hexdigest() if os.path.exists(name) else "missing"
+        state = "same" if digest == inputs[name] else "DIFFERS"
+        status = "FAIL" if state != "same" and name.endswith(".odb") else "signoff"
+        print(f"{status} {level} {report.get('verdict')} {name} {state}")
+PYTHON
+) || fail signoff "the sign-off reports could not be read"
+echo "$signoff_lines"
+grep -q "^FAIL" <<< "$signoff_lines" && fail signoff "a database handed off is not the one that the sign-off run judged"
+
+# Manifest
+{
+  echo "# gemsbok-pcs hand-off, written by scripts/handoff.sh"
+  echo "commit $commit"
+  echo "written $(date -u +%Y-%m-%dT%H:%M:%SZ)"
+  echo "run pcs_port $PORT_RUN"
+  echo "run pcs_top $TOP_RUN"
+  [ -n "${view_note:-}" ] && echo "note $view_note"
+  echo
+  echo "# Inputs of the last sign-off run of each level (build/signoff/LEVEL/report.json): verdict, file, hash as now"
+  sed 's/^/  /' <<< "$signoff_lines"
+  echo
+  printf "%-40s %-64s %-14s %-52s %s\n" file sha256 run source note
+  for entry in "${entries[@]}"; do
+    IFS=$'\t' read -r target level source note <<< "$entry"
+    printf "%-40s %-64s %-14s %-52s %s\n" "$target" "$(sha256sum "$OUT/$target" | cut -d' ' -f1)" \
+      "${RUN[$level]}" "$source" "$note"
+  done
+} > "$OUT/MANIFEST"
+echo "Manifest: $OUT/MANIFEST, ${#entries[@]} files"
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "HANDOFF FAIL: ${failed[*]}"
+  exit 1
+fi
+echo "HANDOFF PASS"
