@@ -36,6 +36,15 @@ lef = "build/orfs/results/asap7/pcs_port/base/pcs_port.lef"
 gds = "build/orfs/results/asap7/pcs_port/base/6_final.gds"
 lib = { slow = "build/orfs/results/asap7/pcs_port/base/pcs_port_slow.lib", typical = "build/orfs/results/asap7/pcs_port/base/pcs_port_typical.lib", fast = "build/orfs/results/asap7/pcs_port/base/pcs_port_fast.lib" }
 
+# Inside each partition its reset pin reaches only the partition's own reset
+# synchronizer, which the partition's own run checks (its crossings check).
+[[crossing]]
+scheme = "other"
+from = ["pcs_rst_n"]
+to = ["u_port*.pcs_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset into a hardened partition, synchronized inside it by its own reset synchronizer (checked by the partition's sign-off run)"
+
 [[crossing]]
 scheme = "reset"
 from = ["pcs_rst_n", "fab_rst_n"]
