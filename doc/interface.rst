@@ -453,10 +453,14 @@ address, tag and read data. It is written into the receive stream between
 packets and held in a register until the commit point has passed its copy;
 if a rewind removes the copy, it is written again at the next gap between
 packets. A response reaches ``fabN_rx`` within 200 ``pcs_clk`` cycles plus
-64 ``fab_clk`` cycles of its request leaving the transmit buffer, provided
-the link partner sends each packet without idle blocks inside it and the
-fabric accepts every word offered. While the link is not active the response
-is committed at once.
+64 ``fab_clk`` cycles of its request leaving the transmit buffer. The bound
+holds only when the link partner sends every packet as one unbroken run of
+blocks from its start block to its end block, with idle blocks only between
+packets, and the fabric accepts every word offered. The response waits for
+the end of the packet that is open on the receive side, so idle blocks inside
+a packet hold it back for as long as they last, and so does a fabric that
+holds ``fabN_rx_ready`` low. While the link is not active the response is
+committed at once.
 
 ``fabN_rx_error`` is asserted with the word of a read response whose error
 bit (header bit 56) is set, and is 0 otherwise.

@@ -3,7 +3,7 @@ Mutants of both levels
 
 ``signoff run --only lock,design,bench,mutants`` passes at both levels on the
 last commit. The partition's benches catch 26 of 30 mutants of the general
-draw and 18 of 20 of the control draw; the top's catch 27 of 30 and 18 of 20.
+draw and 18 of 20 of the control draw; the top's catch 27 of 30 and 19 of 20.
 The top bench gained the ``timeout`` and ``lane_faults`` runs for the
 survivors of its first draw (training timeout bit 7, lane skew at the top,
 single invalid sync headers, fabric words outside a packet, a one-bit lane
@@ -19,37 +19,31 @@ The survivors left, with what we know of each:
      - Why no short test shows it
    * - pcs_port 1
      - descrambler reset value, one bit
-     - probably hidden because the first block after lock is always sent as
-       errored; not proved
-   * - pcs_port 24
-     - second reset synchronizer flop stuck at 1
-     - release moves from four to three cycles after the pin, which the
-       interface document allows
+     - the block it descrambles is always sent as errored with zero data;
+       not proved (see below)
    * - pcs_port 98
      - training timeout allowed while active
-     - the timer is held at zero while active, so no timeout can fire
-   * - pcs_port 99
-     - FEC training code match stuck on one lane
-     - only moves the moment the link becomes active by a few blocks, which
-       the interface document does not fix
+     - proved equivalent by ``tests/formal/prove_mutants.py``; the sign-off
+       command's own proof stops at its time limit
+   * - pcs_port 26
+     - no reset on lane 0's block index in ``block_decoder``
+     - proved by the command before, but its proof now reaches the time limit
    * - pcs_top 2
      - ``rx_bond`` lane 0 verdict seen stuck at 1
-     - both lanes give their verdicts in the same cycle of a shared pass
+     - both lanes give their verdicts in the same cycle of a shared pass;
+       proved equivalent under that condition (below)
    * - pcs_top 15
      - Chien root count, bit 1 of the per-group sum
      - each group adds 2 to a 2-bit count, and 66 groups give 132, a multiple
-       of 4
+       of 4; proved (below)
    * - pcs_top 22
      - receive buffer length reload, bit 5
-     - only a length of 32 sets it, and the packet still ends on the same word
-   * - pcs_top 95
-     - ``rx_bond`` training block valid inverted
-     - only speeds up training; a test needs a link partner other than the
-       loopback
+     - only a length of 32 sets it, and the packet still ends on the same word;
+       proved (below)
    * - pcs_top 109
      - ``rx_ring`` read step limit stuck at 0
      - the SRAM read enable is already off after 25 words and the next read
-       start clears the rest
+       start clears the rest; proved (below)
 
 Two more were settled later. pcs_port 15 is not a reset value: it keeps lane
 1's ``passing`` set after step 72 of a pass (``rx_lane``). While codewords
@@ -63,3 +57,153 @@ proved equivalent by the command and replaced in the draw: the index is read
 only in cycles where lane 0 has just loaded it. That proof finished in 11.9 s
 against a limit of about 13 s, so on a loaded machine 26 can come back as a
 survivor.
+
+pcs_port survivors 1, 24, 98 and 99
+-----------------------------------
+
+Mutant 24 is caught by the ``resets`` run. The interface document puts the
+release of the internal reset three to four cycles after ``pcs_rst_n`` rises.
+The bench drives the pin at a falling edge, so the release can only follow the
+fourth rising edge after the rise. The run's new ``reset_release`` step reads
+``ID`` at the pins in the third cycle after the rise, which must get no
+response, and in the fourth, which must be answered. With 24 the release comes
+a cycle early and the first read is answered. Note that the step takes a
+request sampled in reset to be lost, which the interface document implies but
+does not state.
+
+Mutant 99 (lane 0's code 3 match stuck at 0 in ``link_training``) is caught by
+the new ``fec_training`` run. The run turns FEC off, delays both lanes by 85
+cycles and inverts both sync header bits of every FEC training block that one
+lane sends, so the receiver takes them as data blocks. The delay is longer than
+a codeword, so the bench has decoded each transmitted pair before its first bit
+comes back. By the training table, the FEC state ends at the first block that
+is not a training block after a code 3 block, so the link must become active
+with either lane's blocks turned. With 99 and lane 1's blocks turned the port
+sees no code 3 block at all and stays in the FEC state (``STATUS`` reads
+0x007F after 6000 cycles). The run takes about 2800 cycles without a mutant.
+
+Mutant 98 is proved equivalent by ``tests/formal/prove_mutants.py``. It builds
+``link_training`` and a copy with the change, joins them in a miter from a
+start of zeros with every input free, and runs ABC's PDR on the miter output.
+A module whose outputs match for every input sequence leaves the partition's
+outputs unchanged, so the module proof covers ``pcs_port``. A control case,
+the zero guard of the same timeout stuck at 1, must end in a counterexample.
+The sign-off command's proof of 98 runs on the whole partition and stops at its
+time limit, so 98 still counts as a survivor there.
+
+::
+
+    PASS 98: proved, expected proved: PDR proved the miter output constant 0 in 10.0 s
+    PASS 98-control: disproved, expected disproved: outputs differ in frame 0 (0.1 s)
+
+Mutant 1 stays a survivor. The interface document gives the start of the
+transmit scrambler but not of the receive descrambler, and the first block of a
+lane after every lock is sent as errored with zero data. The reset value only
+ever descrambles that block, so we expect no test at the pins to show it. It is
+not proved, though. The change shows at ``rx_lane`` (its ``blk_data`` on the
+errored block differs), so no module proof covers it, and a miter of the whole
+partition (built in the build folder, with the clock gates as plain buffers)
+ended undecided after 1000 s of PDR at frame 33. A proof would have to assume
+the lane's two pass assertions, which the benches check but nothing proves.
+
+The run ``signoff run signoff/pcs_port.toml --only bench,coverage,mutants``
+after these changes:
+
+::
+
+    PASS  bench        14 of 14 items passed, 298 s
+    PASS  coverage     3 of 3 items passed, 300 s
+    PASS  mutants      2 of 2 items passed, 410 s
+    lines pass 99.708 % (at least 90), 1024 of 1027 covered
+    branches pass 99.318 % (at least 90), 437 of 440 covered
+    all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - pcs_port draw
+     - Caught before
+     - Caught now
+     - Survivors now
+   * - general
+     - 28 of 30
+     - 28 of 30
+     - 1, 26
+   * - control
+     - 18 of 20
+     - 19 of 20
+     - 98
+
+Mutant 26 is a survivor again in this run and in the one before it, both on
+three cores. Its proof reached the command's limit of 13 s of CPU, as the
+paragraph above warned, so the general draw did not gain from 24.
+
+pcs_top after the link partner
+------------------------------
+
+The top bench now has a link partner in place of the loopback, written from
+the interface document (Line format, Lanes and bonding, Link training): its
+own scrambler, RS parity and FEC blocks, its own training state machine, and
+the bench's line decoder as its receiver. Two runs use it on every port, with
+32 cycles of skew on either lane on two of them. ``partner`` trains with the
+design and then restarts it four times against a faulty partner: seven good
+training blocks and idles after them (the design must stay in lock),
+swapped lane numbers (it must stay in lane), training blocks of an invalid
+type (lock, and ``ERROR_BLOCKS`` counts them), a partner restart while
+active, a lost lane under a 512-cycle timeout, and a partner stuck in lock
+under a 1024-cycle timeout (three restarts 1023 to 1026 cycles apart, then
+none with the timer off). ``response_bound`` times 480 reads against the
+partner's worst pattern (a 35-block packet from position 12 of a pair to
+position 0 of the next, with the fabric always ready). The worst took
+183.8 ns from the fabric's acceptance of the read, against 273.9 ns
+(200 ``pcs_clk`` plus 64 ``fab_clk`` cycles) and a 7.1 ns allowance for the
+transmit buffer. The workload run now has 32 cycles of skew on
+either lane.
+
+pcs_top 95 is caught by ``partner``: with the inversion, the seven training
+blocks are counted again in the cycles between positions, and port 2 goes on
+to lane state. No input of the top shows the other four, and ``tests/formal/prove_top_mutants.py`` proves each equivalent on
+its own module, with a mutated copy beside the original, PDR, a start of
+zeros and the macros' read data free. Each proof rests on a stated property
+of the neighbouring logic, and each has a control case that drops it or
+widens the comparison and must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What the proof assumes or compares
+     - Proof
+     - Control
+   * - 2
+     - both lanes' ``verdict_valid`` equal in every cycle, since both lanes
+       start a pass on one ``read_start`` with one reset (``rx_lane`` asserts
+       that a codeword waits on each); every output compared
+     - proved, 4.7 s
+     - fails at step 5 without the assumption
+   * - 15
+     - ``root_count`` compared after an even number of updates since
+       ``group_first`` (``rs_decoder`` reads it after 66); inversion in each
+       of the three adders
+     - proved, 1.0 s each
+     - fails at step 1 compared always, and at step 3 for bit 0
+   * - 22
+     - no header read with a length above 32 (the receive framing drops
+       them); every output and the read pins compared
+     - proved, 1.5 s
+     - fails at step 6 without the assumption; fails at step 40 with the bit
+       stuck on the header branch alone, which ``max_packets`` would catch
+   * - 109
+     - no read start inside a pass (``rx_lane``); SRAM pins always compared,
+       ``corr_in`` in the cycles the decoder takes it (steps 4 to 69)
+     - proved, 96.7 s
+     - fails at step 73 with ``corr_in`` compared always
+
+``signoff run signoff/pcs_top.toml --only bench,coverage,mutants`` on this
+bench: 12 runs pass (11.3 s of simulation in all), coverage is 97.9% of
+lines and 97.7% of branches, and the draws give 27 of 30 and 19 of 20 with
+2, 15, 22 and 109 as survivors, since the command's own proof on the whole
+design does not decide them within its limit. The
+neighbours' properties themselves are not proved formally; they rest on the
+RTL text and on the assertions that every bench run checks.
