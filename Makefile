@@ -80,12 +80,14 @@ port-final: port-route
 # clock net (6.4 ns) into every arc, so the abstract comes from the tree.
 PORT_ABSTRACT_SOURCE ?= 6_final
 # ECO on the routed partition: the few nets over the slew limit after detailed
-# routing are repaired with the extracted parasitics and routed again, and the
-# flow's final stage runs again on the result. It runs once for each route.
+# routing, and the hold paths under 5 ps at either corner (routing took up to
+# 5 ps of hold from the global route's estimate at FF), are repaired with the
+# extracted parasitics and routed again, and the flow's final stage runs again
+# on the result. It runs once for each route.
 port-eco: port-final
 	if [ ! -f $(PORT_RESULTS)/7_eco.odb ] || [ $(PORT_RESULTS)/5_route.odb -nt $(PORT_RESULTS)/7_eco.odb ]; then \
 	  RESULTS_DIR=$(PORT_RESULTS) SDC=constraints/pcs_port_func.sdc FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow \
-	    MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
+	    HOLD_MARGIN=5 MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/eco_slew.tcl > $(WORK)/pcs_port_eco.log 2>&1 && \
 	  cp $(PORT_RESULTS)/7_eco.odb $(PORT_RESULTS)/6_1_fill.odb && \
 	  $(call orfs,pcs_port) do-6_report do-gds; \
@@ -145,7 +147,7 @@ top-final: top-route
 top-eco: top-final
 	if [ ! -f $(TOP_RESULTS)/7_eco.odb ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/7_eco.odb ]; then \
 	  RESULTS_DIR=$(TOP_RESULTS) SDC=constraints/pcs_top_func.sdc FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow \
-	    HOLD_REPAIR=1 PARTITION_LIB_DIR=$(PORT_RESULTS) \
+	    HOLD_MARGIN=10 PARTITION_LIB_DIR=$(PORT_RESULTS) \
 	    MACRO_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/eco_slew.tcl > $(WORK)/pcs_top_eco.log 2>&1 && \
 	  cp $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/6_1_fill.odb && \

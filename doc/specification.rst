@@ -794,8 +794,18 @@ The 0.15 µm² average is taken as the scan netlist's, with the swap to
 flops swapped adds 73 µm², about 0.9% on this core. If the average came from
 the netlist before the swap, the roughly 5,000 flops we expect would add
 365 µm² and give about 133 x 66 µm. The outline is therefore fixed from the
-scan netlist's cell area at the first synthesis, with the same ratio and
-utilization, and the top's die width follows it.
+scan netlist's cell area, with the same ratio and utilization, and the top's
+die width follows it.
+
+The 52% holds for the routed partition, so the scan netlist's cells are scaled
+by the growth that the clock tree, hold repair and resizing added on the last
+routed run. The first routed run grew 4,802 µm² of synthesized cells to
+5,096 µm² with taps (6.1%), about 100 µm² of it hold buffers on shift paths
+that the mode-split repair no longer inserts, so the scale is 1.040. At
+4,807 µm² of scan netlist cells this gives a core of 145.152 x 72.900 µm and a
+die of 147.312 x 75.060 µm (11,057 µm², inside the outline's 10,500 to
+11,500 µm²). The routed partition reads 51.54% (4,952 µm² of cells, 34 µm² of
+taps and 468 µm² of register files, run port-route-4).
 
 Lane 0 occupies the west half and lane 1 the east half. In each half the
 receive column sits beside the transmit column, from the PHY pins at the south
@@ -982,7 +992,10 @@ required.
      - the trunk nets, from the root to the last buffer level above the leaf
        clusters, get that layer range in routing, while leaf nets route
        freely
-     - any trunk net segment on another layer
+     - any trunk net segment on another layer, except the via stack at one
+       of the net's pins: a segment that lies within the pin grown by its
+       layer's pad of minimum area (the layer's area over its width, 0.037 um
+       on M2 and M3 and 0.083 um on M4)
    * - one site of padding on each side of every cell with five or more
        signal pins, scan flops included
      - padding set on those masters before every legalization, after the

@@ -18,7 +18,7 @@ PORT_RESULTS = os.path.join(PROJECT, "build/orfs/results/asap7/pcs_port/base")
 
 LEVELS = {
     "pcs_port": {"clocks": ("pcs_clk",), "trunk_layers": ("M5", "M6"), "macro_libs": ("fakeregfile_64x64",),
-                 "utilization": (50.0, 54.0)},
+                 "utilization": (51.5, 52.5)},
     "pcs_top": {"clocks": ("pcs_clk", "fab_clk"), "trunk_layers": ("M6", "M7"), "macro_libs": ("fakeregfile_128x64",),
                 "utilization": None},
 }
@@ -36,10 +36,11 @@ ORIENTATIONS = {"R0": (1, 0, 0, 1), "R90": (0, -1, 1, 0), "R180": (-1, 0, 0, -1)
 FILL = "CORE_SPACER"
 PHYSICAL = ("CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")
 
-# A trunk segment off the trunk layers counts as a pin stub when it lies wholly
-# within this distance of a pin of its own net: the via stack from an M1 pin up
-# to the trunk layers needs the layers between only for a few tracks of access.
-STUB_REACH_UM = 0.5
+# A trunk segment off the trunk layers counts as part of the via stack at one of
+# its net's pins when it lies within that pin grown by the layer's pad of
+# minimum area (its AREA over its WIDTH in the technology LEF, 0.037 um on M2
+# and M3 and 0.083 um on M4 in ASAP7): the stack from an M1 pin up to the trunk
+# layers, and nothing longer.
 
 
 class Report:
@@ -147,7 +148,11 @@ def clock_tree(block, ports, marked=False):
 
 def off_layer_wires(block, trunk, allowed):
     """Length of each trunk net's wire off the allowed layers by layer, and the count of pin stubs."""
-    reach = round(STUB_REACH_UM * block.getDbUnitsPerMicron())
+    dbu = block.getDbUnitsPerMicron()
+    reach = {}
+    for layer in block.getTech().getLayers():
+        if layer.getType() == "ROUTING" and layer.getWidth() > 0:
+            reach[layer.getName()] = round(layer.getArea() / (layer.getWidth() / dbu) * dbu)
     offenders = {}
     stubs = 0
     for net in trunk:
@@ -155,8 +160,9 @@ def off_layer_wires(block, trunk, allowed):
         for layer, is_via, box in wire_shapes(net.getWire()) + special_shapes(net):
             if is_via or layer in allowed:
                 continue
-            near = any(p.xMin() - reach <= box.xMin() and box.xMax() <= p.xMax() + reach
-                       and p.yMin() - reach <= box.yMin() and box.yMax() <= p.yMax() + reach for p in pins)
+            pad = reach.get(layer, 0)
+            near = any(p.xMin() - pad <= box.xMin() and box.xMax() <= p.xMax() + pad
+                       and p.yMin() - pad <= box.yMin() and box.yMax() <= p.yMax() + pad for p in pins)
             if near:
                 stubs += 1
                 continue
@@ -181,7 +187,7 @@ def check_trunks(report, block, level, trunk):
     offenders, stubs = off_layer_wires(block, trunk, allowed)
     off_length = sum(sum(layers.values()) for layers in offenders.values())
     detail = (f"{len(trunk)} trunk nets of {', '.join(LEVELS[level]['clocks'])} on {allowed[0]}-{allowed[1]},"
-              f" {stubs} pin stubs within {STUB_REACH_UM:.2f} um allowed")
+              f" {stubs} via stack segments at pins allowed")
     if offenders:
         worst = max(offenders, key=lambda n: sum(offenders[n].values()))
         layers = ", ".join(f"{um(v, block):.2f} um on {k}" for k, v in sorted(offenders[worst].items()))
