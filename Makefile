@@ -18,7 +18,7 @@ TOP_RESULTS = $(WORK)/results/asap7/pcs_top/base
 .PHONY: flat-timing flat-timing-port flat-timing-bad signoff check-layout check-layout-port check-layout-top check-layout-bad views port-scan port-scan-bad top-scan reset-x reset-x-bad reset-x-gates synth floorplan place port-synth port-floorplan port-place \
   top-synth top-floorplan top-place port-abstract ci-flow check-floorplan \
   check-floorplan-bad port-gp port-timing check-constraints-bad port-image \
-  top-timing top-image top-constraints top-cts top-route top-final top-eco port-cts port-route port-final port-eco ci ci-early-port ci-early-top \
+  top-timing top-image top-constraints top-sources top-cts top-route top-final top-eco port-cts port-route port-final port-eco ci ci-early-port ci-early-top \
   handoff check-partition-lef check-partition-lef-bad check-gds-bad
 
 # Register file views for sign-off, without the kit's placeholder power tables
@@ -153,6 +153,11 @@ top-eco: top-final
 	  cp $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/6_1_fill.odb && \
 	  $(call orfs,pcs_top) do-6_report do-gds; \
 	fi
+
+# The drop analysis's feed points lie on the top's M9 straps, so they are written
+# into the top's sign-off configuration from the routed top.
+top-sources: top-eco
+	$(OPENROAD) -python -exit -no_init -no_splash scripts/bump_sources.py $(TOP_RESULTS)/6_final.odb signoff/pcs_top.toml
 
 TOP_LIBS = LIB_CORNER=slow FLOW_HOME=$(FLOW_HOME) \
   MACRO_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(PORT_RESULTS)/pcs_port_slow.lib"

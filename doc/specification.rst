@@ -950,30 +950,112 @@ are its supply pins. Each M5 to M8 crossing needs a via stack with pads on M6
 and M7. Its M6 pads are placed only between reserved M6 tracks. A crossing
 then carries less current, and there are more crossings to make up for it. The
 M7 pads are in the abstract as obstructions. The SRAMs connect from their M4
-pins to the M5 straps. The top has the same grid over its rows, and M9 straps
-over the whole die, which connect to the partitions' M8 pins.
+pins to the M5 straps. The top has M1 and M2 rails, M5 straps and M8 straps
+over its own rows, and M9 straps over the whole die, which connect to the
+partitions' M8 pins. Over the partitions the top's grid has only M9 and the
+V8 cuts onto the partitions' pins, so the reserved M6 tracks stay open.
 
 The 3% static drop per rail is shared out between the levels because their
 drops add. The partition gets 0.5% and the top 2.5%. The plan estimated
 about 75 mW for the die (28 mW of it in the SRAMs at 1.5 mW per 64x64 and
 2 mW per 128x64). The first routed partition draws 27.0 mW on the workload
-run and drops 0.334% with M5 straps every 2.7 µm. The die draws 135 mW.
+run and drops 0.334% with M5 straps every 2.7 µm. The die draws 135.8 mW,
+of which 108.0 mW is in the four partitions and 16.1 mW in the packet
+buffers.
 
 The kit's register-file Liberty views carry placeholder power tables of
 several milliwatts. For the analysis the register files' power is the
 specification's alone, so the sign-off configurations read copies of those
 views without their power groups (``make views``).
 
-For the top's analysis the sources are the bumps of the chip grid above. Each
-bump pad is 16 µm across, the pads of one rail are at a 50 µm pitch, and each
-pad is modelled as points on each M9 strap of its rail that runs under it.
-The M9 straps (1.6 µm wide, a pair every 10.8 µm) give each pad at least one
-strap of its rail. The VDD pads sit on a 50 µm grid centred on the die and
-the VSS pads 25 µm off it in both directions, which on a die 132 µm tall
-gives 54 VDD feed points and 34 VSS feed points (``scripts/bump_sources.py``
-writes them into the top's sign-off configuration from the routed database).
-At 135 mW the VSS rail drops 5.97%, over its 2.5%, so M9 and the feed points
-are to be sized again from this figure.
+Bump array
+~~~~~~~~~~
+
+The package supplies the die through one array of bump pads, which is its
+requirement on integration. VDD and VSS alternate along every row and every
+column, so both rails have the same count and spacing everywhere on the die.
+
+.. list-table:: Bump pads (coordinates from the die's lower left corner)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - pad
+     - 16 x 16 µm, joined to the M9 straps of its rail below it
+   * - array
+     - 20 columns by 5 rows, centred on the die
+   * - pitch
+     - 30 µm in x, 25 µm in y
+   * - centres
+     - x = 14.376 + 30 i µm (i = 0 to 19), y = 16.15 + 25 j µm (j = 0 to 4)
+   * - rail
+     - VDD where i + j is even, VSS where it is odd
+   * - count
+     - 50 VDD, 50 VSS
+
+Each rail thus has a pad every 60 µm along a row and every 50 µm along a
+column. The partition pitch (149.904 µm) is close to five columns, so columns
+2, 7, 12 and 17 lie on the partitions' vertical centre lines, within
+0.15 µm. On those columns ``u_port0`` and ``u_port2`` have VDD pads in rows
+0, 2 and 4 and VSS pads in rows 1 and 3, and ``u_port1`` and ``u_port3`` the
+reverse.
+
+For the analysis each pad feeds every M9 strap of its rail that lies wholly
+under it, at five points 3.2 µm apart along the strap, which cover most of
+the pad's length. A pad covers two or three straps of its rail, which
+gives 650 feed points per rail. ``scripts/bump_sources.py`` writes them into
+the top's sign-off configuration from the routed database.
+
+Grid sizes
+~~~~~~~~~~
+
+We size the top for 2.0% (14 mV) per rail, which leaves margin under its
+2.5%. At 0.7 V the die draws 194 mA per rail and each partition 38.6 mA. The
+analysis sees a partition as one node joined to the middle of each of its
+M8 pins, 52 for VSS and 56 for VDD, 80 nm wide and 5.0 Ω/µm at 0.401 Ω per
+square. A partition's current therefore leaves the M9 straps next to its
+vertical centre line and runs along its pins to their middle. The grid is
+sized for that path.
+
+* M9 straps are 1.6 µm wide (0.25 Ω/µm), and each rail has one every
+  5.552 µm, a 27th of the partition pitch, so every partition sees the same
+  straps. A VDD and a VSS strap stand 1.388 µm either side of each
+  partition's centre line. The 1.176 µm between neighbouring straps is above
+  the 1.0 µm that M9 needs beside straps wider than 1 µm.
+* Each crossing of an M9 strap with a partition pin holds 14 V8 cuts at a
+  pitch of 0.114 µm, 0.45 Ω. The outer cut beside the centre line is 0.65 µm
+  of pin from the middle, so the pins of a rail, each carrying about 0.7 mA,
+  drop 2.0 mV in the pins and 0.3 mV in the cuts.
+* The pads on the centre column feed those straps every 50 µm per rail, so
+  no pin lies more than 25 µm of strap from a pad of its rail. That part
+  adds about 4 mV.
+
+The top's M8 straps are 0.544 µm wide, a VDD and a VSS strap in each
+5.4 µm. Every M5 to M8 via stack leaves a pad of the strap's width on M6 and
+M7, and M6 may be at most 0.64 µm wide and never an even multiple of 32 nm.
+The M9 straps lie wholly inside the core, and the partitions' macro grid
+keeps the top's grid 1.08 µm off their sides. Otherwise the 1.08 µm strips
+between the outer partitions and the core edge hold short M8 straps that
+pdngen can reach only with a narrow M9 strap, whose V8 cuts overhang it.
+
+.. list-table:: Static drop with this grid, run of ``runs/top_power_grid.rst`` (estimates, typical-only SRAM views)
+   :header-rows: 1
+
+   * - Rail
+     - Worst
+     - Where
+     - Partitions
+   * - VDD
+     - 1.70% (11.9 mV)
+     - clock buffer beside the ``u_transport3`` packet buffers
+     - 4.4 and 6.4 mV
+   * - VSS
+     - 1.31% (9.2 mV)
+     - clock buffer beside the ``u_transport1`` packet buffers
+     - 4.2 and 6.6 mV
+
+The worst pins are BUFx24 clock buffers, whose current an M1 rail carries
+between two M5 straps. The grid above them drops about 2 mV.
 
 Manufacturability rules
 -----------------------
@@ -1052,7 +1134,7 @@ Sizes and margins
      - 25,000 (partition), 12,000 (top)
      - ceilings at twice these
    * - IR drop
-     - about 0.3% (partition), 2.2% (top)
+     - 0.33% (partition), 1.70% (top)
      - 0.5%, 2.5%
 
 The receive buffer holds the uncommitted words of at most two pairs (92

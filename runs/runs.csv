@@ -15,3 +15,4 @@ port-route-2,pcs_port,detailed route (register file pins on track; 0 violations)
 port-route-3,pcs_port,GDS after slew ECO; SIGNOFF PASS,96.6,0,1.8,0,0,5062.4,36964,54.75,port_first_full_run.rst
 top-route-1,pcs_top,GDS; whole sign-off FAIL (hold; slew; IR VSS; DRC),93.2,0,-66.9,0,0,3514.7,26657,62.37,top_first_full_run.rst
 top-eco-1,pcs_top,GDS after hold ECO; whole sign-off OPEN (clock slew; IR VSS; DRC; reset crossing tool row),93.7,0,4.3,0,0,3739.2,29729,62.66,top_first_full_run.rst
+top-grid-1,pcs_top,grid rebuilt on the routed top-eco-1 database; ir only (VDD 1.70%; VSS 1.31%); grid DRC M4 and up,,,,,,,,,top_power_grid.rst

@@ -52,7 +52,7 @@ def check_outline(report, block, core_file, settings, um):
     target = float(settings["CORE_UTILIZATION_TARGET"])
     utilization = netlist_area / (width * height)
     report.check("utilization", abs(utilization - target) <= 0.01,
-                 f"scan netlist {netlist_area:.1f} um2 over core {width:.3f} x {height:.3f} um"
+                 f"sized cells and macros {netlist_area:.1f} um2 over core {width:.3f} x {height:.3f} um"
                  f" is {100 * utilization:.2f}% (target {100 * target:.0f}%, padding not counted)")
 
     aspect = float(settings["CORE_ASPECT"])

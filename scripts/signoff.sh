@@ -1,6 +1,7 @@
 #!/bin/bash
 # Rebuilds both levels from the committed files to GDS, then runs the sign-off
-# command on each level and the project's own checks. The partition's sign-off
+# command on each level, recording its figures in runs/signoff.csv, and the
+# project's own checks. The partition's sign-off
 # and checks run beside the top's build. Ends with one summary line; each
 # step's log is kept under build/signoff_logs/.
 cd "$(dirname "$0")/.." || exit 2
@@ -28,7 +29,7 @@ step port_build make views port-abstract
 # The partition's sign-off and the checks that need no flow stage, beside the
 # top's build
 {
-  step signoff_pcs_port signoff run signoff/pcs_port.toml
+  step signoff_pcs_port signoff run signoff/pcs_port.toml --record -j 4
   step layout_port make check-layout-port
   step scan_port make port-scan
   step scan_port_bad make port-scan-bad
@@ -37,11 +38,11 @@ step port_build make views port-abstract
   step partition_lef make check-partition-lef
   step partition_lef_bad make check-partition-lef-bad
 } &
-step top_build make top-eco
+step top_build make top-sources
 wait
 
 # The top's sign-off reads the partition's
-step signoff_pcs_top signoff run signoff/pcs_top.toml
+step signoff_pcs_top signoff run signoff/pcs_top.toml --record
 step reset_x_gates make reset-x-gates
 step layout_top make check-layout-top
 step layout_bad make check-layout-bad
