@@ -18,7 +18,7 @@ TOP_RESULTS = $(WORK)/results/asap7/pcs_top/base
 .PHONY: flat-timing flat-timing-port flat-timing-bad signoff check-layout check-layout-port check-layout-top check-layout-bad views port-scan port-scan-bad top-scan reset-x reset-x-bad reset-x-gates synth floorplan place port-synth port-floorplan port-place \
   top-synth top-floorplan top-place port-abstract ci-flow check-floorplan \
   check-floorplan-bad port-gp port-timing check-constraints-bad port-image \
-  top-timing top-image top-constraints top-sources top-cts top-route top-final top-eco port-cts port-route port-final port-eco ci ci-early-port ci-early-top \
+  top-timing top-image top-constraints top-sources prove-mutants top-cts top-route top-final top-eco port-cts port-route port-final port-eco ci ci-early-port ci-early-top \
   handoff check-partition-lef check-partition-lef-bad check-gds-bad
 
 # Register file views for sign-off, without the kit's placeholder power tables
@@ -235,6 +235,12 @@ check-constraints-bad:
 
 port-image:
 	$(OPENROAD) -python -exit flow/scripts/layout_image.py $(PORT_RESULTS)/3_place.odb runs/pcs_port_place.png 900
+
+# Equivalence proofs of the mutants that no test at the pins can show, each with
+# a control change that must give a counterexample
+prove-mutants:
+	python3 tests/formal/prove_mutants.py --build build/proofs/pcs_port
+	python3 tests/formal/prove_top_mutants.py --build build/proofs/pcs_top
 
 # Four-state reset simulation of both levels (Icarus): no control output is
 # unknown after reset, with FEC off and the ports disabled.

@@ -44,17 +44,18 @@ run_reset_x() { step reset_x make reset-x; }
 run_reset_x_bad() { step reset_x_bad make reset-x-bad; }
 run_signoff_port_bench() { step signoff_port_bench signoff run signoff/pcs_port.toml --only lock,design,bench,coverage,mutants --out build/ci/so_port; }
 run_signoff_top_bench() { step signoff_top_bench signoff run signoff/pcs_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so_top; }
+run_proofs() { step proofs make prove-mutants; }
 run_flow() { step flow make ci-flow; }
 run_early_port() { step early_port make ci-early-port; }
 # The top's early run needs the partition's views only, so they come from its
 # clock tree database rather than a routed one.
 run_early_top() { step early_top make ci-early-top PORT_ABSTRACT_SOURCE=4_cts; }
 
-order="tools model cases unit_rs unit_lane unit_port unit_top reset_x reset_x_bad signoff_port_bench signoff_top_bench flow early_port early_top"
+order="tools model cases unit_rs unit_lane unit_port unit_top reset_x reset_x_bad proofs signoff_port_bench signoff_top_bench flow early_port early_top"
 
 group tools model cases
 if [ -z "$stopped" ]; then
-  (group unit_rs unit_lane unit_port unit_top reset_x reset_x_bad) &
+  (group unit_rs unit_lane unit_port unit_top reset_x reset_x_bad proofs) &
   (group signoff_port_bench) &
   (group signoff_top_bench) &
   (group flow early_port early_top) &
