@@ -33,7 +33,7 @@ group() {
   done
 }
 
-run_tools() { step tools bash -c 'for tool in signoff verilator iverilog yosys openroad sta python3 make; do command -v $tool || { echo "missing: $tool"; exit 1; }; done'; }
+run_tools() { step tools bash -c 'for tool in signoff verilator iverilog yosys yosys-abc sby openroad sta python3 make; do command -v $tool || { echo "missing: $tool"; exit 1; }; done'; }
 run_model() { step model python3 -m unittest discover -s tests/model -t .; }
 run_cases() { step cases python3 model/make_cases.py --check; }
 run_unit_rs() { step unit_rs bash tests/unit/run_rs.sh build/ci/unit_rs 1; }

@@ -59,10 +59,12 @@ def main():
     write(os.path.join(out, "m7_not_pad.lef"), lines[:m7_line + 1] + [planted] + lines[m7_line + 1:])
     print("  1 x 1 um of M7 at (70, 30)")
 
-    # One M6 band left out, which opens the partition's own wiring to the top
-    dropped = m6_rects[len(m6_rects) // 2]
-    write(os.path.join(out, "m6_band_missing.lef"), lines[:dropped] + lines[dropped + 1:])
-    print(f"  M6 band {lines[dropped].strip()} removed")
+    # The middle fifth of the M6 bands left out, which opens the partition's own
+    # wiring to the top. A single band can lie over no partition wire.
+    count = len(m6_rects)
+    dropped = set(m6_rects[2 * count // 5:3 * count // 5])
+    write(os.path.join(out, "m6_band_missing.lef"), [line for i, line in enumerate(lines) if i not in dropped])
+    print(f"  {len(dropped)} of {count} M6 bands removed")
 
 
 main()
