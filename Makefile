@@ -143,9 +143,8 @@ top-final: top-route
 
 # ECO on the routed top: hold on the fabric inputs and the few nets over the
 # slew limit, repaired with the extracted parasitics and routed again; the
-# flow's final stage then runs again on the result. Where the ECO's route ends
-# with violations, the finished top is routed once more (eco_reroute.tcl) and
-# the final stage runs again. It runs once for each route.
+# flow's final stage then runs again on the result. It runs once for each
+# route.
 top-eco: top-final
 	if [ ! -f $(TOP_RESULTS)/7_eco.odb ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/7_eco.odb ]; then \
 	  RESULTS_DIR=$(TOP_RESULTS) SDC=constraints/pcs_top_func.sdc FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow \
@@ -153,13 +152,7 @@ top-eco: top-final
 	    MACRO_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/eco_slew.tcl > $(WORK)/pcs_top_eco.log 2>&1 && \
 	  cp $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/6_1_fill.odb && \
-	  $(call orfs,pcs_top) do-6_report do-gds && \
-	  if grep -q "violation type" $(TOP_RESULTS)/7_eco_drc.rpt; then \
-	    RESULTS_DIR=$(TOP_RESULTS) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/eco_reroute.tcl \
-	      > $(WORK)/pcs_top_reroute.log 2>&1 && \
-	    cp $(TOP_RESULTS)/7_reroute.odb $(TOP_RESULTS)/6_1_fill.odb && \
-	    $(call orfs,pcs_top) do-6_report do-gds; \
-	  fi; \
+	  $(call orfs,pcs_top) do-6_report do-gds; \
 	fi
 
 # The drop analysis's feed points lie on the top's M9 straps, so they are written
