@@ -92,8 +92,9 @@ bench (``pcs_top_tb``).
      - Four-state reset simulation with FEC off and ports disabled
        (``make reset-x``, both levels and the partition's netlist: no
        unknown control output), gate-level bench runs from random starts
-       (gatesim in both whole runs), and a run that toggles FEC under traffic
-       with errors injected (``fec_toggle``).
+       (gatesim in each level's whole sign-off run, passed by the partition
+       in ``clean-1``), and a run that toggles FEC under traffic with errors
+       injected (``fec_toggle``).
    * - R7
      - Register access depended on the port state. With the framing gated the
        enabling write could not be read back, and with a lane that never
@@ -115,9 +116,11 @@ bench (``pcs_top_tb``).
        partition's insertion delay, and the partition's budgets are derived
        against the clock at its registers.
      - Flat timing across both levels (``make flat-timing``), slow and fast
-       corners, listing the clock arrival at the port registers. On the
-       first routed top they arrive 22 to 24 ps after the top's registers at
-       the slow corner and 38 to 39 ps after at the fast corner.
+       corners, listing the clock arrival at the port registers. In
+       ``clean-1`` the partition's views give 296.1 ps at the slow corner and
+       181.1 ps at the fast corner, and the partition meets hold by +15.6,
+       +12.5 and +5.2 ps at SS, TT and FF. The flat figures of ``clean-1``
+       are tabled in the integration note (Clocks).
    * - R9
      - Each M5 to M8 crossing needs a via stack with pads on M6 and M7. A
        1.6 µm M8 strap covers 25 M6 tracks, 8 of them reserved, so partition
@@ -126,9 +129,10 @@ bench (``pcs_top_tb``).
      - M6 pads only between reserved tracks, more crossings to carry the
        current, and the M7 pads carried as obstructions in the abstract.
        The rule script counts any partition shape on a reserved track.
-     - Rule script on the routed partition (``make check-layout-port``: 0
-       shapes on 383 reserved tracks), seen to fail on a copy with a via on a
-       reserved track (``make check-layout-bad``).
+     - Rule script on the routed partition (``make check-layout-port``),
+       seen to fail on a copy with a via on a reserved track (``make
+       check-layout-bad``). In ``clean-1`` it counts no shape on a reserved
+       track.
    * - R10
      - Fed from one point per bump at 50 µm, a die of about 75 mW (28 mW of
        it SRAM) reads about 2.2% at the top against 2% planned, while the
@@ -137,9 +141,11 @@ bench (``pcs_top_tb``).
      - The drop is split 0.5% to the partition and 2.5% to the top. Bumps are
        modelled as points on the M9 straps under each 16 µm pad, and M9 is
        sized from the first power figure.
-     - ``signoff run`` IR step at both levels in the first full pass: the
-       partition drops 0.334%; the top meets VDD and drops 5.97% on VSS, at
-       135 mW for the die, so M9 is still to be sized (``signoff/pending``).
+     - ``signoff run`` IR step at both levels. In ``clean-1`` the partition
+       drops 0.340% on VDD and 0.352% on VSS. The top's M9 is now sized
+       (1.6 µm straps every 27th of the partition pitch, fed from an array
+       of 16 µm bump pads at 30 x 25 µm pitch), and its drop in ``clean-1`` is tabled in the integration
+       note (Power). The first full pass dropped 5.97% on VSS at the top.
    * - m1
      - The fabric headroom was stated as 1.38. 51.2 Gb/s against 38.3 Gb/s
        is 1.34.
@@ -153,7 +159,10 @@ bench (``pcs_top_tb``).
      - The core is sized from the cell area after the scan swap, with
        127 x 64 µm as the first figure.
      - Utilization measured by the floorplan check script on the first
-       placed partition.
+       placed partition. The core is now sized from the scan netlist's cell
+       area times the routed growth of 1.040, and in ``clean-1`` the routed
+       partition reads 51.56% on a die of 11,057 µm², inside the locked
+       outline goal of 10,500 to 11,500 µm².
    * - R11
      - A bad verdict on a link packet rewound the receive buffer and also
        deleted the configuration read response written behind it, so the
@@ -196,4 +205,7 @@ bench (``pcs_top_tb``).
        synchronizer stages, under the 0.9 ns bound, and every internal reset
        net is an ordinary timed path (``signoff run --early``: constrained
        and exceptions pass at both levels). The four-state reset simulation
-       (``make reset-x``) passes at both levels.
+       (``make reset-x``) passes at both levels. The partition's own run
+       (``clean-1``) checks its reset synchronizer, and at the top the
+       crossing into each partition's reset pin is taken by an ``other``
+       entry with its written reason, so crossings pass at the top.

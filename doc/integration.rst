@@ -9,11 +9,13 @@ against the four PHYs and its fabric edge (north) towards the fabric. This note
 gives what the chip team needs to place, clock, reset, test and power the block.
 The ports and registers themselves are specified in *Interface of gemsbok-pcs*.
 
-The figures here are from the first full pass, the runs ``port-route-3``
-(``pcs_port``) and ``top-eco-1`` (``pcs_top``) of ``runs/runs.csv``. They will
-be replaced by those of the rebuild. ``pcs_port`` has SIGNOFF PASS on
-``port-route-3``. Nothing is signed off at ``pcs_top`` yet: its last whole run
-ended SIGNOFF OPEN, and the open items are listed at the end.
+The partition's figures here are from run ``clean-1``, the ``make signoff``
+run of commit 3be8c2f on a clean checkout, in which ``pcs_port`` has SIGNOFF
+PASS with 27 checks passed. The top's figures of the same run are still to be
+entered, and their table cells are marked as pending. Pin positions, scan
+chains and the top's M6 and M7 use are from the first full pass (runs
+``port-route-3`` and ``top-eco-1``, on the earlier outlines) and are named
+as such. The open items are listed at the end.
 
 Hand-off set
 ------------
@@ -83,20 +85,20 @@ pins on M7. The pins were placed on M5 and the tables give what was built.
      - Signal layers
      - Supply pins
    * - ``pcs_port``
-     - 144.72 x 73.44 µm
-     - 142.56 x 71.28 µm, 1.08 µm in from the die
+     - 147.312 x 75.060 µm
+     - 145.152 x 72.900 µm, 1.08 µm in from the die
      - M1 to M6
      - VDD and VSS on M8, horizontal
    * - ``pcs_top``
-     - 598.752 x 132.30 µm
-     - 596.592 x 130.14 µm, 1.08 µm in from the die
+     - 609.120 x 133.920 µm
+     - 606.960 x 131.760 µm, 1.08 µm in from the die
      - M1 to M7
      - VDD and VSS on M9, vertical
 
 Partition
 ~~~~~~~~~
 
-.. list-table:: Pins of ``pcs_port`` (x from the partition's west edge)
+.. list-table:: Pins of ``pcs_port`` (x from the partition's west edge, ``port-route-3``, earlier outline)
    :header-rows: 1
 
    * - Edge
@@ -127,13 +129,14 @@ Partition
 The abstract blocks M1 to M5 and M8 over the whole outline, apart from the
 pins. M6 is blocked in bands between the reserved tracks. Every third M6 track
 of the partition, counted from its first track at y = 0.016 µm, is reserved
-for the top. That is a track every 0.192 µm, 383 tracks in all. Each band
+for the top. That is a track every 0.192 µm (383 tracks on the outline of
+``port-route-3``). Each band
 stops 0.048 µm (half a wire and one spacing) from a reserved track's centre,
 so a top wire on the track sees its own spacing to the band. Inside the
 partition the reserved tracks carry a routing blockage, and the power grid's
 M6 pads sit between them. M7 is open except for the power via pads, which the
-abstract carries as 11,448 obstructions (5,724 via stacks, each with a
-0.032 x 0.032 µm and a 0.032 x 0.054 µm pad).
+abstract carries as obstructions (on ``port-route-3``, 11,448 of them from
+5,724 via stacks, each with a 0.032 x 0.032 µm and a 0.032 x 0.054 µm pad).
 
 ``scripts/check_partition_lef.py`` holds the abstract to the database it was
 written from. It fails on any M6 shape that comes within 0.048 µm of a
@@ -143,7 +146,7 @@ that the abstract leaves open. On ``port-route-3`` it passes with 383 reserved
 tracks and 11,448 pads. ``make check-partition-lef-bad`` plants one fault of
 each kind and expects each to fail.
 
-The supply pins are M8 straps 80 nm wide from x = 1.08 to 143.64 µm, in
+The supply pins are M8 straps 80 nm wide from x = 1.08 to 146.232 µm, in
 bundles of four straps 0.192 µm apart, each strap in the gap between two
 reserved M6 tracks. VDD bundles repeat every 5.376 µm and the VSS bundles lie
 halfway between them (56 VDD and 52 VSS straps).
@@ -161,21 +164,21 @@ Top
    * - ``u_port0`` to ``u_port3``
      - ``pcs_port``
      - ``R0``
-     - x = 2.160, 152.064, 301.968 and 451.872, y = 6.912
+     - x = 2.160 + 152.496 N (2.160, 154.656, 307.152 and 459.648), y = 6.912
    * - ``u_transportN/u_rx_buffer``
      - ``fakeregfile_128x64``
      - ``R0``
-     - 64.005 + 149.904 N, 86.976
+     - x = 65.301 + 152.496 N, y = 88.560 (lower left)
    * - ``u_transportN/u_tx_buffer``
      - ``fakeregfile_128x64``
      - ``MY``
-     - 76.693 + 149.904 N, 86.976
+     - x = 77.989 + 152.496 N, y = 88.560 (lower left of the mirrored macro)
 
 The channels between the partitions are 5.184 µm wide. The partitions sit at
 a multiple of the M6 pitch (6.912 µm is 108 pitches), so their reserved tracks
 are tracks of the top's own M6 grid.
 
-.. list-table:: Pins of ``pcs_top`` (x from the die's west edge)
+.. list-table:: Pins of ``pcs_top`` (x from the die's west edge, ``top-eco-1``, earlier outline)
    :header-rows: 1
 
    * - Edge
@@ -221,57 +224,54 @@ registers of its own level, so the chip must drive each clock pin earlier
 than the registers outside the block by the block's insertion delay at that
 corner.
 
-.. list-table:: Insertion delay of ``pcs_top`` (mean of early and late arrival at its own registers, sign-off run of ``top-eco-1``)
+.. list-table:: Insertion delay of ``pcs_top`` (mean of early and late arrival at its own registers, run ``clean-1``)
    :header-rows: 1
 
    * - Clock
-     - slow
-     - typical
-     - fast
+     - slow, typical, fast
    * - ``pcs_clk``
-     - 528.8 ps
-     - 404.1 ps
-     - 331.3 ps
+     - 478.6 ps, 375.7 ps, 315.5 ps (mean over the top's own registers)
    * - ``fab_clk``
-     - 248.3 ps
-     - 200.5 ps
-     - 174.4 ps
+     - 233.6 ps, 185.6 ps, 159.1 ps
 
-For ``pcs_clk`` at the slow corner the PHY's registers must therefore see the
-edge 528.8 ps after the clock at ``pcs_top``'s pin, so that the 390 ps
-budgets of the PHY ports hold as written. In the same run the skew of
-``pcs_clk`` over the top's own registers is 75.0 ps, and the clock slew misses
-its 60 ps limit on one leaf (see the open items).
+The PHY's registers must see the ``pcs_clk`` edge that long after the clock
+at ``pcs_top``'s pin, so that the 390 ps budgets of the PHY ports hold as
+written. In the development build ``pcs_clk`` reaches the top's registers at
+491.7 ps at the slow corner, and the skew of ``fab_clk`` is 121.9 ps, with
+the fabric input registers (``u_transportN/u_tx_buffer/in_data``) latest.
+That skew is a known weakness of the top's tree.
 
 Inside the top, each partition's clock pin is driven earlier than the top's
 own registers by the partition's insertion delay, so that registers of both
-levels see the edge together. The partition's views are written one corner a
-session, each with that corner's delay beside it.
+levels see the edge together. The pins are fed by a trunk from the port (a
+BUFx24 at the port for each half of the die), and the top's own tree hangs
+off that buffer through a delay chain of BUFx4 stages, 6 of them in the
+development build. There the partition pins see the edge at 155.7 to
+163.6 ps at the slow corner, 328.1 to 336.0 ps before the top's registers.
+The partition's views are written one corner a session, each with that
+corner's delay beside it.
 
 .. list-table:: Partition clock pin, wanted and measured
    :header-rows: 1
 
    * - Corner
-     - Partition insertion delay (``port-route-3``)
-     - Pin earlier than the top's registers (``top-eco-1``)
-     - Partition port registers against the top's (``top-eco-1``)
+     - Partition insertion delay (``clean-1``)
+     - Partition port registers against the top's (``make flat-timing``, ``clean-1``)
    * - slow
-     - 324.9 ps
-     - 342.2 to 343.3 ps (pins 185.5 to 186.6 ps, top 528.8 ps)
-     - +22.0 to +24.0 ps
+     - 296.1 ps
+     - -13.4 to -0.6 ps
    * - typical
-     - 242.2 ps
-     - not measured
-     - not measured
+     - 222.1 ps
+     - not timed flat
    * - fast
-     - 196.4 ps
-     - 193.6 to 194.7 ps (pins 136.6 to 137.7 ps, top 331.3 ps)
-     - +37.9 to +39.2 ps
+     - 181.1 ps
+     - -0.9 to +9.5 ps
 
-The insertion delays are the mean arrival over all the partition's registers,
-while the last column is from ``make flat-timing`` on the port registers
-alone, which are clocked later than that mean. A chip that places
-``pcs_port`` on its own must drive its clock pin early by the second column.
+The insertion delays are the mean arrival over all the partition's
+registers, from its timing views. In ``clean-1`` the partition's clock skew
+is 36.7 ps, and its worst clock slew is 22.9 ps at the typical corner. A chip
+that places ``pcs_port`` on its own must drive its clock pin early by the
+second column.
 
 Port budgets
 ------------
@@ -368,7 +368,9 @@ Resets
 Each domain has an active-low reset pin, asserted asynchronously. Inside the
 block it goes through a synchronizer on its own clock, and every flop has a
 synchronous reset from it. ``pcs_top`` routes ``pcs_rst_n`` unchanged to the
-four partitions, which synchronize it separately.
+four partitions, which synchronize it separately. The partition's own run
+checks its synchronizer, so at the top the crossing into each partition's
+reset pin is taken by an ``other`` entry with its written reason.
 
 .. list-table:: Minimum assertion (interface document, Clocks and resets)
    :header-rows: 1
@@ -430,7 +432,7 @@ All flops are scan flops (``SDFH``), stitched after placement in placement
 order. No chain mixes clocks, and the only flops left off the chains are the
 first stages of the synchronizers. ``scan_en`` opens every clock gate.
 
-.. list-table:: Chains (``make port-scan``, ``make top-scan`` on ``port-route-3`` and ``top-eco-1``)
+.. list-table:: Chains (``make port-scan``, ``make top-scan`` on ``port-route-3`` and ``top-eco-1``, first full pass)
    :header-rows: 1
 
    * - Chains (``scan_in`` and ``scan_out`` bits)
@@ -479,34 +481,35 @@ Power
 -----
 
 The block has two supplies, VDD and VSS, with no power domains. At the top
-they are the M9 straps (1.6 µm wide, a VDD and VSS pair every 10.8 µm), which
-also connect to each partition's M8 straps. The 3% static drop allowed per
-rail is shared between the levels, 0.5% to the partition and 2.5% to the top.
+they are M9 straps 1.6 µm wide, one of each rail every 5.648 µm (a 27th of
+the 152.496 µm partition pitch), with a VDD and a VSS strap either side of
+each partition's vertical centre line. They connect to each partition's M8
+straps. Over the top's own rows the grid also has 0.544 µm M8 straps. The 3%
+static drop allowed per rail is shared between the levels, 0.5% to the
+partition and 2.5% to the top.
 
 The drop at the top is computed with the chip's bumps as the sources. Each
-bump pad is modelled as points on every M9 strap of its rail that runs under
-it. ``scripts/bump_sources.py`` writes the points into the top's sign-off
-configuration. The array is being redesigned, so the table below gives the
-array of the current run and is to be replaced, with the drop figures, by the
-one of the rebuild.
+bump pad is modelled as points on every M9 strap of its rail that lies wholly
+under it. ``scripts/bump_sources.py`` writes the points into the top's
+sign-off configuration from the routed database.
 
-.. list-table:: Feed points of ``top-eco-1`` (pads 16 µm across, 50 µm pitch per rail)
+.. list-table:: Bump pads (centres from the die's lower left corner)
    :header-rows: 1
 
-   * - Rail
-     - Pads (columns x rows)
-     - Pad centres (µm)
-     - Feed points on M9
-   * - VDD
-     - 36 (12 x 3)
-     - x = 24.376 + 50 i, y = 16.15, 66.15, 116.15
-     - 54
-   * - VSS
-     - 24 (12 x 2)
-     - x = 36.876 + 50 i, y = 53.65, 103.65
-     - 34
+   * - Item
+     - Value
+   * - pads
+     - 16 x 16 µm, 20 columns by 5 rows, centred on the die
+   * - pitch
+     - 30 µm in x, 25 µm in y
+   * - centres
+     - x = 19.56 + 30 i µm (i = 0 to 19), y = 16.96 + 25 j µm (j = 0 to 4)
+   * - rail
+     - VDD where i + j is even, VSS where it is odd, 50 pads each
+   * - feed points on M9
+     - 625 per rail
 
-.. list-table:: Power and static drop (estimates, the register files have typical-only views)
+.. list-table:: Power and static drop, run ``clean-1`` (estimates, the register files have typical-only views)
    :header-rows: 1
 
    * - Level
@@ -514,23 +517,16 @@ one of the rebuild.
      - VDD drop
      - VSS drop
      - Limit
-     - Run
    * - ``pcs_port``
-     - 27.0 mW
-     - 0.334% (2.34 mV)
-     - 0.310% (2.17 mV)
+     - 26.83 mW (6.77 mW clock)
+     - 0.340% (2.38 mV)
+     - 0.352% (2.46 mV)
      - 0.5%
-     - ``port-route-3``
    * - ``pcs_top``, whole die
-     - 135.8 mW
-     - 2.49% (17.4 mV)
-     - **5.97% (41.8 mV)** at ``u_port0``
+     - 134.3 mW (4.13 mW clock)
+     - 1.47% (10.3 mV)
+     - 1.22% (8.5 mV)
      - 2.5%
-     - ``top-eco-1``
-
-The plan assumed 75 mW for the die. The VSS rail has fewer feed points than
-VDD and misses its share, and M9 has not yet been sized from the measured
-power.
 
 Register bus and configuration packets
 --------------------------------------
@@ -572,31 +568,20 @@ What is open
    * - Item
      - Figure
      - Run
-   * - clock trunks off their layers
-     - 258.23 µm off M5 and M6 (pcs_port), 918.59 µm off M6 and M7 (pcs_top,
-       mostly on the partition clock trunk)
-     - ``make handoff`` on ``port-route-3``, ``top-eco-1``
-   * - cell padding in the partition
-     - 3 cells closer than one site, left by the slew ECO
-     - ``make handoff`` on ``port-route-3``
-   * - partition utilization
-     - 54.75% against 52%
-     - ``port-route-3``
-   * - VSS drop at the top
-     - 5.97% against 2.5%
-     - ``top-eco-1``
-   * - clock slew at the top
-     - 93.9 ps on 12 register clock pins of one leaf, limit 60 ps
-     - ``top-eco-1``
-   * - DRC of the top's power grid
-     - M6.W.2 (760 markers), V8.AUX.1 (14 markers)
-     - ``top-eco-1``
-   * - flat hold
-     - -1.6 ps at the fast corner on 8 endpoints inside the partitions
-     - ``make flat-timing`` on ``port-route-3``, ``top-eco-1``
-   * - reset pin into the partitions
-     - not followed by the sign-off command's reset check
-     - ``top-eco-1``
+   * - clock trunks off their layers, ``pcs_port``
+     - 199.4 µm off M5 and M6 on 60 of 63 trunk nets, outside the via-stack
+       allowance (0.037 µm on M2 and M3, 0.083 µm on M4)
+     - project rule check on ``clean-1``
+   * - clock trunks off their layers, ``pcs_top``
+     - 221.8 µm off M6 and M7 on 35 of 36 trunk nets, outside the via-stack allowance
+     - project rule check on ``clean-1``
+   * - ``pcs_top`` sign-off (static drop, clock slew, power-grid DRC, flat
+       hold)
+     - static drop and power-grid DRC pass; hold -7.8 ps at FF on 36 paths into the packet buffers' write data, clock slew 125.5 ps on 148 pins; flat timing fails on the same hold paths
+     - ``clean-1``
+   * - ``fab_clk`` skew at the top
+     - 121.9 ps, fabric input registers latest
+     - development build
    * - top pins on M5
      - the specification asks for M7
      - ``top-eco-1``
@@ -604,6 +589,7 @@ What is open
      - not written
      -
 
-The top was synthesized before the partition's views were written again after
-the partition's slew ECO, so its netlist was mapped against the earlier copy.
-Its own sign-off run read the views that are handed off.
+Because the trunk rule counts violations at the partition, ``make handoff``
+fails while it stays open, although it still writes every file it can. The
+rule check of ``clean-1`` counts no padding violation and no partition shape
+on a reserved M6 track, and gives the partition's SLVT share as 30.35%.

@@ -801,11 +801,24 @@ The 52% holds for the routed partition, so the scan netlist's cells are scaled
 by the growth that the clock tree, hold repair and resizing added on the last
 routed run. The first routed run grew 4,802 µm² of synthesized cells to
 5,096 µm² with taps (6.1%), about 100 µm² of it hold buffers on shift paths
-that the mode-split repair no longer inserts, so the scale is 1.040. At
-4,807 µm² of scan netlist cells this gives a core of 145.152 x 72.900 µm and a
-die of 147.312 x 75.060 µm (11,057 µm², inside the outline's 10,500 to
-11,500 µm²). The routed partition reads 51.54% (4,952 µm² of cells, 34 µm² of
-taps and 468 µm² of register files, run port-route-4).
+that the mode-split repair no longer inserts, so the scale is 1.040
+(``PORT_ROUTED_GROWTH`` in the Makefile, applied by
+``flow/scripts/size_core.tcl``). At 4,807 µm² of scan netlist cells this gives
+a core of 145.152 x 72.900 µm, 1.08 µm in from a die of 147.312 x 75.060 µm
+(11,057 µm², inside the locked outline's 10,500 to 11,500 µm²).
+
+In run ``clean-1`` the partition has 34,848 cells after synthesis and 35,560
+placed. Routed, it reads 51.56% (4,953.6 µm² of cells, 34.0 µm² of taps and
+468.2 µm² of register files, with padding, fill and decap not counted).
+
+Hold is repaired by mode (``flow/scripts/repair_modes.tcl``). The flow's main
+repair sets aside hold from registers to scan inputs, with a 15 ps margin on
+the rest, and then all hold is repaired at ``SHIFT_HOLD_SLACK_MARGIN`` (5 ps
+in the partition, 10 ps at the top). The scan input ports keep the full
+margin. The partition's routed database carries 1,018 hold buffers before the
+ECO, against 2,743 in the previous pass. The ECO
+then repairs hold under 5 ps on the routed database (15 buffers in
+``clean-1``) and one slew net.
 
 Lane 0 occupies the west half and lane 1 the east half. In each half the
 receive column sits beside the transmit column, from the PHY pins at the south
@@ -837,8 +850,9 @@ carries as obstructions.
 Top
 ~~~
 
-The four partitions sit in a row along the south edge, all ``R0``, with 10 µm
-channels and a 5 µm strip south of them for the PHY port buffers. Each
+The four partitions sit in a row along the south edge, all ``R0``, at
+x = 2.16 + 152.496 n µm and y = 6.912 µm, with 5.184 µm channels and the
+strip south of them for the PHY port buffers. Each
 port's column above its partition holds its framing, its two
 ``fakeregfile_128x64`` (8.36 x 33.6 µm) and its configuration path, with the
 fabric pins on the north edge directly above. The receive buffer is west of
@@ -847,14 +861,18 @@ the column's centre line (``MY``) and the transmit buffer east of it
 south of the column, near the partition's transport pins, and the
 ``fab_clk`` logic in the north, near the fabric pins.
 
-The die is about 540 x 110 µm. Its width is four partitions and three
-channels (4 x 127 + 3 x 10 = 538 µm) with a margin. Its height is the PHY
-strip (5 µm), the partitions (64 µm), and about 41 µm for the columns, which
-is a buffer macro with its halo and the fabric pin buffers. The top's own
-12,000 cells (about 1,800 µm²) and its eight macros (2,247 µm²) use about 15%
-of the area left beside the partitions, which leaves the channels and the
-north-edge strip free for the clock trunk and the 64-bit buses. Top pins are
-on M7 and top signals route on M1 to M7.
+The plan's first figure for the die was about 540 x 110 µm, from the first
+partition outline. With the partition at 147.312 x 75.060 µm the die is
+609.120 x 133.920 µm (81,573 µm², against a goal of at most 85,000 µm²), with
+a core of 606.960 x 131.760 µm. Its width is four partitions at a pitch of
+152.496 µm (the partition and one 5.184 µm channel) less one channel, and
+2.16 µm at each side. Its height is the 6.912 µm south strip, the partitions
+(75.060 µm), and 51.948 µm for the columns, which is a buffer macro with its
+halo and the fabric pin buffers. The plan's 12,000 top cells (about
+1,800 µm²) and the eight macros (2,247 µm²) use about 11% of the area left
+beside the partitions, which leaves the channels and the north-edge strip
+free for the clock trunk and the 64-bit buses. Top pins are on M7 and top
+signals route on M1 to M7.
 
 Clock structure
 ---------------
@@ -863,23 +881,65 @@ In each partition, the clock pin is at the centre of the north edge. The tree
 branches from there to the lane clusters, with the lane and decoder gates at
 the roots of their subtrees. Trunk nets route on M5 and M6. The register
 files' clock pins get leaf buffers of their own beside the register tree's
-leaves, so that they are clocked with the registers around them. The
-insertion delay from the pin to the registers is about 325 ps at the slow
-corner and 196 ps at the fast corner.
+leaves, so that they are clocked with the registers around them.
+
+The tree is built with ``-apply_ndr none``. The double-width rule on the root
+nets did not fit between the reserved M6 tracks, so the router put those
+trunks on M4, and the ungated register branch arrived 40 ps late.
+Without the rule that branch is level with lane 0 at the slow corner.
+
+.. list-table:: Partition clock, run ``clean-1`` (mean arrival at the registers, from the timing views)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay
+     - Previous pass
+   * - slow
+     - 296.1 ps
+     - about 325 ps
+   * - typical
+     - 222.1 ps
+     -
+   * - fast
+     - 181.1 ps
+     - about 196 ps
+
+The skew is 36.7 ps, and the worst clock slew is 22.9 ps at the typical
+corner.
 
 At the top, ``pcs_clk`` enters at the south edge in the channel between
 ``u_port1`` and ``u_port2``. ``fab_clk`` enters at the middle of the north edge.
-Trunk nets route on M6 and M7.
+Trunk nets route on M6 and M7. The leaf clusters are at most 30 µm across
+(``-sink_clustering_max_diameter 30`` in ``CTS_ARGS``), because one leaf of
+the stock clustering took registers 156 µm apart and reached 93.9 ps of slew.
+No rule is applied to the root nets at this level either.
 
 The partition's timing views are written one corner per session, each with
 the partition's insertion delay at that corner beside it. The top's tree must
 drive each partition's clock pin earlier than the top's own registers by that
 delay, so that the registers of both levels see the clock edge at the same
 time. The top's own tree is shorter than the partition's, so the partition
-pins get a trunk of their own from the port, and a chain of buffers at the
-root of the top's own tree delays its registers until they see the clock
-after the pins by the partition's insertion delay at the slow corner. Flat
-timing across both levels checks the result at both corners.
+pins get a trunk of their own from the port, with a BUFx24 at the port for
+each half of the die. The top's own tree hangs off that trunk buffer through
+a chain of BUFx4 stages, so the port wire and the buffer are common to both
+trees, and the chain delays the top's registers until they see the clock
+after the partition pins by the partition's insertion delay at the slow
+corner. Flat timing across both levels checks the result at both corners.
+
+In the development build the chain has 6 stages, against 11 in the previous
+pass. There ``pcs_clk`` reaches the top's registers at
+491.7 ps at the slow corner and the partition clock pins at 155.7 to
+163.6 ps. The skew of ``fab_clk`` is 121.9 ps in that build, with the fabric
+input registers (``u_transportN/u_tx_buffer/in_data``) clocked latest. This
+is a known weakness of the top's tree.
+
+.. list-table:: Top clock, run ``clean-1`` (slow corner)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``pcs_clk`` insertion delay to the top's registers
+     - 511.8 ps mean, 481.3 to 541.4 ps
 
 Port budgets
 ------------
@@ -936,9 +996,9 @@ and wire only add delay, and hold is met at the fast corner on that basis.
 The constraints state every port delay against the mean clock arrival at
 the partition's registers. Before clock tree synthesis the clock is ideal and
 these budgets apply as they are. Afterwards the arrival is the partition's
-measured insertion delay at each corner. With 325 ps at the slow corner, for example, a
-PHY input arrives 430 ps after the register clock, which is 755 ps after the
-clock at the partition's pin.
+measured insertion delay at each corner. With 296.1 ps at the slow corner
+(run ``clean-1``), for example, a PHY input arrives 430 ps after the register
+clock, which is 726.1 ps after the clock at the partition's pin.
 Without this, a PHY output path could pass the partition with 530 ps while the
 top left it about 320 ps (design review, R8).
 
@@ -958,10 +1018,12 @@ V8 cuts onto the partitions' pins, so the reserved M6 tracks stay open.
 The 3% static drop per rail is shared out between the levels because their
 drops add. The partition gets 0.5% and the top 2.5%. The plan estimated
 about 75 mW for the die (28 mW of it in the SRAMs at 1.5 mW per 64x64 and
-2 mW per 128x64). The first routed partition draws 27.0 mW on the workload
-run and drops 0.334% with M5 straps every 2.7 µm. The die draws 135.8 mW,
-of which 108.0 mW is in the four partitions and 16.1 mW in the packet
-buffers.
+2 mW per 128x64). In run ``clean-1`` the partition draws 26.83 mW on the
+workload run, 6.77 mW of it in the clock tree, and drops 0.340% on VDD and
+0.352% on VSS with M5 straps every 2.7 µm. The first full pass
+(``top-eco-1``) measured 135.8 mW for the die, of which 108.0 mW was in the
+four partitions and 16.1 mW in the packet buffers. The power figures are
+estimates, since the register files have typical-only views.
 
 The kit's register-file Liberty views carry placeholder power tables of
 several milliwatts. For the analysis the register files' power is the
@@ -987,48 +1049,54 @@ column, so both rails have the same count and spacing everywhere on the die.
    * - pitch
      - 30 µm in x, 25 µm in y
    * - centres
-     - x = 14.376 + 30 i µm (i = 0 to 19), y = 16.15 + 25 j µm (j = 0 to 4)
+     - x = 19.56 + 30 i µm (i = 0 to 19), y = 16.96 + 25 j µm (j = 0 to 4)
    * - rail
      - VDD where i + j is even, VSS where it is odd
    * - count
      - 50 VDD, 50 VSS
 
 Each rail thus has a pad every 60 µm along a row and every 50 µm along a
-column. The partition pitch (149.904 µm) is close to five columns, so columns
-2, 7, 12 and 17 lie on the partitions' vertical centre lines, within
-0.15 µm. On those columns ``u_port0`` and ``u_port2`` have VDD pads in rows
+column. The partition pitch (152.496 µm) is close to five columns, so columns
+2, 7, 12 and 17 lie nearest the partitions' vertical centre lines, 3.744 µm
+off for ``u_port0`` and ``u_port3`` and 1.248 µm off for ``u_port1`` and
+``u_port2``. On those columns ``u_port0`` and ``u_port2`` have VDD pads in rows
 0, 2 and 4 and VSS pads in rows 1 and 3, and ``u_port1`` and ``u_port3`` the
 reverse.
 
 For the analysis each pad feeds every M9 strap of its rail that lies wholly
 under it, at five points 3.2 µm apart along the strap, which cover most of
 the pad's length. A pad covers two or three straps of its rail, which
-gives 650 feed points per rail. ``scripts/bump_sources.py`` writes them into
+gives 625 feed points per rail on the die of 609.120 x 133.920 µm. ``scripts/bump_sources.py`` writes them into
 the top's sign-off configuration from the routed database.
 
 Grid sizes
 ~~~~~~~~~~
 
 We size the top for 2.0% (14 mV) per rail, which leaves margin under its
-2.5%. At 0.7 V the die draws 194 mA per rail and each partition 38.6 mA. The
+2.5%. At 0.7 V the die's 135.8 mW of the first full pass is 194 mA per rail,
+and the partition's 26.83 mW of ``clean-1`` is 38.3 mA. The
 analysis sees a partition as one node joined to the middle of each of its
 M8 pins, 52 for VSS and 56 for VDD, 80 nm wide and 5.0 Ω/µm at 0.401 Ω per
 square. A partition's current therefore leaves the M9 straps next to its
 vertical centre line and runs along its pins to their middle. The grid is
 sized for that path.
 
-* M9 straps are 1.6 µm wide (0.25 Ω/µm), and each rail has one every
-  5.552 µm, a 27th of the partition pitch, so every partition sees the same
-  straps. A VDD and a VSS strap stand 1.388 µm either side of each
-  partition's centre line. The 1.176 µm between neighbouring straps is above
-  the 1.0 µm that M9 needs beside straps wider than 1 µm.
+* M9 straps are 1.6 µm wide (0.25 Ω/µm), and each rail has one every 27th
+  of the partition pitch, so every partition sees the same straps. The grid
+  script derives the pitch from the placed partitions. At the partition
+  pitch of 152.496 µm it is 5.648 µm (5.552 µm at the earlier 149.904 µm).
+  A VDD and a VSS strap stand a quarter pitch (1.412 µm) either side of each
+  partition's centre line. The 1.224 µm between neighbouring straps is above
+  the 1.0 µm that M9 needs beside straps wider than 1 µm, and the script
+  stops when it is not.
 * Each crossing of an M9 strap with a partition pin holds 14 V8 cuts at a
-  pitch of 0.114 µm, 0.45 Ω. The outer cut beside the centre line is 0.65 µm
+  pitch of 0.114 µm, 0.45 Ω. The outer cut beside the centre line is 0.67 µm
   of pin from the middle, so the pins of a rail, each carrying about 0.7 mA,
   drop 2.0 mV in the pins and 0.3 mV in the cuts.
-* The pads on the centre column feed those straps every 50 µm per rail, so
-  no pin lies more than 25 µm of strap from a pad of its rail. That part
-  adds about 4 mV.
+* The pads of the column nearest each centre line cover both of its straps,
+  since they are at most 3.744 µm off it. They feed those straps every
+  50 µm per rail, so no pin lies more than 25 µm of strap from a pad of its
+  rail. That part adds about 4 mV.
 
 The top's M8 straps are 0.544 µm wide, a VDD and a VSS strap in each
 5.4 µm. Every M5 to M8 via stack leaves a pad of the strap's width on M6 and
@@ -1038,24 +1106,25 @@ keeps the top's grid 1.08 µm off their sides. Otherwise the 1.08 µm strips
 between the outer partitions and the core edge hold short M8 straps that
 pdngen can reach only with a narrow M9 strap, whose V8 cuts overhang it.
 
-.. list-table:: Static drop with this grid, run of ``runs/top_power_grid.rst`` (estimates, typical-only SRAM views)
+.. list-table:: Partition power and static drop, run ``clean-1`` (estimates, typical-only SRAM views)
    :header-rows: 1
 
-   * - Rail
-     - Worst
-     - Where
-     - Partitions
-   * - VDD
-     - 1.70% (11.9 mV)
-     - clock buffer beside the ``u_transport3`` packet buffers
-     - 4.4 and 6.4 mV
-   * - VSS
-     - 1.31% (9.2 mV)
-     - clock buffer beside the ``u_transport1`` packet buffers
-     - 4.2 and 6.6 mV
+   * - Level
+     - Power, workload run
+     - VDD drop
+     - VSS drop
+     - Limit
+   * - ``pcs_port``
+     - 26.83 mW
+     - 0.340%
+     - 0.352%
+     - 0.5%
 
-The worst pins are BUFx24 clock buffers, whose current an M1 rail carries
-between two M5 straps. The grid above them drops about 2 mV.
+The top's drop in run ``clean-1`` is given under `Sizes and margins`_.
+On the earlier die (the run of ``runs/top_power_grid.rst``, 5.552 µm M9
+pitch) the worst pins were BUFx24 clock buffers beside the packet buffers,
+whose current an M1 rail carries between two M5 straps, and the grid above
+them dropped about 2 mV.
 
 Manufacturability rules
 -----------------------
@@ -1128,14 +1197,18 @@ Sizes and margins
      - about 241 ns
      - about 274 ns
    * - partition core
-     - 4,218 µm² at 52%
-     - 127 x 64 µm (first figure)
+     - 4,807 µm² of scan netlist cells times 1.040, and 468 µm² of register
+       files, at 52%
+     - 145.152 x 72.900 µm, 51.56% routed (``clean-1``)
    * - cells
      - 25,000 (partition), 12,000 (top)
-     - ceilings at twice these
-   * - IR drop
-     - 0.33% (partition), 1.70% (top)
-     - 0.5%, 2.5%
+     - ceilings at twice these (35,560 placed in the partition, ``clean-1``)
+   * - IR drop, partition (``clean-1``)
+     - 0.340% VDD, 0.352% VSS
+     - 0.5%
+   * - IR drop, top (``clean-1``)
+     - 1.47% VDD, 1.22% VSS
+     - 2.5%
 
 The receive buffer holds the uncommitted words of at most two pairs (92
 words) plus the words that the fabric has not yet read. When the fabric reads
