@@ -16,3 +16,6 @@ port-route-3,pcs_port,GDS after slew ECO; SIGNOFF PASS,96.6,0,1.8,0,0,5062.4,369
 top-route-1,pcs_top,GDS; whole sign-off FAIL (hold; slew; IR VSS; DRC),93.2,0,-66.9,0,0,3514.7,26657,62.37,top_first_full_run.rst
 top-eco-1,pcs_top,GDS after hold ECO; whole sign-off OPEN (clock slew; IR VSS; DRC; reset crossing tool row),93.7,0,4.3,0,0,3739.2,29729,62.66,top_first_full_run.rst
 top-grid-1,pcs_top,grid rebuilt on the routed top-eco-1 database; ir only (VDD 1.70%; VSS 1.31%); grid DRC M4 and up,,,,,,,,,top_power_grid.rst
+port-route-4,pcs_port,GDS at the outline; hold by mode; whole sign-off FAIL (hold -0.007 ps FF on scan_in[5]; record),89.9,0,0.0,0,0,4952.0,35539,51.54,port_closure.rst
+clean-1,pcs_port,make signoff from a clean clone; SIGNOFF PASS,82.9,0,5.2,0,0,4953.6,35560,51.56,signoff_run.rst
+clean-1,pcs_top,make signoff from a clean clone; SIGNOFF FAIL (hold -7.8 ps FF; clock slew 125.5 ps),91.9,0,-7.8,0,0,3623.6,28268,62.84,signoff_run.rst
