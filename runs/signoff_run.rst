@@ -122,5 +122,16 @@ sign-off's DRC, LVS and routing checks pass on the top as the ECO left it,
 so that stage was not kept.
 
 The two open sign-off items and the trunk rules stand in ``signoff/pending``.
-What was not run: ``signoff run --release`` at either level (the top does not
-pass), and ``make handoff`` from this clone.
+``make handoff`` in the same clone afterwards wrote every view and report into
+``build/handoff`` and failed, as it must, on the trunk rule alone:
+
+.. code-block:: text
+
+   partition_geometry   PASS  pcs_port: 363293 shapes of its own, 505163 cell instances, extent 147.312 x 75.060 um
+   partition_instances  PASS  4 of pcs_port in pcs_top against 4 in the netlist
+   clock_trunk_layers   trunk wire of pcs_clk off M5-M6 (um)              199.40      0  FAIL
+   clock_trunk_layers   trunk wire of pcs_clk and fab_clk off M6-M7 (um)  221.80      0  FAIL
+   HANDOFF FAIL: pcs_port:clock_trunk_layers pcs_top:clock_trunk_layers
+
+Not run: ``signoff run --release`` at either level, since the top does not
+pass, so release 1.0 is not cut.
