@@ -106,3 +106,110 @@ At the via-stack allowance the top read 968 um off M6-M7 in ``top-eco-1``,
 partitions' clock nets M3 to M5 guides, since their pins are on the
 partitions' M5. The development build read 505 um on 36 of 38 trunk nets,
 with ``clknet_3_0_0_pcs_clk`` the worst (119 um on M4).
+
+Clock leaves: the cluster diameter
+----------------------------------
+
+Sign-off of ``clean-1`` read 125.5 ps of clock slew at TT on 148 register
+clock pins (limit 60), worst on
+``u_transport2/u_rx_framing/write_pointer[1]$_SDFF_PP0_/CLK``. Its leaf,
+``clknet_leaf_27_pcs_clk``, drove 30 registers 200.3 um apart in x and 3.8 um
+in y. The tree step's log shows why the 30 um limit of ``CTS_ARGS`` did not
+hold:
+
+.. code-block:: text
+
+   [INFO CTS-0029]  Register sinks will be clustered in groups of up to 20 and with maximum cluster diameter of 30.0 um.
+   [INFO CTS-0204] A clustering solution was found from clustering size of 30 and clustering diameter of 30.
+   [INFO CTS-0016]     Fanout distribution for the current clock = 7:2, 9:2, 10:1, 11:2, 12:1, 28:1, 30:75..
+
+Given a diameter alone, the tree builder tries cluster sizes of 10, 20 and 30
+and keeps one (here 30). Its clustering (``SinkClustering::normalizePoints``
+in the OpenROAD source) scales the sinks' x and y each to the span of the sink
+region and divides the diameter by the shorter span, so on this die, whose
+registers lie in strips about nine times wider than they are high, a
+diameter of 30 allows several hundred um in x. The leaf limit is now given as
+a cluster size and a diameter in those units.
+
+Each trial below ran the flow's clock-tree step (``do-4_1_cts``, four threads)
+on ``clean-1``'s placed top with only ``CTS_ARGS`` changed. Spans are of the
+leaf nets' sink cells; hold is read at FF on placement estimates with the SDC
+read again after the step, so that the port budgets count from the new tree's
+mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - leaf clusters (pcs_clk + fab_clk)
+     - widest leaf (x by y, um)
+     - leaves over 60 um half-perimeter
+     - FF hold after the step
+   * - diameter 30 (clean-1)
+     - 76 + 48
+     - 200.3 by 3.8
+     - 33
+     - -64.2 ps, 541 endpoints
+   * - size 20, diameter 30
+     - 114 + 71
+     - 148.4 by 4.6
+     - 22
+     -
+   * - size 20, diameter 8
+     - 119 + 77
+     - 76.5 by 3.5
+     - 11
+     -
+   * - size 12, diameter 8
+     - 193 + 123
+     - 76.5 by 3.8
+     - 9
+     -
+   * - size 20, diameter 4
+     - 138 + 92
+     - 53.6 by 3.0
+     - 2
+     -
+   * - **size 20, diameter 5 (kept)**
+     - 122 + 86
+     - 57.8 by 1.6
+     - 2
+     - -43.5 ps, 398 endpoints
+   * - size 16, diameter 3
+     - 188 + 124
+     - 43.3 by 0.8
+     - 0
+     -
+   * - diameter 5 and ``-num_static_layers 4``
+     - 122 + 86
+     -
+     -
+     - -73.9 ps, 466 endpoints
+   * - diameter 5 and ``-distance_between_buffers 60``
+     - 122 + 86
+     -
+     -
+     - -46.2 ps, 464 endpoints
+
+Size 20 with diameter 5 keeps the leaf count near the old one's 1.7 times and
+the leaves to about 58 um; diameter 3 halves the widest leaf again for 50%
+more leaf buffers (BUFx24 each). More static levels or buffers along the
+branches made the fabric clock's skew worse, not better: the last branch
+level still fans out to 10 to 13 leaf buffers over about 100 um
+(``clknet_3_7_1_fab_clk``: 109 um), which is the larger part of the fabric
+registers' remaining skew.
+
+A second try at the reference register, reading the SDC again at the global
+route stage before repair, crashed the global route step (signal 11 in
+``sta::ArrivalVisitor::enqueueRefPinInputDelays``) and was taken out.
+
+The ECO in rounds
+-----------------
+
+In ``clean-1`` the top's ECO repaired hold at 10 ps on its parasitics, then
+its route stopped on DRT-1231 and every net, the clock nets too, was routed
+again, which left -7.8 ps at FF on 36 packet buffer write data pins at
+sign-off. ``eco_slew.tcl`` now keeps the clock nets' wires when it routes the
+signal nets again, and ends each round by extracting the block, reading the
+SDC again and reading the worst hold slack; while that misses, another round
+repairs hold on the new parasitics (at most three rounds).
