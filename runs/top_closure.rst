@@ -213,3 +213,31 @@ sign-off. ``eco_slew.tcl`` now keeps the clock nets' wires when it routes the
 signal nets again, and ends each round by extracting the block, reading the
 SDC again and reading the worst hold slack; while that misses, another round
 repairs hold on the new parasitics (at most three rounds).
+
+Run ``top-eco-2`` (development build, commit 5a9baf8): the top rebuilt from
+``clean-1``'s placed database with the new leaf clusters and the round-based
+ECO, on eight threads. The clock-tree step added 1,832 hold buffers (2,388
+in ``clean-1``) and global routing 869 (850). The ECO's first round found 922
+hold endpoints on the routed parasitics (worst -52.7 ps, fabric inputs
+again), its route stopped on DRT-1231 at
+``u_transport1/u_rx_buffer/fab_rx_data[50]$_DFFE_PP_/SE``, and after the
+signal nets were routed again it read -1.1 ps; the second round read +5.9 ps.
+``signoff run --only corners,parasitics,slack,clocks,electrical,routing`` on
+that database (own ``--out``):
+
+.. code-block:: text
+
+   PASS  slack    hold/func/FF 0.005867 ns, u_transport1/u_tx_buffer/in_data[0]$_DFF_P_/QN to .../u_macro/wdata_in[0]
+                  setup/func/SS 0.12114 ns; hold SS +29.3 ps, TT +17.3 ps
+   PASS  clocks   slew/func/TT 32.488 ps (at most 60); 0 of 3692 pins over
+   FAIL  routing  Min_Area/M2: 16472 ... "no wire has a patch: extract_parasitics drops them"
+                  Corner_Spacing/M3: 1003, and 47 router violations (38 shorts) left by the ECO
+
+The clock slew and hold items are met on this database; the routing failure
+is the ECO's own: its in-session extraction dropped the router's patches from
+the database that it wrote, and the signal nets routed again round the kept
+clock wires left 47 violations. Both are fixed in commit 270fc76 (hold read on
+a copy in a session of its own, ``hold_check.tcl``, which read 5.9 ps on this
+database; the nets of any router violation routed again, clock nets
+included, ``route_drc.tcl``). A rerun of the ECO with those fixes
+(``top-eco-3``) was started on the same routed database.

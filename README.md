@@ -21,10 +21,17 @@ The design is **not signed off**, and release 1.0 is not cut.
 
 `pcs_port` is closed: the clean `make signoff` run clean-1 (commit 3be8c2f,
 `runs/signoff_run.rst`) gives **SIGNOFF PASS** (27 checks passed) at its
-locked outline. `pcs_top` is not: in the same run it ends
-**SIGNOFF FAIL** (26 checks passed) on two items: hold misses by 7.8 ps at FF on 36 paths into the packet buffers' write data, and the clock slew at 148 register clock pins reaches 125 ps against 60, and the project's own checks fail the clock trunk rule at
-both levels. Every open item stands in `signoff/pending` with its figure and
-cause.
+locked outline, and a whole `signoff run` on the same database in this pass
+gave SIGNOFF PASS again (29 checks). `pcs_top` is not signed off: in clean-1 it
+ended **SIGNOFF FAIL** (26 checks passed) on hold (-7.8 ps at FF) and clock
+slew (125.5 ps against 60). Since then the top's leaf clusters are held by
+cluster size and diameter and its ECO works in rounds; on the development
+database top-eco-2 (commit 5a9baf8) the checks slack, clocks, electrical,
+parasitics and corners pass (hold +5.9 ps at FF, clock slew 32.5 ps), but
+routing failed there on the ECO's own wiring, fixed in commit 270fc76 and not
+yet measured by a whole run (`runs/top_closure.rst`). The project's own
+checks still fail the clock trunk rule at both levels. Every open item
+stands in `signoff/pending` with its figure and cause.
 
 The RTL is frozen at commit 0dd84f2 (`runs/rtl_freeze.rst`); this pass
 changed no RTL.
@@ -37,13 +44,13 @@ changed no RTL.
 | pcs_clk setup, `pcs_port` | met at SS | +82.9 ps SS, +233.0 TT, +288.6 FF | clean-1 |
 | hold, `pcs_port` | met at FF | +5.2 ps FF, +12.5 TT, +15.6 SS | clean-1 |
 | setup, `pcs_top` | met at SS | +91.9 ps SS, +262.8 TT, +322.6 FF | clean-1 |
-| hold, `pcs_top` | met at FF | **-7.8 ps FF** (36 endpoints), +7.1 TT, +24.1 SS | clean-1 |
+| hold, `pcs_top` | met at FF | **-7.8 ps FF** (36 endpoints), +7.1 TT, +24.1 SS; +5.9 ps FF, +17.3 TT, +29.3 SS on top-eco-2 (`--only`, routing failed there) | clean-1; top-eco-2, 5a9baf8 |
 | static IR drop, `pcs_port` | at most 0.5% | VDD 0.340%, VSS 0.352% | clean-1 |
 | static IR drop, `pcs_top` | at most 2.5% | VDD 1.47%, VSS 1.22% (first pass: VSS 5.97%) | clean-1 |
 | power, one `pcs_port` / whole die (estimates: typical-only SRAM views) | | 26.8 mW / 134.3 mW | clean-1 |
 | DRC, LVS, router violations, `pcs_port` | clean | pass, pass, 0 | clean-1 |
 | DRC, LVS, `pcs_top` | no class beyond a stock block's | pass (first pass: M6.W.2 and V8.AUX.1), LVS pass | clean-1 |
-| clock slew at registers, TT | at most 60 ps | 22.9 ps (`pcs_port`), **125.5 ps on 148 pins** (`pcs_top`) | clean-1 |
+| clock slew at registers, TT | at most 60 ps | 22.9 ps (`pcs_port`), **125.5 ps on 148 pins** (`pcs_top`); 32.5 ps (`pcs_top`, top-eco-2, `--only`) | clean-1; top-eco-2, 5a9baf8 |
 | `pcs_port` outline | 10,500 to 11,500 um2, about 2:1 | die 147.312 x 75.060 um (11,057 um2), core 145.152 x 72.900 um | clean-1 |
 | `pcs_port` utilization | 52%, padding not counted | 51.56% routed | clean-1, `make check-layout-port` |
 | `pcs_top` outline | at most 85,000 um2 | die 609.120 x 133.920 um (81,573 um2), channels 5.184 um | clean-1 |
@@ -64,18 +71,21 @@ changed no RTL.
 Figures that rest on the register files' typical-only views or on the
 partition's timing views are estimates.
 
-What is open (each in `signoff/pending`):
+What is open:
 
-- Hold at the top, -7.8 ps at FF on 36 paths from `u_transportN/u_tx_buffer/in_data`
-  into the packet buffers' write data. The ECO repaired hold at 10 ps, but its
-  route stopped on DRT-1231 and every net was routed again after the repair.
-- Clock slew at the top, 125.5 ps on 148 register clock pins: some leaves of
-  the top's tree still take registers about 200 um apart, although the tree
-  builder is given leaf clusters of at most 30 um.
+- `pcs_top` has no whole sign-off run since clean-1. Its two sign-off items of
+  clean-1 (hold at FF, clock slew) are met on the development database
+  top-eco-2, whose routing failed on the ECO's wiring (router patches dropped
+  by an in-session extraction, 47 router violations); the ECO is fixed but its
+  rerun is not signed off. Their pending rows are removed, since sign-off found
+  nothing under them on top-eco-2.
 - The clock trunk rule at both levels (199 um and 222 um off their layers at
-  the via-stack allowance), mostly M4 runs that the router lays on trunk
-  nets; three attempts are recorded in `runs/port_closure.rst`.
-- Flat timing fails on the same top hold paths.
+  the via-stack allowance in clean-1), mostly M4 runs that the router lays on
+  trunk nets; three attempts are recorded in `runs/port_closure.rst`
+  (in `signoff/pending`).
+- Flat timing failed in clean-1 on the top's hold paths above; it has not been
+  run on top-eco-2 (in `signoff/pending`).
+- Release 1.0 is not cut.
 
 The records of this pass are `runs/port_closure.rst`, `runs/top_power_grid.rst`,
 `runs/top_closure.rst` and `runs/signoff_run.rst`.
