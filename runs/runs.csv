@@ -21,3 +21,4 @@ clean-1,pcs_port,make signoff from a clean clone; SIGNOFF PASS,82.9,0,5.2,0,0,49
 clean-1,pcs_top,make signoff from a clean clone; SIGNOFF FAIL (hold -7.8 ps FF; clock slew 125.5 ps),91.9,0,-7.8,0,0,3623.6,28268,62.84,signoff_run.rst
 top-eco-2,pcs_top,ECO in rounds on the routed top; signoff --only timing and routing: slack and clocks pass (clock slew 32.5 ps); routing FAIL (patches dropped; 47 router violations),121.1,0,5.9,,47,,,,top_closure.rst
 port-resign-1,pcs_port,whole signoff run again on clean-1s partition database (GDS merged again); SIGNOFF PASS (29 checks),82.9,0,5.2,0,0,4953.6,35560,51.56,signoff_run.rst
+top-eco-3,pcs_top,ECO rerun with patches kept; 47 router violations left after three route_drc passes; stopped without a database,,,,,47,,,,top_closure.rst

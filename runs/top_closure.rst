@@ -239,5 +239,17 @@ the database that it wrote, and the signal nets routed again round the kept
 clock wires left 47 violations. Both are fixed in commit 270fc76 (hold read on
 a copy in a session of its own, ``hold_check.tcl``, which read 5.9 ps on this
 database; the nets of any router violation routed again, clock nets
-included, ``route_drc.tcl``). A rerun of the ECO with those fixes
-(``top-eco-3``) was started on the same routed database.
+included, ``route_drc.tcl``).
+
+Run ``top-eco-3`` (commit 270fc76) ran that ECO again on the same routed
+database. Its first round went as in ``top-eco-2`` (DRT-1231 on the same pin,
+signal nets routed again round the kept clock wires), and three passes of
+``route_drc.tcl`` over the 79 nets of the router's report left the same 47
+violations each time (``Number of violations = 47``), 38 of them shorts
+between signal nets in ``u_transport3/u_tx_buffer``, 10 involving clock nets.
+The run was stopped there, with no database or sign-off. ``clean-1``'s full
+reroute, clock nets included, had left no router violation, so the ECO now
+routes the clock nets again with the rest after DRT-1231 and relies on its
+next round to read and repair the hold that the new clock wires move;
+``route_drc.tcl`` stops once a pass does not shrink the report. That version
+has not been run.

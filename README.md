@@ -28,8 +28,11 @@ slew (125.5 ps against 60). Since then the top's leaf clusters are held by
 cluster size and diameter and its ECO works in rounds; on the development
 database top-eco-2 (commit 5a9baf8) the checks slack, clocks, electrical,
 parasitics and corners pass (hold +5.9 ps at FF, clock slew 32.5 ps), but
-routing failed there on the ECO's own wiring, fixed in commit 270fc76 and not
-yet measured by a whole run (`runs/top_closure.rst`). The project's own
+routing failed there on the ECO's own wiring. Of the two causes, the dropped
+router patches are fixed (commit 270fc76); the 47 router violations left round
+the kept clock wires were not cleared by routing those nets again (run
+top-eco-3), so the ECO again routes the clock nets with the rest after
+DRT-1231, a version not yet run (`runs/top_closure.rst`). The project's own
 checks still fail the clock trunk rule at both levels. Every open item
 stands in `signoff/pending` with its figure and cause.
 
@@ -76,8 +79,8 @@ What is open:
 - `pcs_top` has no whole sign-off run since clean-1. Its two sign-off items of
   clean-1 (hold at FF, clock slew) are met on the development database
   top-eco-2, whose routing failed on the ECO's wiring (router patches dropped
-  by an in-session extraction, 47 router violations); the ECO is fixed but its
-  rerun is not signed off. Their pending rows are removed, since sign-off found
+  by an in-session extraction, 47 router violations); the ECO is changed for
+  both, and the changed ECO has not been run. Their pending rows are removed, since sign-off found
   nothing under them on top-eco-2.
 - The clock trunk rule at both levels (199 um and 222 um off their layers at
   the via-stack allowance in clean-1), mostly M4 runs that the router lays on
