@@ -22,3 +22,4 @@ clean-1,pcs_top,make signoff from a clean clone; SIGNOFF FAIL (hold -7.8 ps FF; 
 top-eco-2,pcs_top,ECO in rounds on the routed top; signoff --only timing and routing: slack and clocks pass (clock slew 32.5 ps); routing FAIL (patches dropped; 47 router violations),121.1,0,5.9,,47,,,,top_closure.rst
 port-resign-1,pcs_port,whole signoff run again on clean-1s partition database (GDS merged again); SIGNOFF PASS (29 checks),82.9,0,5.2,0,0,4953.6,35560,51.56,signoff_run.rst
 top-eco-3,pcs_top,ECO rerun with patches kept; 47 router violations left after three route_drc passes; stopped without a database,,,,,47,,,,top_closure.rst
+top-eco-4,pcs_top,ECO of 521b117 on the routed top (5 threads); hold +5.6 ps after round 1; 47 router violations left after a full reroute and one route_drc pass; one pass of the cell-moving route_drc (ec068f8) on its database: 0,,,5.6,,47,,,,top_closure.rst

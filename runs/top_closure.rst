@@ -253,3 +253,36 @@ routes the clock nets again with the rest after DRT-1231 and relies on its
 next round to read and repair the hold that the new clock wires move;
 ``route_drc.tcl`` stops once a pass does not shrink the report. That version
 has not been run.
+
+Router violations: the ECO's placement
+--------------------------------------
+
+Run ``top-eco-4`` (commit 521b117, development build, five threads) ran that
+version on the same routed top. Round 0 found 922 hold endpoints, inserted 122
+hold buffers in its first pass, and its route stopped on DRT-1231 at the same
+pin. With every signal and clock net taken out and routed anew the router
+still ended at 47 violations, and one ``route_drc.tcl`` pass over the 79 nets
+left 47 again. Round 0 read -1.9 ps, round 1 (96 more hold buffers) +5.6 ps,
+and the database kept the 47 violations. Since the same 47 stay through every
+way of routing again (clock wires kept, every net anew, the named nets
+again), the wires are not the cause. Listing the cells under each marker
+(a one-off script on ``7_eco.odb``, which read 43 of the 47 markers: the
+four ``Metal Spacing`` entries escaped its pattern) showed an ECO hold buffer
+under 37 of those 43, most of them in the row above or below a scan flop or another buffer at
+the same x, with the M2 short at the pin access next to the shared rail:
+
+.. code-block:: text
+
+   Short M2 (98.4910,131.9760) net7471 / net7488 :: hold7489 BUFx2 @98.388,131.76; hold7474 BUFx2 @98.334,132.03
+   Short M2 (114.5470,131.2560) clknet_leaf_20_fab_clk / net7795 :: in_data[42] SDFHx1 @114.426,130.95; hold7796 BUFx2 @114.48,131.22
+   Short M2 (554.6470,107.6760) clknet_leaf_62_fab_clk / net7970 :: u_read_sync/binary[1] SDFHx1 @553.878,107.73; hold7971 BUFx2 @554.472,107.46
+
+``route_drc.tcl`` (commit ec068f8) now moves, at each marker, the smallest
+movable cell under it two sites aside, legalizes, and routes the nets of the
+report and of every cell that moved again. On ``top-eco-4``'s routed database
+one pass (39 cells moved, 29 placed anew after legalization, 120 nets routed
+again) took the router from 47 violations to 377, 10, 2 and 0 in its first
+four iterations: ``Number of violations = 0``. The report reader stops with
+FLW-0932 when it parses fewer violations than the report holds; it did so
+once, on the ``Metal Spacing`` entries, whose type has a space, before the
+pattern was mended.
