@@ -23,3 +23,5 @@ top-eco-2,pcs_top,ECO in rounds on the routed top; signoff --only timing and rou
 port-resign-1,pcs_port,whole signoff run again on clean-1s partition database (GDS merged again); SIGNOFF PASS (29 checks),82.9,0,5.2,0,0,4953.6,35560,51.56,signoff_run.rst
 top-eco-3,pcs_top,ECO rerun with patches kept; 47 router violations left after three route_drc passes; stopped without a database,,,,,47,,,,top_closure.rst
 top-eco-4,pcs_top,ECO of 521b117 on the routed top (5 threads); hold +5.6 ps after round 1; 47 router violations left after a full reroute and one route_drc pass; one pass of the cell-moving route_drc (ec068f8) on its database: 0,,,5.6,,47,,,,top_closure.rst
+clean-2,pcs_top,make signoff from a clean clone (ec068f8); top ECO left 113 router violations (DRT-1231 then full detailed reroute and one route_drc pass); stopped before the top sign-off,,,4.6,,113,,,,top_closure.rst
+grt-trial-1,pcs_top,clean-2 ECO database: every wire out; pin_access; full global_route; detailed_route: 0 router violations,,,,0,0,,,,top_closure.rst

@@ -286,3 +286,42 @@ four iterations: ``Number of violations = 0``. The report reader stops with
 FLW-0932 when it parses fewer violations than the report holds; it did so
 once, on the ``Metal Spacing`` entries, whose type has a space, before the
 pattern was mended.
+
+Router violations: stale access points in the incremental route
+---------------------------------------------------------------
+
+The clean run ``clean-2`` (commit ec068f8, ten threads, ``runs/signoff_run.rst``)
+did not repeat ``top-eco-4``'s result. Its top ECO repaired 909 hold endpoints
+(about 2,060 hold buffers; the resizer's buffer column restarts between its
+passes, so its last line is not the total), and the incremental route stopped
+on DRT-1231 at ``u_transport2/u_tx_buffer/end_marks[27]$_DFFE_PP_/SI``. The
+full detailed reroute ended at 113 violations (57 shorts, 36 end-of-line
+keep-outs, 88 of them on M2), and the pass of ``route_drc.tcl`` moved 67 cells
+(83 placed anew after legalization) and ended at 113 again:
+
+.. code-block:: text
+
+   Router violations: 113 in pass 0; 67 cells moved 2.0 sites, 83 cells placed anew, 253 nets routed again
+   [INFO DRT-0199]   Number of violations = 113.
+   ECO round 0: worst hold slack 4.6 ps after routing
+
+So moving cells was not the cure, and the run was stopped before its top
+sign-off. What the ECO's routes have in common, and the main flow's route
+(0 violations with 2,700 hold buffers from the clock-tree and global-route
+steps) does not, is that they never run pin access or a full global route:
+the incremental global route and detailed route keep the access points and
+guides that the main flow stored for the cells beside the new buffers. A trial
+on ``clean-2``'s ECO database (every wire taken out, ``pin_access``,
+``global_route -congestion_iterations 30`` with the flow's layer ranges,
+``detailed_route``) gave no overflow and
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 5856.   (first iteration)
+   ... 478, 242, 4, 1, 1
+   [INFO DRT-0199]   Number of violations = 0.
+
+Commit d4facde routes every net again in that way whenever the ECO's
+incremental route stops or leaves violations; ``route_drc.tcl`` handles what
+is left after it. The hold that the new wires move is read and repaired by
+the ECO's next round.
