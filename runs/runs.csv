@@ -25,3 +25,6 @@ top-eco-3,pcs_top,ECO rerun with patches kept; 47 router violations left after t
 top-eco-4,pcs_top,ECO of 521b117 on the routed top (5 threads); hold +5.6 ps after round 1; 47 router violations left after a full reroute and one route_drc pass; one pass of the cell-moving route_drc (ec068f8) on its database: 0,,,5.6,,47,,,,top_closure.rst
 clean-2,pcs_top,make signoff from a clean clone (ec068f8); top ECO left 113 router violations (DRT-1231 then full detailed reroute and one route_drc pass); stopped before the top sign-off,,,4.6,,113,,,,top_closure.rst
 grt-trial-1,pcs_top,clean-2 ECO database: every wire out; pin_access; full global_route; detailed_route: 0 router violations,,,,0,0,,,,top_closure.rst
+clean-2,pcs_port,make signoff from a clean clone (ec068f8 then resumed at d4facde); SIGNOFF PASS (27 checks),82.9,0,5.2,0,0,4953.5,35559,51.56,signoff_run.rst
+clean-2,pcs_top,make signoff resumed at d4facde after the ECO's full route; SIGNOFF FAIL on clock slew 74.0 ps on 1 pin; hold +2.4 ps FF; 0 router violations; trunk rule 539.0 um,108.3,0,2.4,0,0,3617.9,27595,62.83,signoff_run.rst
+release-port-1,pcs_port,signoff run --release on clean-2's partition database; SIGNOFF PASS (28 checks),82.9,0,5.2,0,0,4953.5,35559,51.56,signoff_run.rst

@@ -1,7 +1,7 @@
 name,figure,value
 pcs_port,bench_line_bits_per_cycle,40
 pcs_port,bench_rx_latency_cycles,98
-pcs_port,cell_area_um2,4953.56
+pcs_port,cell_area_um2,4953.48
 pcs_port,core_area_um2,10581.6
 pcs_port,die_area_um2,11057.2
 pcs_port,excepted_endpoints,2
@@ -9,23 +9,23 @@ pcs_port,exceptions,5
 pcs_port,hold_slack_ns,0.005169
 pcs_port,max_delays_ns,0.9
 pcs_port,period_ns,0.969697
-pcs_port,power_mw,26.8339
+pcs_port,power_mw,26.8337
 pcs_port,setup_slack_ns,0.082886
 pcs_port,synth_cells,34848
 pcs_port,timed_endpoints,20141
-pcs_port,wire_length_um,154591
+pcs_port,wire_length_um,154590
 pcs_top,bench_line_bits_per_cycle,40
 pcs_top,bench_response_ns,183.8
-pcs_top,cell_area_um2,3623.61
+pcs_top,cell_area_um2,3617.92
 pcs_top,core_area_um2,79973
 pcs_top,die_area_um2,81573.4
 pcs_top,excepted_endpoints,560
 pcs_top,exceptions,13
-pcs_top,hold_slack_ns,-0.007835
+pcs_top,hold_slack_ns,0.002365
 pcs_top,max_delays_ns,0.9
 pcs_top,period_ns,0.969697
-pcs_top,power_mw,134.312
-pcs_top,setup_slack_ns,0.091903
+pcs_top,power_mw,135.606
+pcs_top,setup_slack_ns,0.10832
 pcs_top,synth_cells,21494
 pcs_top,timed_endpoints,17862
-pcs_top,wire_length_um,153643
+pcs_top,wire_length_um,152904

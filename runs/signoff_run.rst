@@ -135,3 +135,98 @@ The two open sign-off items and the trunk rules stand in ``signoff/pending``.
 
 Not run: ``signoff run --release`` at either level, since the top does not
 pass, so release 1.0 is not cut.
+
+Clean make signoff, run clean-2
+===============================
+
+``make signoff NUM_CORES=10`` ran on a clean clone of commit ec068f8 with an
+empty ``build/``, started at 17:43. The partition built in 35 minutes and
+passed sign-off (1283 s). The top built in 58 minutes, but its ECO left 113
+router violations (``runs/top_closure.rst``, "stale access points"), so the
+run was stopped during the top's sign-off, which would have failed on them.
+Commit d4facde routes every net again from a fresh pin access and global
+route when the ECO's incremental route stops or leaves violations. The clone
+was brought to d4facde, the top's final stage and ECO outputs (``6_1_fill``,
+``6_final``, ``7_eco``) were removed, and ``make signoff`` ran again at 19:49;
+every other partition and top stage was current and was not run again. Run
+time: 35 minutes for the partition and 58 for the top up to its ECO in the
+first part, and 64 minutes from the restart to the end (the top's final
+stage and ECO, both sign-off runs and every check), about 2 h 37 min of runs
+in all. No single uninterrupted run was made.
+
+.. code-block:: text
+
+   first part (ec068f8), stopped during the top's sign-off:
+   PASS port_build (2109 s)
+   PASS signoff_pcs_port (1283 s)
+   FAIL layout_port (46 s)
+   PASS scan_port, scan_port_bad, reset_x, reset_x_bad, partition_lef, partition_lef_bad
+   PASS top_build (3509 s)        ECO: 113 router violations left
+
+   resumed at d4facde:
+   PASS port_build (13 s)
+   PASS signoff_pcs_port (1154 s)
+   FAIL layout_port (40 s)
+   PASS scan_port (43 s)
+   PASS scan_port_bad (57 s)
+   PASS top_build (1336 s)        ECO round 0: full route, 0 violations, hold +2.4 ps
+   PASS reset_x (49 s)
+   PASS reset_x_bad (7 s)
+   PASS partition_lef (14 s)
+   PASS partition_lef_bad (38 s)
+   FAIL signoff_pcs_top (1273 s)
+   PASS reset_x_gates (61 s)
+   FAIL layout_top (22 s)
+   PASS layout_bad (135 s)
+   PASS scan_top (247 s)
+   PASS flat_timing (393 s)
+   PASS flat_timing_bad (289 s)
+   PASS gds_bad (4 s)
+   SIGNOFF SCRIPTS: 15 passed, 3 failed
+
+Verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcs_port (27 checks passed)
+   SIGNOFF FAIL pcs_top  (27 checks passed; failed: clocks)
+     fail slew/func/TT: 74.034 ps (at most 60), u_transport2/u_rx_framing/s1_data[1]$_DFF_P_/CLK; 1 of 3692 pins over
+     routing: rules 0 violations, shorts 0, opens 0 of 29041 signal nets
+
+``pcs_top`` timing (func; shift hold as func):
+
+========  ===========  ==========
+corner    setup (ps)   hold (ps)
+========  ===========  ==========
+SS        +108.3       +28.8
+TT        +323.8       +15.3
+FF        +382.1       +2.4
+========  ===========  ==========
+
+Shift setup +562.8 / +668.3 / +723.7 ps (SS / TT / FF). IR drop VDD 1.26%,
+VSS 1.33%; 135.6 mW on the workload (estimate: typical-only SRAM views); die
+609.120 x 133.920 um, 27,595 cells placed, 21,494 own cells after synthesis.
+``pcs_port`` repeats clean-1's figures (setup +82.9 ps SS, hold +5.2 ps FF,
+IR 0.340% / 0.352%, 26.8 mW, 35,559 cells placed).
+
+The one clock pin over the limit belongs to a register that the tree builder
+left on the level-4 branch net ``clknet_4_12_0_pcs_clk`` (a BUFx24 about 42 um
+away, driving eight buffers and this register), already so in ``4_cts.odb``;
+the ECO's full reroute laid that net again. The same full reroute laid the
+clock trunks again without the main flow's result: the top's trunk rule
+reads 539.0 um off M6-M7 on 61 of 63 trunk nets (clean-1: 221.8 um), worst
+``clknet_3_0_1_fab_clk`` with 67 um on M2. Both are in ``signoff/pending``.
+
+Project checks: flat timing passes in both modes at both corners for the
+first time (func SS setup +81.3 / hold +14.0 ps, FF +312.3 / +2.4 ps; shift
+SS +562.7 / +14.0, FF +723.7 / +2.4; 0 of 23,260 clock pins unclocked), so its
+pending row is removed. The layout checks fail only the trunk rule at both
+levels (199.4 um at the partition, as in clean-1); padding 0 and M6
+reservation 0 at both levels, utilization 51.56%, SLVT 30.35% / 28.92%. Scan
+shift, the four-state reset runs, the partition LEF check and every bad-input
+case pass.
+
+``signoff run --release`` on the partition (same clone, at ec068f8, whose
+partition database the resumed run did not rebuild): SIGNOFF PASS
+pcs_port, 28 checks passed, 21 minutes. The release run of the top was
+started on the resumed database and fails on the same clock item.
