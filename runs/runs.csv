@@ -28,3 +28,4 @@ grt-trial-1,pcs_top,clean-2 ECO database: every wire out; pin_access; full globa
 clean-2,pcs_port,make signoff from a clean clone (ec068f8 then resumed at d4facde); SIGNOFF PASS (27 checks),82.9,0,5.2,0,0,4953.5,35559,51.56,signoff_run.rst
 clean-2,pcs_top,make signoff resumed at d4facde after the ECO's full route; SIGNOFF FAIL on clock slew 74.0 ps on 1 pin; hold +2.4 ps FF; 0 router violations; trunk rule 539.0 um,108.3,0,2.4,0,0,3617.9,27595,62.83,signoff_run.rst
 release-port-1,pcs_port,signoff run --release on clean-2's partition database; SIGNOFF PASS (28 checks),82.9,0,5.2,0,0,4953.5,35559,51.56,signoff_run.rst
+release-top-1,pcs_top,signoff run --release on clean-2's top database; SIGNOFF FAIL (28 checks passed; clocks: slew 74.0 ps on 1 pin),108.3,0,2.4,0,0,3617.9,27595,62.83,signoff_run.rst

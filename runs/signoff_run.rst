@@ -228,5 +228,8 @@ case pass.
 
 ``signoff run --release`` on the partition (same clone, at ec068f8, whose
 partition database the resumed run did not rebuild): SIGNOFF PASS
-pcs_port, 28 checks passed, 21 minutes. The release run of the top was
-started on the resumed database and fails on the same clock item.
+pcs_port, 28 checks passed, 21 minutes. ``signoff run --release`` on
+the resumed top database (d4facde): SIGNOFF FAIL pcs_top, 28 checks passed,
+failed clocks (the same 74.0 ps on one pin), about 70 minutes beside the
+resumed run. The pending row for that item was added after these runs; no
+run has yet read it, so the OPEN verdict that it should give is not shown.

@@ -81,7 +81,8 @@ What is open:
   runs that the router lays on trunk nets; three attempts at the partition
   are recorded in `runs/port_closure.rst` (in `signoff/pending`).
 - Release 1.0 is not cut: `signoff run --release` passes on the partition and
-  fails on the top's clock item.
+  fails on the top's clock item (28 checks passed, runs release-port-1 and
+  release-top-1).
 - The clean run was resumed once at the top's ECO, not run uninterrupted.
 
 The records of this pass are `runs/port_closure.rst`, `runs/top_power_grid.rst`,
@@ -116,8 +117,8 @@ It runs the model tests, the unit benches, the four-state reset simulation
 flow of `pcs_port` through global placement with its constraint and floorplan
 checks, and `signoff run --early` at both levels. Independent groups run side
 by side. It ends with a line `CI: N passed, N failed` and keeps its logs in
-`build/ci/`. On a clean clone of commit 0e27a3c with an empty HOME it gave 15
-passed, 0 failed, in 16.7 minutes on this machine.
+`build/ci/`. On a clean clone of commit 07f991c with an empty HOME it gave 15
+passed, 0 failed, in 16.6 minutes on this machine.
 
 `make signoff` rebuilds both levels from the committed files to GDS, ECOs
 included, runs `signoff run --record` on each level (the partition's beside
