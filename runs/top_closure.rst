@@ -325,3 +325,102 @@ Commit d4facde routes every net again in that way whenever the ECO's
 incremental route stops or leaves violations; ``route_drc.tcl`` handles what
 is left after it. The hold that the new wires move is read and repaired by
 the ECO's next round.
+
+Clock trunk layers: the global router's layer range
+---------------------------------------------------
+
+``clean-2``'s top read 539.0 um of trunk wire off M6-M7 after its ECO and
+534.2 um already on the main flow's routed database (``5_route.odb``), so the
+ECO was not the cause. The guides that the detailed router followed were the
+cause. Read on ``clean-2``'s ``5_1_grt.odb``, 415.5 um of the trunk nets'
+guides ran off M6-M7 (runs longer than one routing cell), worst
+``clknet_3_0_1_fab_clk`` (137 um), ``clknet_4_0_0_pcs_clk`` (68 um) and
+``clknet_4_12_0_pcs_clk`` (51 um). Two causes:
+
+1. Two branch nets clocked a register as well as the next level's buffers:
+   ``u_transport2/u_rx_framing/s1_data[1]$_DFF_P_`` on
+   ``clknet_4_12_0_pcs_clk`` (the pin of clean-2's 74.0 ps clock slew) and
+   ``u_transport1/u_rx_buffer/remaining[1]$_SDFFE_PN0P_`` on
+   ``clknet_3_0_1_fab_clk``, both already so in ``4_cts.odb``. The global
+   router applies the clock layer range only to clock nets that clock no
+   register (``GlobalRouter::isNonLeafClock`` in the OpenROAD source), so these
+   two branches got the signal layers and ran on M2 to M4.
+2. On a branch net that clocks only buffers, FastRoute still laid long M4
+   runs. A global route alone on ``clean-2``'s ``4_cts.odb``, with the flow's
+   ``set_routing_layers -signal M2-M7 -clock M6-M7``, gave these guide lengths
+   (um, by layer):
+
+   .. list-table::
+      :header-rows: 1
+
+      * - net
+        - FastRoute (``global_route``)
+        - CUGR (``global_route -use_cugr``)
+      * - ``clknet_4_0_0_pcs_clk`` (10 buffers)
+        - M4 59, M5 10, M6 3, M7 2
+        - M6 62, M7 11
+      * - ``clknet_0_pcs_clk``
+        - M6 70, M7 1
+        - M6 70
+      * - ``clknet_4_12_0_pcs_clk`` (with the register)
+        - M3 31, M4 17, M6 27
+        - M3 26, M4 10, M6 38
+
+   FastRoute takes the range as a preference; CUGR keeps a net that clocks no
+   register within it. CUGR cannot serve the repairs of the global-route step:
+   with it as the step's router, ``repair_design`` stopped on RSZ-0074 ("Failed
+   to build tree from global routes", partition trial below).
+
+Fixes (commit 0b4999b): ``post_cts.tcl`` moves a register found on a branch
+net to the nearest leaf net below that branch (two at the top, none in the
+partition), before the port budgets are read and timing is repaired; and
+``post_global_route.tcl`` routes the top again with CUGR after the step's
+repairs, so that the guides written into ``5_1_grt.odb`` come from CUGR. The
+ECO's full reroute uses CUGR too. An incremental FastRoute route after a CUGR
+route in the same session (one buffer inserted on the partition's routed
+database) ran without error.
+
+Trial ``cugr-trial-top``: ``clean-2``'s placed top, the tree step and the
+route step of commit 0b4999b, eight threads.
+
+.. code-block:: text
+
+   Register u_transport2/u_rx_framing/s1_data\[1\]$_DFF_P_ moved from branch net clknet_4_12_0_pcs_clk to leaf net clknet_leaf_96_pcs_clk (3.038 um away)
+   Register u_transport1/u_rx_buffer/remaining\[1\]$_SDFFE_PN0P_ moved from branch net clknet_3_0_1_fab_clk to leaf net clknet_leaf_22_fab_clk (7.816 um away)
+   Registers moved off branch nets: 2
+   global_route -use_cugr -verbose
+   Total wire overflow:   0
+   [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, main flow
+     - clean-2
+     - cugr-trial-top
+   * - trunk guide runs off M6-M7
+     - 415.5 um
+     - 0.5 um
+   * - routed trunk wire off M6-M7 (``5_route.odb``)
+     - 534.2 um on 61 of 63 nets
+     - 180.3 um on 62 of 63 nets
+   * - worst net
+     - ``clknet_3_0_1_fab_clk`` 140.3 um
+     - ``clknet_3_3_1_fab_clk`` 11.7 um
+   * - detailed route
+     - 0 violations
+     - 0 violations, 8 min 47 s
+
+What is left is short runs on M2 to M5 at the trunk buffers' pins, longer
+than the via stack that the check allows there, on nearly every trunk net.
+
+Trial ``cugr-trial-port``: the same CUGR pass on ``clean-2``'s partition
+(route step only, six threads) gave 45 units of overflow (FastRoute: none), no
+router violation after 11 min 56 s, trunk guide runs off M5-M6 of 0.0 um
+(26.8 um before) and 217.5 um of routed trunk wire off M5-M6 (199.4 um
+before). The partition's detailed router laid M6 guides on M4 below them: on
+``clknet_0_lane_clk[1]_regs`` the M6 guide from x 63.84 to 83.22 um at
+y 47.31 to 47.88 um was routed as M4 from x 64.33 to 82.92 um at y 47.33 to
+47.98 um. Why the router left M6 there was not found (the partition's M6
+keeps one track in three for the top, which is one candidate, not checked).
+The partition keeps FastRoute.
