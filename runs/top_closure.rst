@@ -424,3 +424,17 @@ y 47.31 to 47.88 um was routed as M4 from x 64.33 to 82.92 um at y 47.33 to
 47.98 um. Why the router left M6 there was not found (the partition's M6
 keeps one track in three for the top, which is one candidate, not checked).
 The partition keeps FastRoute.
+
+The flow's finish stage and the ECO (commit 0b4999b, four threads) on
+``cugr-trial-top``'s routed database: 982 hold endpoints, 736 hold buffers,
+and the incremental route ended clean, so the full reroute was not needed.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 982 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 736 hold buffers.
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO round 0: worst hold slack 0.9 ps after routing
+
+Trunk wire off M6-M7 on the ECO's database stayed at 180.3 um. Neither
+sign-off nor the layout check was run on this trial database.
