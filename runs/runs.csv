@@ -31,3 +31,6 @@ release-port-1,pcs_port,signoff run --release on clean-2's partition database; S
 release-top-1,pcs_top,signoff run --release on clean-2's top database; SIGNOFF FAIL (28 checks passed; clocks: slew 74.0 ps on 1 pin),108.3,0,2.4,0,0,3617.9,27595,62.83,signoff_run.rst
 cugr-trial-top,pcs_top,"clean-2's placed top: tree step (registers off branch nets), route step with CUGR guides and the ECO (commit 0b4999b); trunk wire off M6-M7 534.2 -> 180.3 um; 0 router violations; ECO hold +0.9 ps",,,0.9,0,0,,,,top_closure.rst
 cugr-trial-port,pcs_port,clean-2's partition: route step with CUGR guides; overflow 45; 0 router violations; trunk wire off M5-M6 199.4 -> 217.5 um; not kept,,,,45,0,,,,top_closure.rst
+clean-3,pcs_port,make signoff from a clean clone of 0b4999b (105 min 52 s uninterrupted); SIGNOFF PASS (27 checks); trunk rule 199.4 um,82.9,0,5.2,0,0,4953.5,35559,51.56,signoff_run.rst
+release-port-2,pcs_port,signoff run --release on clean-3's partition (0b4999b); SIGNOFF PASS (28 checks),82.9,0,5.2,0,0,4953.5,35559,51.56,signoff_run.rst
+clean-3,pcs_top,make signoff from a clean clone of 0b4999b; SIGNOFF FAIL only on the stale pending row for clock slew (slew 31.6 ps; 0 of 3692 pins over); hold +0.9 ps FF; 0 router violations; trunk rule 180.3 um,96.1,0,0.9,0,0,3586.8,27263,62.79,signoff_run.rst

@@ -16,16 +16,16 @@ pcs_port,timed_endpoints,20141
 pcs_port,wire_length_um,154590
 pcs_top,bench_line_bits_per_cycle,40
 pcs_top,bench_response_ns,183.8
-pcs_top,cell_area_um2,3617.92
+pcs_top,cell_area_um2,3586.77
 pcs_top,core_area_um2,79973
 pcs_top,die_area_um2,81573.4
 pcs_top,excepted_endpoints,560
 pcs_top,exceptions,13
-pcs_top,hold_slack_ns,0.002365
+pcs_top,hold_slack_ns,0.000929
 pcs_top,max_delays_ns,0.9
 pcs_top,period_ns,0.969697
-pcs_top,power_mw,135.606
-pcs_top,setup_slack_ns,0.10832
+pcs_top,power_mw,135.51
+pcs_top,setup_slack_ns,0.096079
 pcs_top,synth_cells,21494
 pcs_top,timed_endpoints,17862
-pcs_top,wire_length_um,152904
+pcs_top,wire_length_um,153502

@@ -233,3 +233,84 @@ the resumed top database (d4facde): SIGNOFF FAIL pcs_top, 28 checks passed,
 failed clocks (the same 74.0 ps on one pin), about 70 minutes beside the
 resumed run. The pending row for that item was added after these runs; no
 run has yet read it, so the OPEN verdict that it should give is not shown.
+
+
+Clean make signoff, run clean-3
+===============================
+
+``make signoff NUM_CORES=10`` ran uninterrupted on a clean clone of commit
+0b4999b with an empty ``build/``, from 22:31 for 105 min 52 s (clean-2: about
+2 h 37 min in two parts). The partition was rebuilt unchanged (its figures
+equal clean-2's). The top has the two fixes of ``runs/top_closure.rst``
+("the global router's layer range"): no register on a clock branch net, and
+guides from CUGR. Its ECO repaired 982 hold endpoints with 736 buffers
+(clean-2: about 2,060) and routed them incrementally with no violation, so the
+full reroute was not needed.
+
+.. code-block:: text
+
+   PASS port_build (1949 s)
+   PASS signoff_pcs_port (1097 s)
+   FAIL layout_port (47 s)        clock_trunk_layers 199.40um
+   PASS scan_port (41 s)
+   PASS scan_port_bad (41 s)
+   PASS reset_x (31 s)
+   PASS reset_x_bad (6 s)
+   PASS partition_lef (12 s)
+   PASS partition_lef_bad (30 s)
+   PASS top_build (2116 s)        ECO round 0: worst hold slack 0.9 ps after routing
+   FAIL signoff_pcs_top (1169 s)
+   PASS reset_x_gates (76 s)
+   FAIL layout_top (22 s)         clock_trunk_layers 180.30um
+   PASS layout_bad (125 s)
+   PASS scan_top (221 s)
+   PASS flat_timing (380 s)
+   PASS flat_timing_bad (289 s)
+   PASS gds_bad (5 s)
+   SIGNOFF SCRIPTS: 15 passed, 3 failed
+
+Verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcs_port: 27 passed
+   SIGNOFF FAIL pcs_top (not signed off): 27 passed; failed: clocks
+     fail pending/slew/*: nothing fails under the pending row pcs_top:clocks:slew/*: remove the row
+     slew/func/TT: 31.583 ps (at most 60), u_transport3/u_tx_buffer/end_marks[102]$_DFFE_PP_/CLK; 0 of 3692 pins over
+     routing: 0 of 28709 signal nets open, 0 violations
+
+The top's only failure is the pending row that clean-2 needed: the clock
+slew it covered now passes (31.6 ps, clean-2 74.0 ps on one pin), and the
+command fails a row under which nothing fails. The row was removed in commit
+5005396, and run ``clean-4`` below makes the whole target again on that commit.
+
+``pcs_top`` timing (func; shift hold as func):
+
+========  ===========  ==========
+corner    setup (ps)   hold (ps)
+========  ===========  ==========
+SS        +96.1        +22.8
+TT        +317.7       +13.1
+FF        +378.2       +0.9
+========  ===========  ==========
+
+Shift setup +564.2 / +669.4 / +724.4 ps (SS / TT / FF). IR drop VDD 1.30%,
+VSS 1.31%; 135.5 mW on the workload (estimate: typical-only SRAM views); DRC
+and LVS pass; die 609.120 x 133.920 um, 27,263 cells placed, 21,494 own cells
+after synthesis. The hold at FF (+0.9 ps, ``u_transport3/u_tx_buffer/in_data[62]``
+to the register file's ``wdata_in[62]``) is the ECO's own reading after its
+first round, which stopped there because it was not negative; the ECO's
+10 ps margin applies to its repairs, not to that stop.
+
+Project checks: flat timing passes in both modes at both corners (func SS
+setup +81.8 / hold +13.3 ps, FF +350.3 / +0.9 ps; shift SS +564.2 / +13.3,
+FF +724.4 / +0.9; 0 of 23,260 clock pins unclocked; partition port registers
+-2.5 to -0.1 ps (SS) and +8.0 to +10.1 ps (FF) against the top's). The
+layout checks fail only the trunk rule: 199.4 um at the partition, 180.3 um
+at the top (clean-2: 539.0 um). Padding 0 and M6 reservation 0 at both
+levels, utilization 51.56%, SLVT 30.35% / 28.97%, top clock skew 41.7 ps
+(``pcs_clk``) and 36.9 ps (``fab_clk``) at SS.
+
+``signoff run --release`` on the partition in the same clone (commit
+0b4999b, four cores, from 23:33 for 21 minutes): SIGNOFF PASS pcs_port,
+28 passed.
