@@ -807,8 +807,8 @@ that the mode-split repair no longer inserts, so the scale is 1.040
 a core of 145.152 x 72.900 µm, 1.08 µm in from a die of 147.312 x 75.060 µm
 (11,057 µm², inside the locked outline's 10,500 to 11,500 µm²).
 
-In run ``clean-1`` the partition has 34,848 cells after synthesis and 35,560
-placed. Routed, it reads 51.56% (4,953.6 µm² of cells, 34.0 µm² of taps and
+In run ``clean-3`` the partition has 34,848 cells after synthesis and 35,559
+placed. Routed, it reads 51.56% (4,953.5 µm² of cells, 34.0 µm² of taps and
 468.2 µm² of register files, with padding, fill and decap not counted).
 
 Hold is repaired by mode (``flow/scripts/repair_modes.tcl``). The flow's main
@@ -817,8 +817,8 @@ the rest, and then all hold is repaired at ``SHIFT_HOLD_SLACK_MARGIN`` (5 ps
 in the partition, 10 ps at the top). The scan input ports keep the full
 margin. The partition's routed database carries 1,018 hold buffers before the
 ECO, against 2,743 in the previous pass. The ECO
-then repairs hold under 5 ps on the routed database (15 buffers in
-``clean-1``) and one slew net.
+then repairs hold under 5 ps on the routed database (14 buffers in
+``clean-3``) and one slew net.
 
 Lane 0 occupies the west half and lane 1 the east half. In each half the
 receive column sits beside the transmit column, from the PHY pins at the south
@@ -842,10 +842,10 @@ centred on the half height, with its M4 pins facing the lane's receive logic
      - 200
 
 Pins are on M5. The north edge has about 2,600 M5 tracks for 200 pins. Signals
-route on M1 to M6. One M6 track in three (333 of the 1,000 across a 64 µm
-core) is a routing blockage over the whole partition, and the abstract leaves
-those tracks and M7 open to the top, except the M7 power pads, which it
-carries as obstructions.
+route on M1 to M6. One M6 track in three (391 of the 1,173 across the
+partition in run ``clean-3``) is a routing blockage over the whole partition,
+and the abstract leaves those tracks and M7 open to the top, except the M7
+power pads, which it carries as obstructions.
 
 Top
 ~~~
@@ -864,15 +864,16 @@ south of the column, near the partition's transport pins, and the
 The plan's first figure for the die was about 540 x 110 µm, from the first
 partition outline. With the partition at 147.312 x 75.060 µm the die is
 609.120 x 133.920 µm (81,573 µm², against a goal of at most 85,000 µm²), with
-a core of 606.960 x 131.760 µm. Its width is four partitions at a pitch of
-152.496 µm (the partition and one 5.184 µm channel) less one channel, and
-2.16 µm at each side. Its height is the 6.912 µm south strip, the partitions
-(75.060 µm), and 51.948 µm for the columns, which is a buffer macro with its
-halo and the fabric pin buffers. The plan's 12,000 top cells (about
-1,800 µm²) and the eight macros (2,247 µm²) use about 11% of the area left
-beside the partitions, which leaves the channels and the north-edge strip
-free for the clock trunk and the 64-bit buses. Top pins are on M7 and top
-signals route on M1 to M7.
+a core of 606.960 x 131.760 µm, as built in run ``clean-3``. Its width is four
+partitions at a pitch of 152.496 µm (the partition and one 5.184 µm channel)
+less one channel, and 2.16 µm at each side. Its height is the 6.912 µm south
+strip, the partitions (75.060 µm), and 51.948 µm for the columns, which is a
+buffer macro with its halo and the fabric pin buffers. The plan's 12,000 top
+cells (about 1,800 µm²) and the eight macros (2,247 µm²) use about 11% of the
+area left beside the partitions, which leaves the channels and the north-edge
+strip free for the clock trunk and the 64-bit buses. Top pins are on M5, as
+in the partition (the plan put them on M7), and top signals route on M1 to
+M7.
 
 Clock structure
 ---------------
@@ -888,7 +889,7 @@ nets did not fit between the reserved M6 tracks, so the router put those
 trunks on M4, and the ungated register branch arrived 40 ps late.
 Without the rule that branch is level with lane 0 at the slow corner.
 
-.. list-table:: Partition clock, run ``clean-1`` (mean arrival at the registers, from the timing views)
+.. list-table:: Partition clock, run ``clean-3`` (mean arrival at the registers, from the timing views)
    :header-rows: 1
 
    * - Corner
@@ -904,8 +905,8 @@ Without the rule that branch is level with lane 0 at the slow corner.
      - 181.1 ps
      - about 196 ps
 
-The skew is 36.7 ps, and the worst clock slew is 22.9 ps at the typical
-corner.
+The sign-off report of ``clean-3`` gives a skew of 36.7 ps and a worst clock
+slew of 22.9 ps at the typical corner.
 
 At the top, ``pcs_clk`` enters at the south edge in the channel between
 ``u_port1`` and ``u_port2``. ``fab_clk`` enters at the middle of the north edge.
@@ -926,20 +927,25 @@ trees, and the chain delays the top's registers until they see the clock
 after the partition pins by the partition's insertion delay at the slow
 corner. Flat timing across both levels checks the result at both corners.
 
-In the development build the chain has 6 stages, against 11 in the previous
-pass. There ``pcs_clk`` reaches the top's registers at
-491.7 ps at the slow corner and the partition clock pins at 155.7 to
-163.6 ps. The skew of ``fab_clk`` is 121.9 ps in that build, with the fabric
-input registers (``u_transportN/u_tx_buffer/in_data``) clocked latest. This
-is a known weakness of the top's tree.
+In run ``clean-3`` the chain has 6 stages, against 11 in the previous pass.
+The fabric input registers (``u_transportN/u_tx_buffer/in_data``) are still
+clocked latest, but the ``fab_clk`` skew is 36.9 ps, against 121.9 ps in the
+development build. The worst clock slew at the top is 31.6 ps at the typical
+corner, and no register clock pin is over the limit.
 
-.. list-table:: Top clock, run ``clean-1`` (slow corner)
+.. list-table:: Top clock, run ``clean-3`` (slow corner, late arrival, ``make check-layout-top``)
    :header-rows: 1
 
    * - Figure
      - Value
    * - ``pcs_clk`` insertion delay to the top's registers
-     - 511.8 ps mean, 481.3 to 541.4 ps
+     - 517.5 ps mean, 499.6 to 541.3 ps
+   * - ``pcs_clk`` at the partition clock pins
+     - 172.8 to 175.1 ps
+   * - ``fab_clk`` insertion delay to the top's registers
+     - 263.5 ps mean, 245.6 to 282.4 ps
+   * - skew (spread of late arrivals)
+     - 41.7 ps on ``pcs_clk``, 36.9 ps on ``fab_clk``
 
 Port budgets
 ------------
@@ -997,7 +1003,7 @@ The constraints state every port delay against the mean clock arrival at
 the partition's registers. Before clock tree synthesis the clock is ideal and
 these budgets apply as they are. Afterwards the arrival is the partition's
 measured insertion delay at each corner. With 296.1 ps at the slow corner
-(run ``clean-1``), for example, a PHY input arrives 430 ps after the register
+(run ``clean-3``), for example, a PHY input arrives 430 ps after the register
 clock, which is 726.1 ps after the clock at the partition's pin.
 Without this, a PHY output path could pass the partition with 530 ps while the
 top left it about 320 ps (design review, R8).
@@ -1018,12 +1024,12 @@ V8 cuts onto the partitions' pins, so the reserved M6 tracks stay open.
 The 3% static drop per rail is shared out between the levels because their
 drops add. The partition gets 0.5% and the top 2.5%. The plan estimated
 about 75 mW for the die (28 mW of it in the SRAMs at 1.5 mW per 64x64 and
-2 mW per 128x64). In run ``clean-1`` the partition draws 26.83 mW on the
+2 mW per 128x64). In run ``clean-3`` the partition draws 26.83 mW on the
 workload run, 6.77 mW of it in the clock tree, and drops 0.340% on VDD and
-0.352% on VSS with M5 straps every 2.7 µm. The first full pass
-(``top-eco-1``) measured 135.8 mW for the die, of which 108.0 mW was in the
-four partitions and 16.1 mW in the packet buffers. The power figures are
-estimates, since the register files have typical-only views.
+0.352% on VSS with M5 straps every 2.7 µm. The same run measures 135.5 mW for
+the die, of which 107.3 mW is the four partitions (each counted at the
+partition's 26.83 mW) and 16.1 mW the packet buffers. The power and drop
+figures are estimates, since the register files have typical-only views.
 
 The kit's register-file Liberty views carry placeholder power tables of
 several milliwatts. For the analysis the register files' power is the
@@ -1073,8 +1079,8 @@ Grid sizes
 ~~~~~~~~~~
 
 We size the top for 2.0% (14 mV) per rail, which leaves margin under its
-2.5%. At 0.7 V the die's 135.8 mW of the first full pass is 194 mA per rail,
-and the partition's 26.83 mW of ``clean-1`` is 38.3 mA. The
+2.5%. At 0.7 V the die's 135.5 mW of ``clean-3`` (an estimate) is 194 mA per
+rail, and the partition's 26.83 mW of the same run is 38.3 mA. The
 analysis sees a partition as one node joined to the middle of each of its
 M8 pins, 52 for VSS and 56 for VDD, 80 nm wide and 5.0 Ω/µm at 0.401 Ω per
 square. A partition's current therefore leaves the M9 straps next to its
@@ -1106,7 +1112,7 @@ keeps the top's grid 1.08 µm off their sides. Otherwise the 1.08 µm strips
 between the outer partitions and the core edge hold short M8 straps that
 pdngen can reach only with a narrow M9 strap, whose V8 cuts overhang it.
 
-.. list-table:: Partition power and static drop, run ``clean-1`` (estimates, typical-only SRAM views)
+.. list-table:: Partition power and static drop, run ``clean-3`` (estimates, typical-only SRAM views)
    :header-rows: 1
 
    * - Level
@@ -1120,7 +1126,7 @@ pdngen can reach only with a narrow M9 strap, whose V8 cuts overhang it.
      - 0.352%
      - 0.5%
 
-The top's drop in run ``clean-1`` is given under `Sizes and margins`_.
+The top's drop in run ``clean-3`` is given under `Sizes and margins`_.
 On the earlier die (the run of ``runs/top_power_grid.rst``, 5.552 µm M9
 pitch) the worst pins were BUFx24 clock buffers beside the packet buffers,
 whose current an M1 rail carries between two M5 straps, and the grid above
@@ -1199,15 +1205,15 @@ Sizes and margins
    * - partition core
      - 4,807 µm² of scan netlist cells times 1.040, and 468 µm² of register
        files, at 52%
-     - 145.152 x 72.900 µm, 51.56% routed (``clean-1``)
+     - 145.152 x 72.900 µm, 51.56% routed (``clean-3``)
    * - cells
      - 25,000 (partition), 12,000 (top)
-     - ceilings at twice these (35,560 placed in the partition, ``clean-1``)
-   * - IR drop, partition (``clean-1``)
+     - ceilings at twice these (35,559 placed in the partition, ``clean-3``)
+   * - IR drop, partition (``clean-3``, estimate)
      - 0.340% VDD, 0.352% VSS
      - 0.5%
-   * - IR drop, top (``clean-1``)
-     - 1.47% VDD, 1.22% VSS
+   * - IR drop, top (``clean-3``, estimate)
+     - 1.30% VDD, 1.31% VSS
      - 2.5%
 
 The receive buffer holds the uncommitted words of at most two pairs (92
