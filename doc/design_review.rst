@@ -92,8 +92,8 @@ bench (``pcs_top_tb``).
      - Four-state reset simulation with FEC off and ports disabled
        (``make reset-x``, both levels and the partition's netlist: no
        unknown control output), gate-level bench runs from random starts
-       (gatesim in each level's whole sign-off run, passed by the partition
-       in ``clean-1``), and a run that toggles FEC under traffic with errors
+       (gatesim in each level's whole sign-off run, passed at both levels
+       in ``clean-3``), and a run that toggles FEC under traffic with errors
        injected (``fec_toggle``).
    * - R7
      - Register access depended on the port state. With the framing gated the
@@ -117,9 +117,9 @@ bench (``pcs_top_tb``).
        against the clock at its registers.
      - Flat timing across both levels (``make flat-timing``), slow and fast
        corners, listing the clock arrival at the port registers. In
-       ``clean-1`` the partition's views give 296.1 ps at the slow corner and
+       ``clean-3`` the partition's views give 296.1 ps at the slow corner and
        181.1 ps at the fast corner, and the partition meets hold by +15.6,
-       +12.5 and +5.2 ps at SS, TT and FF. The flat figures of ``clean-1``
+       +12.5 and +5.2 ps at SS, TT and FF. The flat figures of ``clean-3``
        are tabled in the integration note (Clocks).
    * - R9
      - Each M5 to M8 crossing needs a via stack with pads on M6 and M7. A
@@ -131,7 +131,7 @@ bench (``pcs_top_tb``).
        The rule script counts any partition shape on a reserved track.
      - Rule script on the routed partition (``make check-layout-port``),
        seen to fail on a copy with a via on a reserved track (``make
-       check-layout-bad``). In ``clean-1`` it counts no shape on a reserved
+       check-layout-bad``). In ``clean-3`` it counts no shape on a reserved
        track.
    * - R10
      - Fed from one point per bump at 50 µm, a die of about 75 mW (28 mW of
@@ -141,11 +141,11 @@ bench (``pcs_top_tb``).
      - The drop is split 0.5% to the partition and 2.5% to the top. Bumps are
        modelled as points on the M9 straps under each 16 µm pad, and M9 is
        sized from the first power figure.
-     - ``signoff run`` IR step at both levels. In ``clean-1`` the partition
+     - ``signoff run`` IR step at both levels. In ``clean-3`` the partition
        drops 0.340% on VDD and 0.352% on VSS. The top's M9 is now sized
        (1.6 µm straps every 27th of the partition pitch, fed from an array
-       of 16 µm bump pads at 30 x 25 µm pitch), and its drop in ``clean-1`` is tabled in the integration
-       note (Power). The first full pass dropped 5.97% on VSS at the top.
+       of 16 µm bump pads at 30 x 25 µm pitch), and drops 1.30% on VDD and
+       1.31% on VSS in ``clean-3`` (integration note, Power). The first full pass dropped 5.97% on VSS at the top.
    * - m1
      - The fabric headroom was stated as 1.38. 51.2 Gb/s against 38.3 Gb/s
        is 1.34.
@@ -160,7 +160,7 @@ bench (``pcs_top_tb``).
        127 x 64 µm as the first figure.
      - Utilization measured by the floorplan check script on the first
        placed partition. The core is now sized from the scan netlist's cell
-       area times the routed growth of 1.040, and in ``clean-1`` the routed
+       area times the routed growth of 1.040, and in ``clean-3`` the routed
        partition reads 51.56% on a die of 11,057 µm², inside the locked
        outline goal of 10,500 to 11,500 µm².
    * - R11
@@ -206,6 +206,6 @@ bench (``pcs_top_tb``).
        net is an ordinary timed path (``signoff run --early``: constrained
        and exceptions pass at both levels). The four-state reset simulation
        (``make reset-x``) passes at both levels. The partition's own run
-       (``clean-1``) checks its reset synchronizer, and at the top the
+       (``clean-3``) checks its reset synchronizer, and at the top the
        crossing into each partition's reset pin is taken by an ``other``
        entry with its written reason, so crossings pass at the top.
