@@ -314,3 +314,11 @@ levels, utilization 51.56%, SLVT 30.35% / 28.97%, top clock skew 41.7 ps
 ``signoff run --release`` on the partition in the same clone (commit
 0b4999b, four cores, from 23:33 for 21 minutes): SIGNOFF PASS pcs_port,
 28 passed.
+
+``signoff run --release`` on clean-3's top database, read with commit
+5005396's ``signoff/pending`` (the slew row removed; no design file differs
+from 0b4999b), four cores, from 00:24 for 66 minutes beside run clean-4:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcs_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
