@@ -322,3 +322,75 @@ from 0b4999b), four cores, from 00:24 for 66 minutes beside run clean-4:
 .. code-block:: text
 
    SIGNOFF PASS pcs_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Clean make signoff, run clean-4 (release 1.0)
+=============================================
+
+``make signoff NUM_CORES=10`` ran uninterrupted on a clean clone of commit
+5005396 with an empty ``build/``, from 00:24 for 111 min 49 s, beside the
+top's release run of clean-3 (four cores) for its first 66 minutes. The flow
+files are those of 0b4999b; only ``signoff/pending`` and the records differ.
+Every figure repeats clean-3's.
+
+.. code-block:: text
+
+   PASS port_build (2004 s)
+   PASS signoff_pcs_port (1229 s)
+   FAIL layout_port (36 s)        clock_trunk_layers 199.40um
+   PASS scan_port (44 s)
+   PASS scan_port_bad (43 s)
+   PASS reset_x (34 s)
+   PASS reset_x_bad (9 s)
+   PASS partition_lef (11 s)
+   PASS partition_lef_bad (31 s)
+   PASS top_build (2362 s)
+   PASS signoff_pcs_top (1157 s)
+   PASS reset_x_gates (72 s)
+   FAIL layout_top (20 s)         clock_trunk_layers 180.30um
+   PASS layout_bad (119 s)
+   PASS scan_top (232 s)
+   PASS flat_timing (431 s)
+   PASS flat_timing_bad (308 s)
+   PASS gds_bad (5 s)
+   SIGNOFF SCRIPTS: 16 passed, 2 failed
+
+.. code-block:: text
+
+   SIGNOFF PASS pcs_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pcs_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Slack by level, mode and corner (ps; shift hold equals func hold at each
+corner):
+
+=========  ======  =============  =============
+level      corner  func setup     func hold
+=========  ======  =============  =============
+pcs_port   SS      +82.9          +15.6
+pcs_port   TT      +233.0         +12.5
+pcs_port   FF      +288.6         +5.2
+pcs_top    SS      +96.1          +22.8
+pcs_top    TT      +317.7         +13.1
+pcs_top    FF      +378.2         +0.9
+=========  ======  =============  =============
+
+Shift setup: ``pcs_port`` +5,696.8 / +5,797.0 / +5,849.5 ps, ``pcs_top``
++564.2 / +669.4 / +724.4 ps (SS / TT / FF). IR drop: ``pcs_port`` VDD
+0.340%, VSS 0.352%; ``pcs_top`` VDD 1.30%, VSS 1.31%. Power 26.8 mW per
+partition and 135.5 mW for the die (estimates, typical-only SRAM views).
+Clock slew 22.9 ps and 31.6 ps at TT. DRC, LVS and routing pass at both
+levels, 0 router violations.
+
+The project's checks fail only the clock trunk rule, at both levels (199.4 um
+off M5-M6 at the partition, 180.3 um off M6-M7 at the top), which stands in
+``signoff/pending`` after four attempts at the partition and three at the
+top (``runs/port_closure.rst``, ``runs/top_closure.rst``). Padding and the M6
+reservation read 0 at both levels, utilization 51.56%, SLVT 30.35% and
+28.97%, scan shift 8 of 8 and 40 of 40 chains, the four-state reset runs pass,
+and flat timing passes in both modes at both corners (hold +0.9 ps at FF on
+the same top path as sign-off).
+
+``signoff run --release`` was run on clean-3's databases: SIGNOFF PASS at
+both levels (28 checks at the partition on 0b4999b, 29 at the top with
+5005396's pending file). clean-4's databases come from the same flow files,
+and every figure of its sign-off equals clean-3's; the release runs were not
+repeated on clean-4's databases.

@@ -11,81 +11,77 @@ packets.
 ![pcs_port after routing](runs/pcs_port_route.png)
 
 The picture shows the routed partition of run clean-1 (its database is
-rebuilt unchanged in clean-2), its cells coloured by unit, with each lane's
-register file at its outer edge. The top of run clean-2, with the four
+rebuilt unchanged in clean-2 to clean-4), its cells coloured by unit, with each
+lane's register file at its outer edge. The top of run clean-3, with the four
 partitions along the south edge and each port's packet buffers and framing
-above it, is in `runs/pcs_top_route.png`.
+above it, is in `runs/pcs_top_route.png` (clean-4 rebuilds it unchanged).
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not cut.
+**Release 1.0 is commit 5005396.** Its clean `make signoff` run clean-4
+(111 min 49 s on ten threads, uninterrupted, `runs/signoff_run.rst`) gives
+**SIGNOFF PASS at `pcs_port` (27 checks) and at `pcs_top` (28 checks)**, and
+`signoff run --release` gives SIGNOFF PASS at both levels on the databases of
+run clean-3, built from the same flow files (28 and 29 checks). One project
+rule is not met: the clock trunk rule counts 199.4 um of trunk wire off M5-M6
+at the partition and 180.3 um off M6-M7 at the top (first pass: 258 and
+968 um). It stands in `signoff/pending` after four attempts at the partition
+and three at the top, and `make handoff` fails on it while it writes every
+view. Every other project check passes.
 
-`pcs_port` is closed: the clean `make signoff` run clean-2 (commits ec068f8
-and d4facde, `runs/signoff_run.rst`) gives **SIGNOFF PASS** (27 checks) at its
-locked outline, as clean-1 did, and `signoff run --release` on that database
-gives SIGNOFF PASS (28 checks). `pcs_top` is not signed off: in clean-2 it
-ends **SIGNOFF FAIL** on one item, clock slew 74.0 ps at TT (limit 60) on one
-of 3692 register clock pins; every other check passes, among them hold
-(+2.4 ps at FF, clean-1 -7.8 ps) and routing (0 router violations). Flat
-timing passes in both modes at both corners. The project's own checks fail
-the clock trunk rule at both levels. Every open item stands in
-`signoff/pending` with its figure and cause.
-
-The RTL is frozen at commit 0dd84f2 (`runs/rtl_freeze.rst`); this pass
-changed no RTL.
+The RTL is frozen at commit 0dd84f2 (`runs/rtl_freeze.rst`); the closure
+passes changed no RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-1, 3be8c2f |
-| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-1 (`pcs_port`) |
-| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns) | 183.8 ns worst | top bench `response_bound`, 83974c9 |
-| pcs_clk setup, `pcs_port` | met at SS | +82.9 ps SS, +233.0 TT, +288.6 FF | clean-1 |
-| hold, `pcs_port` | met at FF | +5.2 ps FF, +12.5 TT, +15.6 SS | clean-1 |
-| setup, `pcs_top` | met at SS | +108.3 ps SS, +323.8 TT, +382.1 FF | clean-2, d4facde |
-| hold, `pcs_top` | met at FF | +2.4 ps FF, +15.3 TT, +28.8 SS (clean-1: -7.8 ps FF) | clean-2, d4facde |
-| static IR drop, `pcs_port` | at most 0.5% | VDD 0.340%, VSS 0.352% | clean-1 |
-| static IR drop, `pcs_top` | at most 2.5% | VDD 1.26%, VSS 1.33% (first pass: VSS 5.97%) | clean-2 |
-| power, one `pcs_port` / whole die (estimates: typical-only SRAM views) | | 26.8 mW / 135.6 mW | clean-2 |
-| DRC, LVS, router violations, `pcs_port` | clean | pass, pass, 0 | clean-1 |
-| DRC, LVS, router violations, `pcs_top` | no class beyond a stock block's | pass (first pass: M6.W.2 and V8.AUX.1), LVS pass, 0 | clean-2 |
-| clock slew at registers, TT | at most 60 ps | 22.9 ps (`pcs_port`), **74.0 ps on 1 of 3692 pins** (`pcs_top`; clean-1: 125.5 ps on 148) | clean-2 |
-| `pcs_port` outline | 10,500 to 11,500 um2, about 2:1 | die 147.312 x 75.060 um (11,057 um2), core 145.152 x 72.900 um | clean-1 |
-| `pcs_port` utilization | 52%, padding not counted | 51.56% routed | clean-1, `make check-layout-port` |
-| `pcs_top` outline | at most 85,000 um2 | die 609.120 x 133.920 um (81,573 um2), channels 5.184 um | clean-1 |
-| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 34,848 after synthesis, 35,560 placed; `pcs_top` 21,494 own cells after synthesis, 27,595 placed (clean-2; clean-1 28,268) | clean-1 |
-| hold buffers, `pcs_port` | | 1,018 before the ECO (2,743 in the first pass) | port-route-4 (`runs/port_closure.rst`) |
-| SLVT share of cells | at most 35% | 30.35% (`pcs_port`), 28.92% (`pcs_top`) | clean-2, `make check-layout` |
-| clock trunks on M5-M6 / M6-M7 | zero violations | **199 um off-layer (`pcs_port`), 539 um (`pcs_top`; clean-1 222 um, first pass 968 um)** | clean-2, `make check-layout` |
-| cell padding, M6 reservation | zero violations | 0 and 0 (`pcs_port`), 0 and 0 (`pcs_top`) | clean-2, `make check-layout` |
-| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass | clean-1, `make check-partition-lef` |
-| insertion delay of the partition (views) | | 296.1 ps SS, 222.1 TT, 181.1 FF | clean-1 |
-| flat timing, both modes and corners | met, every register clocked | met: func setup +81.3 ps SS / +312.3 FF, hold +14.0 SS / +2.4 FF; shift setup +562.7 / +723.7, hold as func; 0 of 23,260 clock pins unclocked | clean-2, `make flat-timing` |
-| scan shift through every chain | all chains | 8 of 8 (`pcs_port`), 40 of 40 (`pcs_top`) | clean-1 |
-| four-state reset, FEC off, ports disabled | no unknown control output | pass at both levels and on the partition netlist | clean-1 |
-| coverage, lines and branches | 90% | 99.7% / 99.3% (`pcs_port`), 97.9% / 97.7% (`pcs_top`) | clean-1 |
-| mutants caught (general / control draw) | | 29 of 30 / 19 of 20 (`pcs_port`), 27 of 30 / 19 of 20 (`pcs_top`); the rest proved equivalent or listed (`runs/mutants.rst`) | clean-1 |
-| `make signoff` run time, ten threads | | 2 h 37 min of runs (64 min after a restart at the top's ECO, `runs/signoff_run.rst`); clean-1 2 h 24 min | clean-2 |
+| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-4, 5005396 |
+| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-4 (`pcs_port`) |
+| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns) | 183.8 ns worst | clean-4 (`pcs_top` bench) |
+| pcs_clk setup, `pcs_port` | met at SS | +82.9 ps SS, +233.0 TT, +288.6 FF | clean-4 |
+| hold, `pcs_port` | met at FF | +5.2 ps FF, +12.5 TT, +15.6 SS | clean-4 |
+| setup, `pcs_top` | met at SS | +96.1 ps SS, +317.7 TT, +378.2 FF | clean-4 |
+| hold, `pcs_top` | met at FF | +0.9 ps FF, +13.1 TT, +22.8 SS | clean-4 |
+| shift setup, `pcs_port` / `pcs_top` | met | +5,696.8 / +564.2 ps at SS | clean-4 |
+| static IR drop, `pcs_port` | at most 0.5% | VDD 0.340%, VSS 0.352% | clean-4 |
+| static IR drop, `pcs_top` | at most 2.5% | VDD 1.30%, VSS 1.31% (first pass: VSS 5.97%) | clean-4 |
+| power, one `pcs_port` / whole die (estimates: typical-only SRAM views) | | 26.8 mW / 135.5 mW | clean-4 |
+| DRC, LVS, router violations | clean, no class beyond a stock block's | pass, pass, 0 at both levels | clean-4 |
+| clock slew at registers, TT | at most 60 ps | 22.9 ps (`pcs_port`), 31.6 ps (`pcs_top`; clean-2: 74.0 ps on one pin) | clean-4 |
+| `pcs_port` outline | 10,500 to 11,500 um2, about 2:1 | die 147.312 x 75.060 um (11,057 um2), core 145.152 x 72.900 um | clean-4 |
+| `pcs_port` utilization | 52%, padding not counted | 51.56% routed | clean-4, `make check-layout-port` |
+| `pcs_top` outline | at most 85,000 um2 | die 609.120 x 133.920 um (81,573 um2), core 606.960 x 131.760 um, channels 5.184 um | clean-4 |
+| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 34,848 after synthesis, 35,559 placed; `pcs_top` 21,494 own cells after synthesis, 27,263 placed | clean-4 |
+| hold buffers in the top's ECO | | 736 (clean-2: about 2,060) | clean-4 (`runs/top_closure.rst`) |
+| SLVT share of cells | at most 35% | 30.35% (`pcs_port`), 28.97% (`pcs_top`) | clean-4, `make check-layout` |
+| clock trunks on M5-M6 / M6-M7 | zero violations | **199.4 um off-layer (`pcs_port`), 180.3 um (`pcs_top`; clean-2 539.0 um, first pass 968 um)** | clean-4, `make check-layout` |
+| cell padding, M6 reservation | zero violations | 0 and 0 at both levels | clean-4, `make check-layout` |
+| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass (391 reserved tracks) | clean-4, `make check-partition-lef` |
+| insertion delay of the partition (views) | | 296.1 ps SS, 222.1 TT, 181.1 FF | clean-4 |
+| top clock skew, SS | | 41.7 ps (`pcs_clk`), 36.9 ps (`fab_clk`) | clean-4, `make check-layout-top` |
+| flat timing, both modes and corners | met, every register clocked | met: func setup +81.8 ps SS / +350.3 FF, hold +13.3 SS / +0.9 FF; shift setup +564.2 / +724.4, hold as func; 0 of 23,260 clock pins unclocked | clean-4, `make flat-timing` |
+| scan shift through every chain | all chains | 8 of 8 (`pcs_port`), 40 of 40 (`pcs_top`) | clean-4 |
+| four-state reset, FEC off, ports disabled | no unknown control output | pass at both levels and on the partition netlist | clean-4 |
+| coverage, lines and branches | 90% | 99.7% / 99.3% (`pcs_port`), 97.9% / 97.7% (`pcs_top`) | clean-4 |
+| mutants caught (general / control draw) | | 28 of 30 / 19 of 20 (`pcs_port`; survivor 26's proof reaches the command's time limit at four cores, clean-1 caught it), 27 of 30 / 19 of 20 (`pcs_top`); every survivor is proved equivalent or listed in `runs/mutants.rst` | clean-4 |
+| `make signoff` run time, ten threads | | 111 min 49 s, uninterrupted (clean-3: 105 min 52 s) | clean-4 |
 
 Figures that rest on the register files' typical-only views or on the
-partition's timing views are estimates.
+partition's timing views are estimates. Sign-off and the project's checks of
+clean-4 repeat clean-3's figures exactly.
 
 What is open:
 
-- `pcs_top` clock slew: 74.0 ps at TT on one register clock pin in clean-2,
-  a register that the tree builder left on a level-4 branch net about 42 um
-  from its BUFx24; the ECO's full reroute laid that net again
-  (in `signoff/pending`).
-- The clock trunk rule at both levels (199 um off M5-M6 at the partition,
-  539 um off M6-M7 at the top in clean-2; the top read 222 um in clean-1
-  before the ECO's full reroute laid the trunks again), mostly lower-layer
-  runs that the router lays on trunk nets; three attempts at the partition
-  are recorded in `runs/port_closure.rst` (in `signoff/pending`).
-- Release 1.0 is not cut: `signoff run --release` passes on the partition and
-  fails on the top's clock item (28 checks passed, runs release-port-1 and
-  release-top-1).
-- The clean run was resumed once at the top's ECO, not run uninterrupted.
+- The clock trunk rule at both levels, in `signoff/pending`. At the top the
+  guides now lie wholly on M6-M7 and no register sits on a branch net; the
+  rest is M2 to M5 segments of at most 2.3 um near the trunk buffers' pins,
+  beyond the via stack that the rule allows. At the partition the detailed
+  router lays M4 runs of up to 20 um under M6 guides.
+- The top's hold at FF is +0.9 ps: positive, with little margin.
+- `make handoff` picks each level's run name from the last row of
+  `runs/runs.csv` for it unless `PORT_RUN` and `TOP_RUN` are given; release
+  1.0's hand-off was made with both set to clean-4.
 
-The records of this pass are `runs/port_closure.rst`, `runs/top_power_grid.rst`,
+The records of the closure are `runs/port_closure.rst`, `runs/top_power_grid.rst`,
 `runs/top_closure.rst` and `runs/signoff_run.rst`.
 
 ## Layout of the repository
@@ -117,8 +113,8 @@ It runs the model tests, the unit benches, the four-state reset simulation
 flow of `pcs_port` through global placement with its constraint and floorplan
 checks, and `signoff run --early` at both levels. Independent groups run side
 by side. It ends with a line `CI: N passed, N failed` and keeps its logs in
-`build/ci/`. On a clean clone of commit 07f991c with an empty HOME it gave 15
-passed, 0 failed, in 16.6 minutes on this machine.
+`build/ci/`. On a clean clone of commit d3140b7 with an empty HOME it gave 15
+passed, 0 failed, in 14.3 minutes on this machine.
 
 `make signoff` rebuilds both levels from the committed files to GDS, ECOs
 included, runs `signoff run --record` on each level (the partition's beside
