@@ -394,3 +394,23 @@ both levels (28 checks at the partition on 0b4999b, 29 at the top with
 5005396's pending file). clean-4's databases come from the same flow files,
 and every figure of its sign-off equals clean-3's; the release runs were not
 repeated on clean-4's databases.
+
+``PORT_RUN=clean-4 TOP_RUN=clean-4 make handoff`` in the same clone after
+the run (2 minutes) wrote the 21 files of ``build/handoff/MANIFEST`` from
+clean-4's databases, found every input of both sign-off runs unchanged, and
+failed, as it must, on the trunk rule alone:
+
+.. code-block:: text
+
+   partition_geometry   PASS  pcs_port: 363247 shapes of its own, 505120 cell instances, extent 147.312 x 75.060 um
+   partition_instances  PASS  4 of pcs_port in pcs_top against 4 in the netlist
+   m6_reserved             0  PASS  391 reserved of 1173 M6 tracks (first 0.016 um, every 0.192 um)
+   m7_pads                 0  PASS  11664 M7 shapes read, 11664 M7 pads of the supply vias
+   clock_trunk_layers   trunk wire of pcs_clk off M5-M6 (um)                  199.40      0  FAIL
+   clock_trunk_layers   trunk wire of pcs_clk and fab_clk off M6-M7 (um)      180.30      0  FAIL
+   HANDOFF FAIL: pcs_port:clock_trunk_layers pcs_top:clock_trunk_layers
+
+A first ``make handoff`` without the two run names, stopped at once, had taken
+``cugr-trial-port`` and ``cugr-trial-top`` as the runs, because at commit
+5005396 those were the last rows of ``runs/runs.csv`` for each level; the
+script takes the last row unless told.
