@@ -414,3 +414,6 @@ A first ``make handoff`` without the two run names, stopped at once, had taken
 ``cugr-trial-port`` and ``cugr-trial-top`` as the runs, because at commit
 5005396 those were the last rows of ``runs/runs.csv`` for each level; the
 script takes the last row unless told.
+
+``signoff run --release`` on clean-4's partition database (commit 5005396,
+four cores, from 02:27 for 18 minutes): SIGNOFF PASS pcs_port, 28 passed.
