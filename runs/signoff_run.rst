@@ -389,11 +389,9 @@ reservation read 0 at both levels, utilization 51.56%, SLVT 30.35% and
 and flat timing passes in both modes at both corners (hold +0.9 ps at FF on
 the same top path as sign-off).
 
-``signoff run --release`` was run on clean-3's databases: SIGNOFF PASS at
-both levels (28 checks at the partition on 0b4999b, 29 at the top with
-5005396's pending file). clean-4's databases come from the same flow files,
-and every figure of its sign-off equals clean-3's; the release runs were not
-repeated on clean-4's databases.
+``signoff run --release`` passes at both levels on clean-3's databases (28
+checks at the partition on 0b4999b, 29 at the top with 5005396's pending
+file) and on clean-4's (below).
 
 ``PORT_RUN=clean-4 TOP_RUN=clean-4 make handoff`` in the same clone after
 the run (2 minutes) wrote the 21 files of ``build/handoff/MANIFEST`` from
@@ -417,3 +415,10 @@ script takes the last row unless told.
 
 ``signoff run --release`` on clean-4's partition database (commit 5005396,
 four cores, from 02:27 for 18 minutes): SIGNOFF PASS pcs_port, 28 passed.
+
+``signoff run --release`` on clean-4's top database (commit 5005396, six
+cores, from 02:27 beside the partition's release run and ``make handoff``):
+
+.. code-block:: text
+
+   SIGNOFF PASS pcs_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults

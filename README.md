@@ -21,13 +21,15 @@ above it, is in `runs/pcs_top_route.png` (clean-4 rebuilds it unchanged).
 **Release 1.0 is commit 5005396.** Its clean `make signoff` run clean-4
 (111 min 49 s on ten threads, uninterrupted, `runs/signoff_run.rst`) gives
 **SIGNOFF PASS at `pcs_port` (27 checks) and at `pcs_top` (28 checks)**, and
-`signoff run --release` gives SIGNOFF PASS at both levels on the databases of
-run clean-3, built from the same flow files (28 and 29 checks). One project
+`signoff run --release` on clean-4's databases gives SIGNOFF PASS at both
+levels (28 and 29 checks). One project
 rule is not met: the clock trunk rule counts 199.4 um of trunk wire off M5-M6
 at the partition and 180.3 um off M6-M7 at the top (first pass: 258 and
 968 um). It stands in `signoff/pending` after four attempts at the partition
 and three at the top, and `make handoff` fails on it while it writes every
-view. Every other project check passes.
+view. So `signoff` signs the design off, and the specification's trunk rule
+is the one requirement that release 1.0 does not meet. Every other project
+check passes.
 
 The RTL is frozen at commit 0dd84f2 (`runs/rtl_freeze.rst`); the closure
 passes changed no RTL.
