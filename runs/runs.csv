@@ -39,3 +39,5 @@ clean-4,pcs_port,make signoff from a clean clone of 5005396 (111 min 49 s uninte
 clean-4,pcs_top,make signoff from a clean clone of 5005396; SIGNOFF PASS (28 checks); hold +0.9 ps FF; trunk rule 180.3 um; release 1.0,96.1,0,0.9,0,0,3586.8,27263,62.79,signoff_run.rst
 release-port-3,pcs_port,signoff run --release on clean-4's partition database (5005396); SIGNOFF PASS (28 checks),82.9,0,5.2,0,0,4953.5,35559,51.56,signoff_run.rst
 release-top-3,pcs_top,signoff run --release on clean-4's top database (5005396); SIGNOFF PASS (29 checks),96.1,0,0.9,0,0,3586.8,27263,62.79,signoff_run.rst
+trunk-range-port,pcs_port,trial: trunk nets routed alone with the routing range at M5-M6 on clean-4's 5_1_grt.odb (scripts/trunk_range_trial.tcl); stopped on DRT-0255 in 67 workers; no database,,,,,,,,,trunk_routing_range.rst
+trunk-range-top,pcs_top,trial: trunk nets routed alone with the routing range at M6-M7 on clean-4's 5_1_grt.odb (scripts/trunk_range_trial.tcl); stopped on DRT-0255 in 46 workers; no database,,,,,,,,,trunk_routing_range.rst

@@ -20,9 +20,11 @@ fail() {
   failed+=("$1")
 }
 
-# The run of each level is the last row of runs/runs.csv for it, unless given.
+# The run of each level is, unless given, the last row of runs/runs.csv for it
+# that records a whole `make signoff`, since the views are taken from the
+# databases that such a run builds (trial rows have no database here).
 last_run() {
-  awk -F, -v level="$1" '$2 == level { run = $1 } END { print run }' runs/runs.csv
+  awk -F, -v level="$1" '$2 == level && $3 ~ /^make signoff/ { run = $1 } END { print run }' runs/runs.csv
 }
 PORT_RUN=${PORT_RUN:-$(last_run pcs_port)}
 TOP_RUN=${TOP_RUN:-$(last_run pcs_top)}
@@ -33,7 +35,7 @@ rm -rf "$OUT"
 mkdir -p "$OUT/pcs_port" "$OUT/pcs_top" "$OUT/logs"
 commit=$(git rev-parse HEAD 2>/dev/null) || { commit=unknown; fail commit "git rev-parse HEAD failed"; }
 echo "Hand-off of commit $commit: pcs_port run ${PORT_RUN:-none}, pcs_top run ${TOP_RUN:-none}"
-[ -n "$PORT_RUN" ] && [ -n "$TOP_RUN" ] || fail runs "no run of a level in runs/runs.csv"
+[ -n "$PORT_RUN" ] && [ -n "$TOP_RUN" ] || fail runs "no make signoff run of a level in runs/runs.csv"
 
 # Each delivered file: its path under OUT, then level, source and note for the manifest
 entries=()

@@ -25,11 +25,13 @@ above it, is in `runs/pcs_top_route.png` (clean-4 rebuilds it unchanged).
 levels (28 and 29 checks). One project
 rule is not met: the clock trunk rule counts 199.4 um of trunk wire off M5-M6
 at the partition and 180.3 um off M6-M7 at the top (first pass: 258 and
-968 um). It stands in `signoff/pending` after four attempts at the partition
-and three at the top, and `make handoff` fails on it while it writes every
-view. So `signoff` signs the design off, and the specification's trunk rule
-is the one requirement that release 1.0 does not meet. Every other project
-check passes.
+968 um). It stands in `signoff/pending` after five attempts at the partition
+and four at the top (the latest in `runs/trunk_routing_range.rst`), and
+`make handoff` fails on it while it writes every view. **The design is
+therefore not signed off against its specification**, which asks for the
+three layout rules at zero before hand-off: the `signoff` command passes both
+levels, and the trunk rule is the one requirement that release 1.0 does not
+meet. Every other project check passes.
 
 The RTL is frozen at commit 0dd84f2 (`runs/rtl_freeze.rst`); the closure
 passes changed no RTL.
@@ -79,12 +81,13 @@ What is open:
   beyond the via stack that the rule allows. At the partition the detailed
   router lays M4 runs of up to 20 um under M6 guides.
 - The top's hold at FF is +0.9 ps: positive, with little margin.
-- `make handoff` picks each level's run name from the last row of
-  `runs/runs.csv` for it unless `PORT_RUN` and `TOP_RUN` are given; release
-  1.0's hand-off was made with both set to clean-4.
+- `make handoff` names each level's run in its manifest after the last
+  `make signoff` row of `runs/runs.csv` for that level unless `PORT_RUN` and
+  `TOP_RUN` are given; it cannot tell whether `build/` holds that run's
+  databases. Release 1.0's hand-off was made with both set to clean-4.
 
 The records of the closure are `runs/port_closure.rst`, `runs/top_power_grid.rst`,
-`runs/top_closure.rst` and `runs/signoff_run.rst`.
+`runs/top_closure.rst`, `runs/trunk_routing_range.rst` and `runs/signoff_run.rst`.
 
 ## Layout of the repository
 
