@@ -884,6 +884,21 @@ the roots of their subtrees. Trunk nets route on M5 and M6. The register
 files' clock pins get leaf buffers of their own beside the register tree's
 leaves, so that they are clocked with the registers around them.
 
+Trunk nets are laid before the detailed router runs, at both levels. After the
+clock tree, a cell with a trunk pin under the power grid (an M5 strap, or the
+grid's via stack from M2 to M5) moves along its row, or to a row beside it,
+to the nearest place where a stack fits, and the trunk cells are then held in
+place. Before detailed routing the flow draws a via stack straight above each
+trunk pin on M1: the vias up to M4, on each layer between two vias a segment
+that brings the landing to the layer's minimum area, and on M4 (at the top
+also on M5) a step onto the next layer's track, all within the allowance of
+the trunk rule. A router pass in a session of its own then routes the trunk
+nets alone between the stacks' top pads, with its routing range at the two
+trunk layers, and the result is written into the database as fixed wiring,
+which the detailed router and the ECO leave as they find it
+(``flow/scripts/trunk_place.tcl``, ``trunk_lib.tcl``, ``trunk_pass.tcl`` and
+``trunk_route.tcl``).
+
 The tree is built with ``-apply_ndr none``. The double-width rule on the root
 nets did not fit between the reserved M6 tracks, so the router put those
 trunks on M4, and the ungated register branch arrived 40 ps late.
@@ -1147,8 +1162,10 @@ required.
      - How it is counted
    * - clock trunks on M5 and M6 (partition), M6 and M7 (top)
      - the trunk nets, from the root to the last buffer level above the leaf
-       clusters, get that layer range in routing, while leaf nets route
-       freely
+       clusters, are laid before detailed routing as fixed wiring: a via
+       stack at each pin, drawn by the flow, and routes between the stacks on
+       the two trunk layers alone; trunk cells are placed clear of the power
+       grid after the clock tree, and leaf nets route freely
      - any trunk net segment on another layer, except the via stack at one
        of the net's pins: a segment that lies within the pin grown by its
        layer's pad of minimum area (the layer's area over its width, 0.037 um
