@@ -41,3 +41,5 @@ release-port-3,pcs_port,signoff run --release on clean-4's partition database (5
 release-top-3,pcs_top,signoff run --release on clean-4's top database (5005396); SIGNOFF PASS (29 checks),96.1,0,0.9,0,0,3586.8,27263,62.79,signoff_run.rst
 trunk-range-port,pcs_port,trial: trunk nets routed alone with the routing range at M5-M6 on clean-4's 5_1_grt.odb (scripts/trunk_range_trial.tcl); stopped on DRT-0255 in 67 workers; no database,,,,,,,,,trunk_routing_range.rst
 trunk-range-top,pcs_top,trial: trunk nets routed alone with the routing range at M6-M7 on clean-4's 5_1_grt.odb (scripts/trunk_range_trial.tcl); stopped on DRT-0255 in 46 workers; no database,,,,,,,,,trunk_routing_range.rst
+trunk-dev-port,pcs_port,development run from clean-4's placement with commit 42cf5a6 (clock tree to ECO); trunk rule 0.00 um; signoff run --only routing: 9 Min_Area markers on M5 at stack top pads (fixed in abe84e8),82.9,0,1.3,,9,4958.0,35624,51.60,trunk_stacks.rst
+trunk-dev-top,pcs_top,development run from clean-4's placement with commit 42cf5a6 (clock tree to ECO); trunk rule 0.00 um; signoff run --only routing antenna drc lvs slack clocks electrical: 6 passed,105.3,0,1.5,,0,3600.2,27447,62.81,trunk_stacks.rst

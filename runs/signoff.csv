@@ -1,31 +1,31 @@
 name,figure,value
 pcs_port,bench_line_bits_per_cycle,40
 pcs_port,bench_rx_latency_cycles,98
-pcs_port,cell_area_um2,4953.48
+pcs_port,cell_area_um2,4957.97
 pcs_port,core_area_um2,10581.6
 pcs_port,die_area_um2,11057.2
 pcs_port,excepted_endpoints,2
 pcs_port,exceptions,5
-pcs_port,hold_slack_ns,0.005169
+pcs_port,hold_slack_ns,0.001974
 pcs_port,max_delays_ns,0.9
 pcs_port,period_ns,0.969697
-pcs_port,power_mw,26.8337
-pcs_port,setup_slack_ns,0.082886
+pcs_port,power_mw,26.8071
+pcs_port,setup_slack_ns,0.068328
 pcs_port,synth_cells,34848
 pcs_port,timed_endpoints,20141
-pcs_port,wire_length_um,154590
+pcs_port,wire_length_um,155567
 pcs_top,bench_line_bits_per_cycle,40
 pcs_top,bench_response_ns,183.8
-pcs_top,cell_area_um2,3586.77
+pcs_top,cell_area_um2,3593.12
 pcs_top,core_area_um2,79973
 pcs_top,die_area_um2,81573.4
 pcs_top,excepted_endpoints,560
 pcs_top,exceptions,13
-pcs_top,hold_slack_ns,0.000929
+pcs_top,hold_slack_ns,0.001938
 pcs_top,max_delays_ns,0.9
 pcs_top,period_ns,0.969697
-pcs_top,power_mw,135.51
-pcs_top,setup_slack_ns,0.096079
+pcs_top,power_mw,135.464
+pcs_top,setup_slack_ns,0.121129
 pcs_top,synth_cells,21494
 pcs_top,timed_endpoints,17862
-pcs_top,wire_length_um,153502
+pcs_top,wire_length_um,154014

@@ -63,7 +63,6 @@ against stacked vias, so the limit is the router's, not the process's.
 Conclusion: the detailed router needs short wire on the layers below the trunk
 layers to reach an M1 pin, and the trunk rule's allowance (the via stack and
 its minimum-area pad, ``doc/specification.rst``) is shorter than what it lays.
-Not tried: drawing the trunk pins' via stacks with the project's own code and
-fixing them before the router runs. The rule stays in
-``signoff/pending`` at clean-4's figures (199.4 um and 180.3 um), now after
-five attempts at the partition and four at the top.
+The next attempt drew the trunk pins' via stacks with the project's own code
+and laid the trunks as fixed wiring before the router runs; it meets the rule
+(``runs/trunk_stacks.rst``).
