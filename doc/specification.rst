@@ -896,7 +896,7 @@ the trunk rule. A router pass in a session of its own then routes the trunk
 nets alone between the stacks' top pads, with its routing range at the two
 trunk layers, and the result is written into the database as fixed wiring,
 which the detailed router and the ECO leave as they find it
-(``flow/scripts/trunk_place.tcl``, ``trunk_lib.tcl``, ``trunk_pass.tcl`` and
+(``flow/scripts/trunk_place.tcl``, ``trunk_lib.tcl``, ``trunk_access.tcl``, ``trunk_pass.tcl`` and
 ``trunk_route.tcl``).
 
 The tree is built with ``-apply_ndr none``. The double-width rule on the root
@@ -904,24 +904,29 @@ nets did not fit between the reserved M6 tracks, so the router put those
 trunks on M4, and the ungated register branch arrived 40 ps late.
 Without the rule that branch is level with lane 0 at the slow corner.
 
-.. list-table:: Partition clock, run ``clean-3`` (mean arrival at the registers, from the timing views)
+.. list-table:: Partition clock (mean arrival at the registers, from the timing views)
    :header-rows: 1
 
    * - Corner
-     - Insertion delay
+     - Insertion delay, run ``clean-6``
+     - Run ``clean-3``
      - Previous pass
    * - slow
+     - 306.3 ps
      - 296.1 ps
      - about 325 ps
    * - typical
+     - 230.4 ps
      - 222.1 ps
      -
    * - fast
+     - 188.3 ps
      - 181.1 ps
      - about 196 ps
 
-The sign-off report of ``clean-3`` gives a skew of 36.7 ps and a worst clock
-slew of 22.9 ps at the typical corner.
+The sign-off report of ``clean-6`` gives a skew of 49.1 ps and a worst clock
+slew of 23.7 ps at the typical corner (``clean-3``: 36.7 ps and 22.9 ps);
+the run differs from ``clean-3`` in the trunks' wiring and the moved trunk cells.
 
 At the top, ``pcs_clk`` enters at the south edge in the channel between
 ``u_port1`` and ``u_port2``. ``fab_clk`` enters at the middle of the north edge.

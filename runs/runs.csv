@@ -43,3 +43,5 @@ trunk-range-port,pcs_port,trial: trunk nets routed alone with the routing range 
 trunk-range-top,pcs_top,trial: trunk nets routed alone with the routing range at M6-M7 on clean-4's 5_1_grt.odb (scripts/trunk_range_trial.tcl); stopped on DRT-0255 in 46 workers; no database,,,,,,,,,trunk_routing_range.rst
 trunk-dev-port,pcs_port,development run from clean-4's placement with commit 42cf5a6 (clock tree to ECO); trunk rule 0.00 um; signoff run --only routing: 9 Min_Area markers on M5 at stack top pads (fixed in abe84e8),82.9,0,1.3,,9,4958.0,35624,51.60,trunk_stacks.rst
 trunk-dev-top,pcs_top,development run from clean-4's placement with commit 42cf5a6 (clock tree to ECO); trunk rule 0.00 um; signoff run --only routing antenna drc lvs slack clocks electrical: 6 passed,105.3,0,1.5,,0,3600.2,27447,62.81,trunk_stacks.rst
+clean-6,pcs_port,make signoff from a clean clone of abe84e8 (103 min 21 s uninterrupted); SIGNOFF PASS (27 checks); every project check passes; trunk rule 0.00 um; release 1.1,68.3,0,2.0,0,0,4958.0,35624,51.60,signoff_run.rst
+clean-6,pcs_top,make signoff from a clean clone of abe84e8; SIGNOFF PASS (28 checks); hold +1.9 ps FF; trunk rule 0.00 um; release 1.1,121.1,0,1.9,0,0,3593.1,27265,62.80,signoff_run.rst

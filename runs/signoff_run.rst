@@ -422,3 +422,91 @@ cores, from 02:27 beside the partition's release run and ``make handoff``):
 .. code-block:: text
 
    SIGNOFF PASS pcs_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Clean make signoff, run clean-6 (release 1.1)
+=============================================
+
+``make signoff NUM_CORES=10`` ran uninterrupted on a clean clone of commit
+abe84e8 with an empty ``build/``, from 07:12 for 103 min 21 s, beside
+development runs and partial sign-off runs at lower priority for its first
+half hour. Commit 1afae7c adds the run's ``runs/signoff.csv`` (written by its
+``signoff run --record``), the emptied ``signoff/pending`` and records.
+
+.. code-block:: text
+
+   PASS port_build (2286 s)
+   PASS signoff_pcs_port (973 s)
+   PASS layout_port (33 s)
+   PASS scan_port (33 s)
+   PASS scan_port_bad (30 s)
+   PASS reset_x (28 s)
+   PASS reset_x_bad (6 s)
+   PASS partition_lef (9 s)
+   PASS partition_lef_bad (27 s)
+   PASS top_build (1998 s)
+   PASS signoff_pcs_top (960 s)
+   PASS reset_x_gates (62 s)
+   PASS layout_top (18 s)
+   PASS layout_bad (107 s)
+   PASS scan_top (210 s)
+   PASS flat_timing (315 s)
+   PASS flat_timing_bad (243 s)
+   PASS gds_bad (3 s)
+   SIGNOFF SCRIPTS: 18 passed, 0 failed
+
+   SIGNOFF PASS pcs_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pcs_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``pcs_port`` timing (func; shift hold as func):
+
+========  ===========  ==========
+corner    setup (ps)   hold (ps)
+========  ===========  ==========
+SS        +68.3        +6.5
+TT        +223.4       +7.7
+FF        +281.4       +2.0
+========  ===========  ==========
+
+Shift setup +5,684.2 / +5,774.6 / +5,822.3 ps. IR drop VDD 0.360%, VSS
+0.351%; 26.8 mW on the workload (estimate); DRC and LVS pass, 0 router
+violations; die 147.312 x 75.060 um, core 145.152 x 72.900 um, 35,624 cells
+placed, routed utilization 51.60%; clock slew 23.7 ps; mutants 29 of 30 and
+19 of 20.
+
+``pcs_top`` timing (func; shift hold as func):
+
+========  ===========  ==========
+corner    setup (ps)   hold (ps)
+========  ===========  ==========
+SS        +121.1       +22.8
+TT        +280.8       +14.7
+FF        +339.8       +1.9
+========  ===========  ==========
+
+Shift setup +552.4 / +660.1 / +716.7 ps. IR drop VDD 1.11%, VSS 1.64%;
+135.5 mW on the workload (estimate: typical-only SRAM views); DRC and LVS
+pass; die 609.120 x 133.920 um, core 606.960 x 131.760 um, 27,265 cells
+placed; clock slew 38.6 ps; the ECO inserted 818 hold buffers.
+
+Project checks: the layout rules pass at both levels with the trunk rule at
+0.00 um (63 trunk nets at each level), padding 0 and M6 reservation 0, SLVT
+30.29% / 29.14%, top clock skew 43.1 ps (``pcs_clk``) and 43.9 ps
+(``fab_clk``). Flat timing passes in both modes at both corners (func SS
+setup +67.0 / hold +5.2 ps, FF +335.1 / +1.4 ps; shift SS +552.4, FF +716.7;
+0 of 23,260 clock pins unclocked; partition registers -8.1 to -7.4 ps at SS
+and -5.2 to -4.6 ps at FF against the top's).
+
+``PORT_RUN=clean-6 TOP_RUN=clean-6 make handoff`` in a clone of 1afae7c on
+clean-6's ``build/``:
+
+.. code-block:: text
+
+   rule                 counted                                                                       count  limit  result
+   clock_trunk_layers   trunk wire of pcs_clk off M5-M6 (um)                                           0.00      0  PASS
+   cell_padding         cells of five or more signal pins nearer than one site to a neighbour             0      0  PASS
+   m6_reservation       partition shapes within a wire and a spacing of a reserved M6 track               0      0  PASS
+   clock_trunk_layers   trunk wire of pcs_clk and fab_clk off M6-M7 (um)                               0.00      0  PASS
+   cell_padding         cells of five or more signal pins nearer than one site to a neighbour             0      0  PASS
+   m6_reservation       reserved-track gaps of the partition abstracts holding no top M6 track            0      0  PASS
+   Manifest: build/handoff/MANIFEST, 21 files
+   HANDOFF PASS

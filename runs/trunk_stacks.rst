@@ -99,3 +99,53 @@ The moves were 0.136 um on average and at most 0.378 um at the partition,
 The partition's ECO in the development run stopped in its incremental route
 on DRT-1231 at a data pin (``g_lane[0].u_rx_lane/u_ring/wr_addr[5]$_DFF_P_/D``)
 and routed every net but the fixed trunks again, as the ECO does.
+
+Run clean-6
+-----------
+
+``make signoff`` from a clean checkout of commit abe84e8 (the stacks' landing
+segments included; ``runs/signoff_run.rst``):
+
+.. code-block:: text
+
+   pcs_port  Round 0: trunk cells under the power grid: 74; moved: 74; left: 0
+   pcs_port  Trunk pin stacks: 405 (369 at the pin's preferred access point); port stacks: 0; pins without a clear stack: 0
+   pcs_top   Round 0: trunk cells under the power grid: 29; moved: 29; left: 0
+   pcs_top   Trunk pin stacks: 355 (343 at the pin's preferred access point); port stacks: 2; pins without a clear stack: 0
+   pcs_port  clock_trunk_layers  0.00um  0um  PASS  63 trunk nets of pcs_clk on M5-M6, 1215 via stack segments at pins allowed
+   pcs_top   clock_trunk_layers  0.00um  0um  PASS  63 trunk nets of pcs_clk, fab_clk on M6-M7, 1420 via stack segments at pins allowed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean-4
+     - clean-6
+   * - trunk wire off the trunk layers, ``pcs_port`` / ``pcs_top``
+     - 199.4 / 180.3 um
+     - 0.00 / 0.00 um
+   * - trunk cells moved after the clock tree, ``pcs_port`` / ``pcs_top``
+     - none
+     - 74 (mean 0.136 um, at most 0.378 um) / 29 (mean 0.160 um, at most 0.270 um)
+   * - detailed route, ``pcs_port`` / ``pcs_top``
+     - 9 min 21 s / 7 min 19 s
+     - 10 min 9 s / 8 min 10 s (the trunk sessions included), 0 violations
+   * - setup SS, ``pcs_port`` / ``pcs_top``
+     - +82.9 / +96.1 ps
+     - +68.3 / +121.1 ps
+   * - hold FF, ``pcs_port`` / ``pcs_top``
+     - +5.2 / +0.9 ps
+     - +2.0 / +1.9 ps
+   * - clock slew at registers (TT), ``pcs_port`` / ``pcs_top``
+     - 22.9 / 31.6 ps
+     - 23.7 / 38.6 ps
+   * - IR drop VDD / VSS, ``pcs_top``
+     - 1.30% / 1.31%
+     - 1.11% / 1.64%
+   * - hold buffers in the ECO, ``pcs_port`` / ``pcs_top``
+     - 14 / 736
+     - 59 / 818
+
+The partition's ECO stopped in its incremental route on DRT-1231 at a data
+pin, as in the development run, and routed every net but the fixed trunks
+again: 0 violations, hold +2.0 ps after its first round.

@@ -10,84 +10,84 @@ packets.
 
 ![pcs_port after routing](runs/pcs_port_route.png)
 
-The picture shows the routed partition of run clean-1 (its database is
-rebuilt unchanged in clean-2 to clean-4), its cells coloured by unit, with each
-lane's register file at its outer edge. The top of run clean-3, with the four
-partitions along the south edge and each port's packet buffers and framing
-above it, is in `runs/pcs_top_route.png` (clean-4 rebuilds it unchanged).
+The picture shows the routed partition of run clean-6, its cells coloured by
+unit, with each lane's register file at its outer edge. The top of the same
+run, with the four partitions along the south edge and each port's packet
+buffers and framing above it, is in `runs/pcs_top_route.png`.
 
 ## Status
 
-**Release 1.0 is commit 5005396.** Its clean `make signoff` run clean-4
-(111 min 49 s on ten threads, uninterrupted, `runs/signoff_run.rst`) gives
-**SIGNOFF PASS at `pcs_port` (27 checks) and at `pcs_top` (28 checks)**, and
-`signoff run --release` on clean-4's databases gives SIGNOFF PASS at both
-levels (28 and 29 checks). One project
-rule is not met: the clock trunk rule counts 199.4 um of trunk wire off M5-M6
-at the partition and 180.3 um off M6-M7 at the top (first pass: 258 and
-968 um). It stands in `signoff/pending` after five attempts at the partition
-and four at the top (the latest in `runs/trunk_routing_range.rst`), and
-`make handoff` fails on it while it writes every view. **The design is
-therefore not signed off against its specification**, which asks for the
-three layout rules at zero before hand-off: the `signoff` command passes both
-levels, and the trunk rule is the one requirement that release 1.0 does not
-meet. Every other project check passes.
+**Release 1.1 is commit 1afae7c, and the design is signed off at both
+levels against its specification.** Its clean `make signoff` run clean-6
+(commit abe84e8; 1afae7c adds only records, `runs/signoff.csv` and the empty
+`signoff/pending`; 103 min 21 s on ten threads, uninterrupted,
+`runs/signoff_run.rst`) gives **SIGNOFF PASS at `pcs_port` (27 checks) and
+at `pcs_top` (28 checks)**, and every project check passes, the three layout
+rules at zero at both levels. The clock trunks, the rule that release 1.0 missed, are now
+drawn as via stacks at their pins and routed alone on their two layers
+before the other nets, as fixed wiring (`runs/trunk_stacks.rst`);
+`signoff/pending` is empty.
+
+Release 1.0 (commit 5005396, run clean-4) passed the `signoff` command at
+both levels but missed the trunk rule (199.4 um off M5-M6 at the partition,
+180.3 um off M6-M7 at the top).
 
 The RTL is frozen at commit 0dd84f2 (`runs/rtl_freeze.rst`); the closure
 passes changed no RTL.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-4, 5005396 |
-| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-4 (`pcs_port`) |
-| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns) | 183.8 ns worst | clean-4 (`pcs_top` bench) |
-| pcs_clk setup, `pcs_port` | met at SS | +82.9 ps SS, +233.0 TT, +288.6 FF | clean-4 |
-| hold, `pcs_port` | met at FF | +5.2 ps FF, +12.5 TT, +15.6 SS | clean-4 |
-| setup, `pcs_top` | met at SS | +96.1 ps SS, +317.7 TT, +378.2 FF | clean-4 |
-| hold, `pcs_top` | met at FF | +0.9 ps FF, +13.1 TT, +22.8 SS | clean-4 |
-| shift setup, `pcs_port` / `pcs_top` | met | +5,696.8 / +564.2 ps at SS | clean-4 |
-| static IR drop, `pcs_port` | at most 0.5% | VDD 0.340%, VSS 0.352% | clean-4 |
-| static IR drop, `pcs_top` | at most 2.5% | VDD 1.30%, VSS 1.31% (first pass: VSS 5.97%) | clean-4 |
-| power, one `pcs_port` / whole die (estimates: typical-only SRAM views) | | 26.8 mW / 135.5 mW | clean-4 |
-| DRC, LVS, router violations | clean, no class beyond a stock block's | pass, pass, 0 at both levels | clean-4 |
-| clock slew at registers, TT | at most 60 ps | 22.9 ps (`pcs_port`), 31.6 ps (`pcs_top`; clean-2: 74.0 ps on one pin) | clean-4 |
-| `pcs_port` outline | 10,500 to 11,500 um2, about 2:1 | die 147.312 x 75.060 um (11,057 um2), core 145.152 x 72.900 um | clean-4 |
-| `pcs_port` utilization | 52%, padding not counted | 51.56% routed | clean-4, `make check-layout-port` |
-| `pcs_top` outline | at most 85,000 um2 | die 609.120 x 133.920 um (81,573 um2), core 606.960 x 131.760 um, channels 5.184 um | clean-4 |
-| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 34,848 after synthesis, 35,559 placed; `pcs_top` 21,494 own cells after synthesis, 27,263 placed | clean-4 |
-| hold buffers in the top's ECO | | 736 (clean-2: about 2,060) | clean-4 (`runs/top_closure.rst`) |
-| SLVT share of cells | at most 35% | 30.35% (`pcs_port`), 28.97% (`pcs_top`) | clean-4, `make check-layout` |
-| clock trunks on M5-M6 / M6-M7 | zero violations | **199.4 um off-layer (`pcs_port`), 180.3 um (`pcs_top`; clean-2 539.0 um, first pass 968 um)** | clean-4, `make check-layout` |
-| cell padding, M6 reservation | zero violations | 0 and 0 at both levels | clean-4, `make check-layout` |
-| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass (391 reserved tracks) | clean-4, `make check-partition-lef` |
-| insertion delay of the partition (views) | | 296.1 ps SS, 222.1 TT, 181.1 FF | clean-4 |
-| top clock skew, SS | | 41.7 ps (`pcs_clk`), 36.9 ps (`fab_clk`) | clean-4, `make check-layout-top` |
-| flat timing, both modes and corners | met, every register clocked | met: func setup +81.8 ps SS / +350.3 FF, hold +13.3 SS / +0.9 FF; shift setup +564.2 / +724.4, hold as func; 0 of 23,260 clock pins unclocked | clean-4, `make flat-timing` |
-| scan shift through every chain | all chains | 8 of 8 (`pcs_port`), 40 of 40 (`pcs_top`) | clean-4 |
-| four-state reset, FEC off, ports disabled | no unknown control output | pass at both levels and on the partition netlist | clean-4 |
-| coverage, lines and branches | 90% | 99.7% / 99.3% (`pcs_port`), 97.9% / 97.7% (`pcs_top`) | clean-4 |
-| mutants caught (general / control draw) | | 28 of 30 / 19 of 20 (`pcs_port`; survivor 26's proof reaches the command's time limit at four cores, clean-1 caught it), 27 of 30 / 19 of 20 (`pcs_top`); every survivor is proved equivalent or listed in `runs/mutants.rst` | clean-4 |
-| `make signoff` run time, ten threads | | 111 min 49 s, uninterrupted (clean-3: 105 min 52 s) | clean-4 |
+| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-6, abe84e8 |
+| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-6 (`pcs_port`) |
+| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns) | 183.8 ns worst | clean-6 (`pcs_top` bench) |
+| pcs_clk setup, `pcs_port` | met at SS | +68.3 ps SS, +223.4 TT, +281.4 FF (clean-4: +82.9 SS) | clean-6 |
+| hold, `pcs_port` | met at FF | +2.0 ps FF, +7.7 TT, +6.5 SS (clean-4: +5.2 FF) | clean-6 |
+| setup, `pcs_top` | met at SS | +121.1 ps SS, +280.8 TT, +339.8 FF | clean-6 |
+| hold, `pcs_top` | met at FF | +1.9 ps FF, +14.7 TT, +22.8 SS | clean-6 |
+| shift setup, `pcs_port` / `pcs_top` | met | +5,684.2 / +552.4 ps at SS | clean-6 |
+| static IR drop, `pcs_port` | at most 0.5% | VDD 0.360%, VSS 0.351% | clean-6 |
+| static IR drop, `pcs_top` | at most 2.5% | VDD 1.11%, VSS 1.64% (clean-4: 1.30% / 1.31%; first pass: VSS 5.97%) | clean-6 |
+| power, one `pcs_port` / whole die (estimates: typical-only SRAM views) | | 26.8 mW / 135.5 mW | clean-6 |
+| DRC, LVS, router violations | clean, no class beyond a stock block's | pass, pass, 0 at both levels | clean-6 |
+| clock slew at registers, TT | at most 60 ps | 23.7 ps (`pcs_port`), 38.6 ps (`pcs_top`; clean-2: 74.0 ps on one pin) | clean-6 |
+| `pcs_port` outline | 10,500 to 11,500 um2, about 2:1 | die 147.312 x 75.060 um (11,057 um2), core 145.152 x 72.900 um | clean-6 |
+| `pcs_port` utilization | 52%, padding not counted | 51.60% routed | clean-6, `make check-layout-port` |
+| `pcs_top` outline | at most 85,000 um2 | die 609.120 x 133.920 um (81,573 um2), core 606.960 x 131.760 um, channels 5.184 um | clean-6 |
+| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 34,848 after synthesis, 35,624 placed; `pcs_top` 21,494 own cells after synthesis, 27,265 placed | clean-6 |
+| hold buffers in the top's ECO | | 818 (clean-4: 736; clean-2: about 2,060) | clean-6 |
+| SLVT share of cells | at most 35% | 30.29% (`pcs_port`), 29.14% (`pcs_top`) | clean-6, `make check-layout` |
+| clock trunks on M5-M6 / M6-M7 | zero violations | 0.00 um off-layer at both levels (clean-4: 199.4 um and 180.3 um; first pass 258 and 968 um) | clean-6, `make check-layout` |
+| cell padding, M6 reservation | zero violations | 0 and 0 at both levels | clean-6, `make check-layout` |
+| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass (391 reserved tracks) | clean-6, `make check-partition-lef` |
+| insertion delay of the partition (views) | | 306.3 ps SS, 230.4 TT, 188.3 FF | clean-6 |
+| top clock skew, SS | | 43.1 ps (`pcs_clk`), 43.9 ps (`fab_clk`) | clean-6, `make check-layout-top` |
+| flat timing, both modes and corners | met, every register clocked | met: func setup +67.0 ps SS / +335.1 FF, hold +5.2 SS / +1.4 FF; shift setup +552.4 / +716.7, hold as func; 0 of 23,260 clock pins unclocked | clean-6, `make flat-timing` |
+| scan shift through every chain | all chains | 8 of 8 (`pcs_port`), 40 of 40 (`pcs_top`) | clean-6 |
+| four-state reset, FEC off, ports disabled | no unknown control output | pass at both levels and on the partition netlist | clean-6 |
+| coverage, lines and branches | 90% | 99.7% / 99.3% (`pcs_port`), 97.9% / 97.7% (`pcs_top`) | clean-6 |
+| mutants caught (general / control draw) | | 29 of 30 / 19 of 20 (`pcs_port`; clean-4: 28 of 30, survivor 26's proof at the command's time limit), 27 of 30 / 19 of 20 (`pcs_top`); every survivor is proved equivalent or listed in `runs/mutants.rst` | clean-6 |
+| `make signoff` run time, ten threads | | 103 min 21 s, uninterrupted (clean-4: 111 min 49 s) | clean-6 |
 
 Figures that rest on the register files' typical-only views or on the
-partition's timing views are estimates. Sign-off and the project's checks of
-clean-4 repeat clean-3's figures exactly.
+partition's timing views are estimates.
 
-What is open:
+What is open: nothing in `signoff/pending`. Thin places and known limits:
 
-- The clock trunk rule at both levels, in `signoff/pending`. At the top the
-  guides now lie wholly on M6-M7 and no register sits on a branch net; the
-  rest is M2 to M5 segments of at most 2.3 um near the trunk buffers' pins,
-  beyond the via stack that the rule allows. At the partition the detailed
-  router lays M4 runs of up to 20 um under M6 guides.
-- The top's hold at FF is +0.9 ps: positive, with little margin.
+- Hold at FF is +2.0 ps in the partition and +1.9 ps at the top (flat
+  +1.4 ps): positive, with little margin. The ECO stops after its first round
+  once the reading is not negative.
 - `make handoff` names each level's run in its manifest after the last
   `make signoff` row of `runs/runs.csv` for that level unless `PORT_RUN` and
   `TOP_RUN` are given; it cannot tell whether `build/` holds that run's
-  databases. Release 1.0's hand-off was made with both set to clean-4.
+  databases.
+- 36 of the partition's 405 trunk pins and 12 of the top's 355 take their
+  stack away from the router's preferred access point; a router window that
+  holds such a stack but none of the pin's access points would stop the
+  detailed router (DRT-1231). It did not happen in clean-6.
 
 The records of the closure are `runs/port_closure.rst`, `runs/top_power_grid.rst`,
-`runs/top_closure.rst`, `runs/trunk_routing_range.rst` and `runs/signoff_run.rst`.
+`runs/top_closure.rst`, `runs/trunk_routing_range.rst`, `runs/trunk_stacks.rst` and
+`runs/signoff_run.rst`.
 
 ## Layout of the repository
 
