@@ -45,3 +45,5 @@ trunk-dev-port,pcs_port,development run from clean-4's placement with commit 42c
 trunk-dev-top,pcs_top,development run from clean-4's placement with commit 42cf5a6 (clock tree to ECO); trunk rule 0.00 um; signoff run --only routing antenna drc lvs slack clocks electrical: 6 passed,105.3,0,1.5,,0,3600.2,27447,62.81,trunk_stacks.rst
 clean-6,pcs_port,make signoff from a clean clone of abe84e8 (103 min 21 s uninterrupted); SIGNOFF PASS (27 checks); every project check passes; trunk rule 0.00 um; release 1.1,68.3,0,2.0,0,0,4958.0,35624,51.60,signoff_run.rst
 clean-6,pcs_top,make signoff from a clean clone of abe84e8; SIGNOFF PASS (28 checks); hold +1.9 ps FF; trunk rule 0.00 um; release 1.1,121.1,0,1.9,0,0,3593.1,27265,62.80,signoff_run.rst
+release-port-6,pcs_port,signoff run --release on clean-6's partition database (1afae7c); SIGNOFF PASS (28 checks); release 1.1,68.3,0,2.0,0,0,4958.0,35624,51.60,signoff_run.rst
+release-top-6,pcs_top,signoff run --release on clean-6's top database (1afae7c); SIGNOFF PASS (29 checks); release 1.1,121.1,0,1.9,0,0,3593.1,27265,62.80,signoff_run.rst

@@ -510,3 +510,16 @@ clean-6's ``build/``:
    m6_reservation       reserved-track gaps of the partition abstracts holding no top M6 track            0      0  PASS
    Manifest: build/handoff/MANIFEST, 21 files
    HANDOFF PASS
+
+``signoff run --release`` on clean-6's databases, in a clone of commit 1afae7c
+(``runs/signoff.csv`` at clean-6's figures, ``signoff/pending`` empty), the
+partition on four cores from 08:43 for 16 minutes and the top on six cores
+from 08:43 for 42 minutes, side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcs_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pcs_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``.ci/run`` on a clean clone of commit 6b5db19 with an empty HOME, from 09:03
+beside the top's release run: ``CI: 15 passed, 0 failed`` in 13.2 minutes.

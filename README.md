@@ -23,7 +23,10 @@ levels against its specification.** Its clean `make signoff` run clean-6
 `signoff/pending`; 103 min 21 s on ten threads, uninterrupted,
 `runs/signoff_run.rst`) gives **SIGNOFF PASS at `pcs_port` (27 checks) and
 at `pcs_top` (28 checks)**, and every project check passes, the three layout
-rules at zero at both levels. The clock trunks, the rule that release 1.0 missed, are now
+rules at zero at both levels. `signoff run --release` on clean-6's databases
+gives SIGNOFF PASS at both levels (28 and 29 checks), and `make handoff`
+passes with all three layout rules at zero. The clock trunks, the rule that
+release 1.0 missed, are now
 drawn as via stacks at their pins and routed alone on their two layers
 before the other nets, as fixed wiring (`runs/trunk_stacks.rst`);
 `signoff/pending` is empty.
@@ -118,8 +121,8 @@ It runs the model tests, the unit benches, the four-state reset simulation
 flow of `pcs_port` through global placement with its constraint and floorplan
 checks, and `signoff run --early` at both levels. Independent groups run side
 by side. It ends with a line `CI: N passed, N failed` and keeps its logs in
-`build/ci/`. On a clean clone of commit d3140b7 with an empty HOME it gave 15
-passed, 0 failed, in 14.3 minutes on this machine.
+`build/ci/`. On a clean clone of commit 6b5db19 with an empty HOME it gave 15
+passed, 0 failed, in 13.2 minutes on this machine.
 
 `make signoff` rebuilds both levels from the committed files to GDS, ECOs
 included, runs `signoff run --record` on each level (the partition's beside
