@@ -430,7 +430,10 @@ Clean make signoff, run clean-6 (release 1.1)
 abe84e8 with an empty ``build/``, from 07:12 for 103 min 21 s, beside
 development runs and partial sign-off runs at lower priority for its first
 half hour. Commit 1afae7c adds the run's ``runs/signoff.csv`` (written by its
-``signoff run --record``), the emptied ``signoff/pending`` and records.
+``signoff run --record``), the emptied ``signoff/pending`` and records. A clean run of the previous commit 42cf5a6
+(``clean-5``) was stopped after 45 minutes, at the top's synthesis, once the
+partition's development run had shown the Min_Area markers at the stack pads
+(``runs/trunk_stacks.rst``); it gave no result.
 
 .. code-block:: text
 
