@@ -217,14 +217,22 @@ Clock gating
 
 Each gate is a ``clock_gate`` (an ``ICGx1`` inside) with its test enable on
 ``scan_en``, which opens it in ``shift`` mode. Each gate's enable is ORed with
-its domain's ``rst`` to give the flops behind it clock edges while they are in
-reset.
+the reset that its flops see (``rst``, or the lane reset inside a lane) to
+give them clock edges while they are in reset. Every gate inside a lane sits
+behind that lane's gate.
+
+A lane takes or gives one 66-bit block about every 3.3 cycles, so most of its
+block registers hold on two cycles in three. We gate a register bank only
+when it has at least 32 flops and loads on fewer than half of the cycles of
+the workload run, because each gate adds a branch that the clock tree must
+balance. The enable is the bank's own load condition, or a superset of it, so
+the gated bank behaves exactly as it would on the free clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
-     - Turns off
+     - Turns off (flops per lane)
      - Enable
    * - lane gate, one per lane in ``pcs_port``
      - ``rx_lane`` and ``tx_lane`` of that lane
@@ -233,6 +241,43 @@ reset.
      - key equation, Chien search, Forney and correction
      - FEC on for a codeword in the key equation, waiting for its pass or in
        its pass, or ``rst``
+   * - header gate (``u_head_gate``), ``rx_gearbox``
+     - ``head_sync`` and ``head_payload`` (34)
+     - ``start_extract``, or the lane reset
+   * - write gate (``u_write_gate``), ``rx_ring``
+     - SRAM write address and data registers (70)
+     - ``word_done``, or the lane reset
+   * - read gate (``u_read_gate``), ``rx_ring``
+     - ``read_word`` and ``current_word`` (128)
+     - ``rd_returned`` or ``shift``, or the lane reset
+   * - block gate (``u_block_gate``), ``rx_block_regroup``
+     - ``block`` and ``block_index`` (71)
+     - ``block_done``, or the lane reset
+   * - payload gate (``u_payload_gate``), ``rx_descrambler``
+     - ``state``, ``data_index``, ``data_sync`` and ``data_payload`` (129)
+     - a payload block is valid, or the lane reset
+   * - block gate (``u_block_gate``), ``block_decoder``
+     - ``blk_kind``, ``blk_index`` and ``blk_data`` (72)
+     - ``data_valid``, or the lane reset
+   * - block gate (``u_block_gate``), ``block_encoder``
+     - ``block`` and ``block_index`` (71)
+     - ``slot_valid``, or the lane reset
+   * - state gate (``u_state_gate``), ``tx_scrambler``
+     - ``state`` (58)
+     - a payload block is valid, or the lane reset
+   * - even and odd gates (``u_even_gate``, ``u_odd_gate``), ``tx_fec_insert``
+     - the even and the odd block buffer (66 each)
+     - a block of that parity is valid, or for the odd buffer
+       ``parity_valid``, or the lane reset
+
+The header, write port, regrouped block, descrambler output and decoded
+block registers load only with their strobe. Their contents between strobes
+are never read, because every reader qualifies them with the matching valid
+bit (``head_valid``, ``wr_en``, ``block_valid``, ``data_valid`` and
+``blk_valid``). Banks that load on most cycles stay on the free lane clock,
+for example the word history of the receive gearbox, the transmit gearbox,
+the symbol window of ``tx_fec_insert``, the syndromes and the parity
+remainder.
 
 The syndrome unit and the verdict logic stop only with their lane when the
 port is disabled. They run with FEC off because they still count errored
@@ -248,7 +293,8 @@ lanes give to ``rx_bond``, ``link_training`` and ``port_regs`` is masked while
 it is held. This is needed because a stopped lane leaves its last outputs
 standing. The gates open with the enable, so the lanes see clock edges
 during those five cycles and restart from their reset state, and both
-transmit lanes leave reset together.
+transmit lanes leave reset together. The gates inside a lane are open as
+well for those cycles, because the lane reset is part of their enables.
 
 Line format
 -----------

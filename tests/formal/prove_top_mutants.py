@@ -77,7 +77,7 @@ BUFFER_LENGTH = ["  // the receive framing writes no header longer than 32 words
 
 RING = {
     "top": "rx_ring",
-    "files": [],
+    "files": ["tests/formal/clock_gate_transparent.sv"],
     "file": "rtl/port/rx_ring.sv",
     "clock": "clk",
     "cut": RING_CUT,
