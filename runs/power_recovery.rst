@@ -1,0 +1,493 @@
+Power recovery, release 1.2
+===========================
+
+Release 1.1 was signed off on run ``clean-6``, with the release sign-off
+run on its databases at commit 1afae7c. Its power check measures the
+workload run at the typical corner: ``pcs_port`` draws 26.81 mW and
+``pcs_top`` 135.46 mW, the four partitions included. Release 1.2 must bring
+these to 23.5 mW and 122.0 mW with the same sign-off. The register files and
+packet buffers have typical-only views and their power is the fixed figure
+of the sign-off limits (1.5 mW for each ``fakeregfile_64x64``, 2.0 mW for
+each ``fakeregfile_128x64``), so every figure below is an estimate. The
+activity comes from a run without cell delays, so glitch power is left out
+as well.
+
+Release 1.1 breakdown
+---------------------
+
+The power check writes one row per leaf instance. ``power_breakdown.py``
+sums these rows by cell group, by unit of the hierarchy, over the clock
+network and over the hold buffers, and adds the macros' fixed power that the
+sign-off adds, so that each level's total matches the ``power_mw`` of its
+report (the script fails when it does not). A cell counts as part of the
+clock network when ``clock_tree_report.py`` reaches it from a clock port on
+the routed database. That set is the same as the set of cells named
+``clkbuf*``, ``clkload*`` and ``delaybuf*`` at both levels, and it includes
+the project's own cells (``clkbuf_macro_*``, ``clkbuf_partition_*``). The
+``clkload*`` cells are the tree builder's dummy loads. They have no fanout
+and appear as loads.
+
+The tables were made in the ``clean-6`` tree with these commands, which are
+the steps of ``make power-breakdown POWER_RUN=build/signoff_release``:
+
+.. code-block:: text
+
+   openroad -python -exit -no_init -no_splash scripts/clock_tree_report.py \
+     --odb build/orfs/results/asap7/pcs_port/base/6_final.odb --level pcs_port --cells build/power/pcs_port_clock.tsv
+   openroad -python -exit -no_init -no_splash scripts/clock_tree_report.py \
+     --odb build/orfs/results/asap7/pcs_top/base/6_final.odb --level pcs_top --cells build/power/pcs_top_clock.tsv
+   python3 scripts/power_breakdown.py --level pcs_port --limits signoff/pcs_port.limits.toml \
+     --clock-cells build/power/pcs_port_clock.tsv --report build/signoff_release/pcs_port/report.json \
+     build/signoff_release/pcs_port/power/instances.tsv
+   python3 scripts/power_breakdown.py --level pcs_top --limits signoff/pcs_top.limits.toml \
+     --macro-mw pcs_port=build/signoff_release/pcs_port/report.json \
+     --clock-cells build/power/pcs_top_clock.tsv --report build/signoff_release/pcs_top/report.json \
+     build/signoff_release/pcs_top/power/instances.tsv
+
+With a second ``instances.tsv`` (and a second ``--clock-cells`` file) the same
+tables show before, after and the difference.
+
+``pcs_port``
+~~~~~~~~~~~~
+
+Power of ``pcs_port`` from ``build/signoff_release/pcs_port/power/instances.tsv`` (``scripts/power_breakdown.py``), in mW. Shares are of the level's power, cells and fixed macro power together.
+
+By cell group (``pcs_port``, the macros without their fixed power)
+
+================================  =====  =====  ========  =========  =======  ==========  =========
+Group                             Cells  Flops  Internal  Switching  Leakage  Total (mW)  Share (%)
+================================  =====  =====  ========  =========  =======  ==========  =========
+flops                              4888   4888     7.268      0.857    0.013       8.138       30.4
+clock gates                           4      0     0.004      0.009    0.000       0.013        0.1
+clock tree buffers and inverters    574      0     4.262      2.549    0.003       6.815       25.4
+hold buffers                       1084      0     0.213      0.077    0.000       0.289        1.1
+other combinational logic         28942      0     4.173      4.256    0.108       8.537       31.8
+macros                                2      0     0.000      0.014    0.000       0.014        0.1
+fill, decap, tap and tie cells    51854      0     0.000      0.000    0.000       0.000        0.0
+total                             87348   4888                                    23.807       88.8
+================================  =====  =====  ========  =========  =======  ==========  =========
+
+Fixed macro power (``pcs_port``), added by the sign-off to the cells above
+
+=====================  =====  =========  ==========
+Macro                  Count  Each (mW)  Total (mW)
+=====================  =====  =========  ==========
+``fakeregfile_64x64``      2      1.500       3.000
+=====================  =====  =========  ==========
+
+Cells and fixed macro power add up to 26.807 mW.
+
+By unit (``pcs_port``, the macros without their fixed power)
+
+================================================  =============================  =====  =====  ========  =========  =======  ==========  =========
+Unit                                              Function                       Cells  Flops  Internal  Switching  Leakage  Total (mW)  Share (%)
+================================================  =============================  =====  =====  ========  =========  =======  ==========  =========
+``g_lane[0].u_clock_gate``                        lane clock gate                    1      0     0.001      0.003    0.000       0.004        0.0
+``g_lane[0].u_rx_lane``                           receive lane, own logic          174     37     0.054      0.023    0.000       0.078        0.3
+``g_lane[0].u_rx_lane/u_block_decoder``           block decoder                    264     73     0.144      0.025    0.000       0.169        0.6
+``g_lane[0].u_rx_lane/u_codeword_lock``           codeword lock                    299     29     0.050      0.007    0.001       0.058        0.2
+``g_lane[0].u_rx_lane/u_decoder``                 correction and verdict           673    149     0.198      0.056    0.002       0.257        1.0
+``g_lane[0].u_rx_lane/u_decoder/u_chien_forney``  Chien search and Forney          306     42     0.043      0.000    0.001       0.045        0.2
+``g_lane[0].u_rx_lane/u_decoder/u_clock_gate``    decoder clock gate                 1      0     0.001      0.001    0.000       0.002        0.0
+``g_lane[0].u_rx_lane/u_decoder/u_key_equation``  key equation                    2189    119     0.650      0.447    0.009       1.106        4.1
+``g_lane[0].u_rx_lane/u_decoder/u_syndrome``      syndrome                         507     34     0.200      0.119    0.003       0.322        1.2
+``g_lane[0].u_rx_lane/u_descrambler``             descrambler                      457    130     0.257      0.065    0.001       0.323        1.2
+``g_lane[0].u_rx_lane/u_gearbox``                 receive gearbox                  807    127     0.376      0.212    0.003       0.591        2.2
+``g_lane[0].u_rx_lane/u_packer``                  symbol packer                    656     60     0.194      0.107    0.002       0.303        1.1
+``g_lane[0].u_rx_lane/u_regroup``                 block regroup                    823    149     0.346      0.140    0.002       0.489        1.8
+``g_lane[0].u_rx_lane/u_ring``                    ring (with its register file)   1886    311     0.683      0.292    0.005       0.980        3.7
+``g_lane[0].u_tx_lane``                           transmit lane, own logic         188     37     0.066      0.023    0.001       0.090        0.3
+``g_lane[0].u_tx_lane/u_encoder``                 block encoder                    328     72     0.122      0.040    0.002       0.163        0.6
+``g_lane[0].u_tx_lane/u_fec_insert``              FEC insertion                   1124    218     0.447      0.151    0.005       0.602        2.2
+``g_lane[0].u_tx_lane/u_fec_insert/u_encoder``    RS encoder                       790     33     0.326      0.240    0.005       0.571        2.1
+``g_lane[0].u_tx_lane/u_gearbox``                 transmit gearbox                 828     91     0.328      0.185    0.004       0.516        1.9
+``g_lane[0].u_tx_lane/u_scrambler``               scrambler                        613     58     0.149      0.079    0.003       0.231        0.9
+``g_lane[1].u_clock_gate``                        lane clock gate                    1      0     0.001      0.004    0.000       0.005        0.0
+``g_lane[1].u_rx_lane``                           receive lane, own logic          177     37     0.056      0.035    0.000       0.092        0.3
+``g_lane[1].u_rx_lane/u_block_decoder``           block decoder                    289     73     0.147      0.027    0.000       0.174        0.7
+``g_lane[1].u_rx_lane/u_codeword_lock``           codeword lock                    299     29     0.050      0.007    0.001       0.058        0.2
+``g_lane[1].u_rx_lane/u_decoder``                 correction and verdict           674    149     0.199      0.078    0.002       0.278        1.0
+``g_lane[1].u_rx_lane/u_decoder/u_chien_forney``  Chien search and Forney          299     42     0.043      0.000    0.002       0.045        0.2
+``g_lane[1].u_rx_lane/u_decoder/u_clock_gate``    decoder clock gate                 1      0     0.001      0.001    0.000       0.002        0.0
+``g_lane[1].u_rx_lane/u_decoder/u_key_equation``  key equation                    2177    119     0.643      0.440    0.008       1.091        4.1
+``g_lane[1].u_rx_lane/u_decoder/u_syndrome``      syndrome                         489     34     0.200      0.112    0.003       0.315        1.2
+``g_lane[1].u_rx_lane/u_descrambler``             descrambler                      456    130     0.257      0.066    0.001       0.324        1.2
+``g_lane[1].u_rx_lane/u_gearbox``                 receive gearbox                  828    127     0.376      0.216    0.003       0.595        2.2
+``g_lane[1].u_rx_lane/u_packer``                  symbol packer                    656     60     0.204      0.104    0.003       0.311        1.2
+``g_lane[1].u_rx_lane/u_regroup``                 block regroup                    826    149     0.346      0.141    0.002       0.489        1.8
+``g_lane[1].u_rx_lane/u_ring``                    ring (with its register file)   1833    311     0.671      0.309    0.004       0.984        3.7
+``g_lane[1].u_tx_lane``                           transmit lane, own logic         187     37     0.066      0.023    0.001       0.090        0.3
+``g_lane[1].u_tx_lane/u_encoder``                 block encoder                    328     72     0.120      0.042    0.002       0.163        0.6
+``g_lane[1].u_tx_lane/u_fec_insert``              FEC insertion                   1130    218     0.441      0.144    0.005       0.589        2.2
+``g_lane[1].u_tx_lane/u_fec_insert/u_encoder``    RS encoder                       979     33     0.361      0.286    0.005       0.652        2.4
+``g_lane[1].u_tx_lane/u_gearbox``                 transmit gearbox                 828     91     0.326      0.185    0.004       0.515        1.9
+``g_lane[1].u_tx_lane/u_scrambler``               scrambler                        614     58     0.151      0.078    0.003       0.231        0.9
+``u_link_training``                               link training                    230     38     0.050      0.001    0.001       0.052        0.2
+``u_port_regs``                                   registers and event counters    1517    172     0.249      0.070    0.007       0.326        1.2
+``u_reset_sync``                                  reset synchronizer                 9      4     0.005      0.000    0.000       0.005        0.0
+``u_rx_bond``                                     lane bonding                    1338    277     0.445      0.094    0.003       0.542        2.0
+``u_tx_stripe``                                   transmit striping               3750    681     0.982      0.163    0.011       1.156        4.3
+(clock tree)                                                                       574      0     4.262      2.549    0.003       6.815       25.4
+(fill, decap, tap and tie cells)                                                 51854      0     0.000      0.000    0.000       0.000        0.0
+(hold buffers)                                                                    1084      0     0.213      0.077    0.000       0.289        1.1
+(port buffers)                                                                     263      0     0.052      0.070    0.000       0.122        0.5
+(repair buffers)                                                                   291      0     0.014      0.067    0.001       0.082        0.3
+(scan-out buffers)                                                                   8      0     0.001      0.006    0.000       0.007        0.0
+(top module logic)                                                                 445    178     0.353      0.149    0.001       0.504        1.9
+total                                                                            87348   4888                                    23.807       88.8
+================================================  =============================  =====  =====  ========  =========  =======  ==========  =========
+
+Clock network of ``pcs_port`` by cell
+
+============  =====  ========  =========  =======  ==========  =========
+Cell          Cells  Internal  Switching  Leakage  Total (mW)  Share (%)
+============  =====  ========  =========  =======  ==========  =========
+BUFx2            29     0.028      0.000    0.000       0.028        0.1
+BUFx24          335     3.992      2.549    0.002       6.543       24.4
+BUFx4f           37     0.068      0.000    0.000       0.068        0.3
+CKINVDCx10        5     0.012      0.000    0.000       0.012        0.0
+CKINVDCx11        2     0.003      0.000    0.000       0.003        0.0
+CKINVDCx16        1     0.008      0.000    0.000       0.008        0.0
+CKINVDCx5p33     21     0.027      0.000    0.000       0.028        0.1
+CKINVDCx8         1     0.001      0.000    0.000       0.001        0.0
+CKINVDCx9p33      4     0.005      0.000    0.000       0.005        0.0
+ICGx1             4     0.004      0.009    0.000       0.013        0.1
+INVx11            1     0.002      0.000    0.000       0.002        0.0
+INVx13            4     0.015      0.000    0.000       0.015        0.1
+INVx2            33     0.009      0.000    0.000       0.009        0.0
+INVx3            23     0.018      0.000    0.000       0.018        0.1
+INVx4            27     0.027      0.000    0.000       0.027        0.1
+INVx5            27     0.021      0.000    0.000       0.021        0.1
+INVx6            13     0.010      0.000    0.000       0.010        0.0
+INVx8            11     0.016      0.000    0.000       0.016        0.1
+total           578                                     6.828       25.5
+============  =====  ========  =========  =======  ==========  =========
+
+Clock network of ``pcs_port`` by clock and role
+
+=======  ======  =====  ========  =========  =======  ==========  =========
+Clock    Role    Cells  Internal  Switching  Leakage  Total (mW)  Share (%)
+=======  ======  =====  ========  =========  =======  ==========  =========
+pcs_clk  buffer    331     3.944      2.549    0.002       6.495       24.2
+pcs_clk  gate        4     0.004      0.009    0.000       0.013        0.1
+pcs_clk  load      243     0.318      0.000    0.001       0.320        1.2
+total              578                                     6.828       25.5
+=======  ======  =====  ========  =========  =======  ==========  =========
+
+Clock network of ``pcs_port`` by depth from the clock port
+
+=======  =====  =====  ========  =========  =======  ==========  =========
+Clock    Depth  Cells  Internal  Switching  Leakage  Total (mW)  Share (%)
+=======  =====  =====  ========  =========  =======  ==========  =========
+pcs_clk  1          2     0.024      0.006    0.000       0.030        0.1
+pcs_clk  2          3     0.035      0.005    0.000       0.041        0.2
+pcs_clk  3          3     0.014      0.009    0.000       0.023        0.1
+pcs_clk  4          5     0.065      0.007    0.000       0.073        0.3
+pcs_clk  5          5     0.059      0.015    0.000       0.074        0.3
+pcs_clk  6          8     0.073      0.036    0.000       0.109        0.4
+pcs_clk  7         15     0.171      0.176    0.000       0.347        1.3
+pcs_clk  8        100     1.170      0.818    0.001       1.989        7.4
+pcs_clk  9        192     1.461      0.792    0.001       2.254        8.4
+pcs_clk  10       103     0.187      0.145    0.000       0.332        1.2
+pcs_clk  11        78     0.944      0.549    0.001       1.494        5.6
+pcs_clk  12        64     0.063      0.000    0.000       0.064        0.2
+total             578                                     6.828       25.5
+=======  =====  =====  ========  =========  =======  ==========  =========
+
+In ``build/signoff_release/pcs_port/power/instances.tsv``, 0 clock network cells have no clock tree name and 0 cells with a clock tree name are not on a clock net.
+
+Hold buffers of ``pcs_port``
+
+=====  =====  ========  =========  =======  ==========  =========
+Cell   Cells  Internal  Switching  Leakage  Total (mW)  Share (%)
+=====  =====  ========  =========  =======  ==========  =========
+BUFx2   1084     0.213      0.077    0.000       0.289        1.1
+total   1084                                     0.289        1.1
+=====  =====  ========  =========  =======  ==========  =========
+
+
+Clock network of ``pcs_port`` from ``build/orfs/results/asap7/pcs_port/base/6_final.odb`` (``scripts/clock_tree_report.py``)
+
+=======  =======  =========  =====  =====  =====  ==========  ==========  ==========  ===========
+Clock    Buffers  Inverters  Loads  Gates  Flops  Flop depth  Mean depth  Macro pins  Macro depth
+=======  =======  =========  =====  =====  =====  ==========  ==========  ==========  ===========
+pcs_clk      331          0    243      4   4888  8 to 11           9.24           4  8 to 9     
+=======  =======  =========  =====  =====  =====  ==========  ==========  ==========  ===========
+
+Cells and flops at each depth of ``pcs_port`` (a flop at depth N is clocked by a cell at depth N)
+
+=======  =====  =======  =========  =====  =====  =============
+Clock    Depth  Buffers  Inverters  Gates  Loads  Flops clocked
+=======  =====  =======  =========  =====  =====  =============
+pcs_clk      1        2          0      0      0              0
+pcs_clk      2        3          0      0      0              0
+pcs_clk      3        1          0      2      0              0
+pcs_clk      4        5          0      0      0              0
+pcs_clk      5        5          0      0      0              0
+pcs_clk      6        6          0      2      0              0
+pcs_clk      7       15          0      0      0              0
+pcs_clk      8       96          0      0      4           1528
+pcs_clk      9      116          0      0     76           2010
+pcs_clk     10        8          0      0     95              0
+pcs_clk     11       74          0      0      4           1350
+pcs_clk     12        0          0      0     64              0
+=======  =====  =======  =========  =====  =====  =============
+
+Gated branches of ``pcs_port``
+
+================================================  =======  =====  ===========  =====  ==========
+Clock gate                                        Clock    Depth  Cells below  Flops  Macro pins
+================================================  =======  =====  ===========  =====  ==========
+g_lane[0].u_clock_gate/u_icg                      pcs_clk      3          211   1769           2
+g_lane[0].u_rx_lane/u_decoder/u_clock_gate/u_icg  pcs_clk      6           25    241           0
+g_lane[1].u_clock_gate/u_icg                      pcs_clk      3          200   1769           2
+g_lane[1].u_rx_lane/u_decoder/u_clock_gate/u_icg  pcs_clk      6           24    241           0
+================================================  =======  =====  ===========  =====  ==========
+
+Buffer chains of ``pcs_port`` (3 stages or more with a fanout of one)
+
+==================  =====================  ======  ========  =======  ===========  ================
+First stage         Drives                 Stages  Cells     Clock    Flops below  Macro pins below
+==================  =====================  ======  ========  =======  ===========  ================
+delaybuf_1_pcs_clk  clkbuf_0_pcs_clk_regs       7  7 BUFx24  pcs_clk         1350                 0
+==================  =====================  ======  ========  =======  ===========  ================
+
+``pcs_top``
+~~~~~~~~~~~
+
+Power of ``pcs_top`` from ``build/signoff_release/pcs_top/power/instances.tsv`` (``scripts/power_breakdown.py``), in mW. Shares are of the level's power, cells and fixed macro power together.
+
+By cell group (``pcs_top``, the macros without their fixed power)
+
+================================  ======  =====  ========  =========  =======  ==========  =========
+Group                             Cells   Flops  Internal  Switching  Leakage  Total (mW)  Share (%)
+================================  ======  =====  ========  =========  =======  ==========  =========
+flops                               3692   3692     4.535      0.142    0.009       4.687        3.5
+clock tree buffers and inverters     372      0     3.372      2.172    0.002       5.547        4.1
+hold buffers                        3019      0     0.206      0.094    0.000       0.301        0.2
+other combinational logic          19562      0     0.686      0.835    0.101       1.621        1.2
+macros                                12      0     0.000      0.081    0.000       0.081        0.1
+fill, decap, tap and tie cells    112528      0     0.000      0.000    0.000       0.000        0.0
+total                             139185   3692                                    12.236        9.0
+================================  ======  =====  ========  =========  =======  ==========  =========
+
+Fixed macro power (``pcs_top``), added by the sign-off to the cells above
+
+======================  =====  =========  ==========
+Macro                   Count  Each (mW)  Total (mW)
+======================  =====  =========  ==========
+``fakeregfile_128x64``      8      2.000      16.000
+``pcs_port``                4     26.807     107.228
+======================  =====  =========  ==========
+
+Cells and fixed macro power add up to 135.464 mW.
+
+By unit (``pcs_top``, the macros without their fixed power)
+
+================================  =================================  ======  =====  ========  =========  =======  ==========  =========
+Unit                              Function                           Cells   Flops  Internal  Switching  Leakage  Total (mW)  Share (%)
+================================  =================================  ======  =====  ========  =========  =======  ==========  =========
+``u_fab_handshake``               reset handshake, fab_clk               24      6     0.006      0.000    0.000       0.006        0.0
+``u_fab_reset``                   reset synchronizer, fab_clk            11      4     0.004      0.000    0.000       0.004        0.0
+``u_pcs_handshake``               reset handshake, pcs_clk               23      6     0.008      0.000    0.000       0.008        0.0
+``u_pcs_reset``                   reset synchronizer, pcs_clk             9      4     0.005      0.000    0.000       0.005        0.0
+``u_port0``                       partition                               1      0     0.000      0.000    0.000       0.000        0.0
+``u_port1``                       partition                               1      0     0.000      0.000    0.000       0.000        0.0
+``u_port2``                       partition                               1      0     0.000      0.000    0.000       0.000        0.0
+``u_port3``                       partition                               1      0     0.000      0.000    0.000       0.000        0.0
+``u_transport0``                  transport, own logic                  198     88     0.126      0.012    0.000       0.139        0.1
+``u_transport0/u_config``         configuration decode and counters    1230    152     0.195      0.000    0.007       0.202        0.1
+``u_transport0/u_rx_buffer``      receive packet buffer logic           612    115     0.138      0.038    0.003       0.180        0.1
+``u_transport0/u_rx_framing``     receive framing                      1376    166     0.276      0.044    0.007       0.327        0.2
+``u_transport0/u_tx_buffer``      transmit packet buffer logic         1565    277     0.351      0.099    0.005       0.455        0.3
+``u_transport0/u_tx_framing``     transmit framing                      614    120     0.183      0.018    0.004       0.206        0.2
+``u_transport1``                  transport, own logic                  193     88     0.127      0.013    0.000       0.140        0.1
+``u_transport1/u_config``         configuration decode and counters    1217    152     0.194      0.000    0.007       0.202        0.1
+``u_transport1/u_rx_buffer``      receive packet buffer logic           534    115     0.133      0.026    0.003       0.162        0.1
+``u_transport1/u_rx_framing``     receive framing                      1210    166     0.266      0.053    0.007       0.326        0.2
+``u_transport1/u_tx_buffer``      transmit packet buffer logic         1532    277     0.348      0.104    0.005       0.456        0.3
+``u_transport1/u_tx_framing``     transmit framing                      612    120     0.184      0.018    0.004       0.206        0.2
+``u_transport2``                  transport, own logic                  209     88     0.128      0.013    0.000       0.141        0.1
+``u_transport2/u_config``         configuration decode and counters    1225    152     0.195      0.000    0.007       0.202        0.1
+``u_transport2/u_rx_buffer``      receive packet buffer logic           589    115     0.138      0.039    0.003       0.180        0.1
+``u_transport2/u_rx_framing``     receive framing                      1371    166     0.277      0.046    0.008       0.331        0.2
+``u_transport2/u_tx_buffer``      transmit packet buffer logic         1541    277     0.349      0.103    0.005       0.457        0.3
+``u_transport2/u_tx_framing``     transmit framing                      612    120     0.184      0.018    0.004       0.206        0.2
+``u_transport3``                  transport, own logic                  195     88     0.127      0.013    0.000       0.140        0.1
+``u_transport3/u_config``         configuration decode and counters    1228    152     0.195      0.000    0.007       0.202        0.1
+``u_transport3/u_rx_buffer``      receive packet buffer logic           592    115     0.137      0.039    0.003       0.179        0.1
+``u_transport3/u_rx_framing``     receive framing                      1334    166     0.277      0.046    0.008       0.331        0.2
+``u_transport3/u_tx_buffer``      transmit packet buffer logic         1526    277     0.347      0.098    0.004       0.449        0.3
+``u_transport3/u_tx_framing``     transmit framing                      614    120     0.184      0.018    0.004       0.206        0.2
+(clock tree)                                                            372      0     3.372      2.172    0.002       5.547        4.1
+(fill, decap, tap and tie cells)                                     112528      0     0.000      0.000    0.000       0.000        0.0
+(hold buffers)                                                         3019      0     0.206      0.094    0.000       0.301        0.2
+(port buffers)                                                          935      0     0.138      0.198    0.001       0.337        0.2
+(repair buffers)                                                        323      0     0.002      0.001    0.003       0.006        0.0
+(scan-out buffers)                                                        8      0     0.000      0.000    0.000       0.000        0.0
+total                                                                139185   3692                                    12.236        9.0
+================================  =================================  ======  =====  ========  =========  =======  ==========  =========
+
+Clock network of ``pcs_top`` by cell
+
+============  =====  ========  =========  =======  ==========  =========
+Cell          Cells  Internal  Switching  Leakage  Total (mW)  Share (%)
+============  =====  ========  =========  =======  ==========  =========
+BUFx2            29     0.025      0.000    0.000       0.025        0.0
+BUFx24          283     3.259      2.169    0.002       5.430        4.0
+BUFx4             6     0.013      0.003    0.000       0.017        0.0
+BUFx4f            4     0.007      0.000    0.000       0.007        0.0
+CKINVDCx10        1     0.002      0.000    0.000       0.002        0.0
+CKINVDCx11        6     0.008      0.000    0.000       0.008        0.0
+CKINVDCx16        2     0.014      0.000    0.000       0.014        0.0
+CKINVDCx5p33      9     0.009      0.000    0.000       0.009        0.0
+CKINVDCx8         3     0.003      0.000    0.000       0.003        0.0
+INVx13            9     0.013      0.000    0.000       0.013        0.0
+INVx2             5     0.001      0.000    0.000       0.001        0.0
+INVx3             1     0.001      0.000    0.000       0.001        0.0
+INVx4             3     0.003      0.000    0.000       0.003        0.0
+INVx5             3     0.002      0.000    0.000       0.002        0.0
+INVx6             1     0.001      0.000    0.000       0.001        0.0
+INVx8             7     0.010      0.000    0.000       0.010        0.0
+total           372                                     5.547        4.1
+============  =====  ========  =========  =======  ==========  =========
+
+Clock network of ``pcs_top`` by clock and role
+
+=======  ======  =====  ========  =========  =======  ==========  =========
+Clock    Role    Cells  Internal  Switching  Leakage  Total (mW)  Share (%)
+=======  ======  =====  ========  =========  =======  ==========  =========
+fab_clk  buffer    113     1.121      0.724    0.001       1.846        1.4
+fab_clk  load       37     0.036      0.000    0.000       0.036        0.0
+pcs_clk  buffer    174     2.128      1.448    0.001       3.577        2.6
+pcs_clk  load       48     0.087      0.000    0.000       0.087        0.1
+total              372                                     5.547        4.1
+=======  ======  =====  ========  =========  =======  ==========  =========
+
+Clock network of ``pcs_top`` by depth from the clock port
+
+=======  =====  =====  ========  =========  =======  ==========  =========
+Clock    Depth  Cells  Internal  Switching  Leakage  Total (mW)  Share (%)
+=======  =====  =====  ========  =========  =======  ==========  =========
+fab_clk  1          1     0.009      0.005    0.000       0.014        0.0
+fab_clk  2          2     0.018      0.005    0.000       0.024        0.0
+fab_clk  3          2     0.018      0.005    0.000       0.024        0.0
+fab_clk  4          2     0.018      0.012    0.000       0.030        0.0
+fab_clk  5          8     0.073      0.022    0.000       0.096        0.1
+fab_clk  6          8     0.072      0.133    0.000       0.204        0.2
+fab_clk  7         90     0.913      0.541    0.001       1.455        1.1
+fab_clk  8         37     0.036      0.000    0.000       0.036        0.0
+pcs_clk  1          1     0.011      0.024    0.000       0.036        0.0
+pcs_clk  2          3     0.035      0.034    0.000       0.069        0.1
+pcs_clk  3          1     0.002      0.000    0.000       0.002        0.0
+pcs_clk  4          1     0.002      0.000    0.000       0.003        0.0
+pcs_clk  5          1     0.002      0.000    0.000       0.002        0.0
+pcs_clk  6          1     0.002      0.000    0.000       0.002        0.0
+pcs_clk  7          1     0.002      0.001    0.000       0.004        0.0
+pcs_clk  8          1     0.012      0.006    0.000       0.018        0.0
+pcs_clk  9          2     0.024      0.008    0.000       0.032        0.0
+pcs_clk  10         2     0.024      0.008    0.000       0.032        0.0
+pcs_clk  11         2     0.023      0.017    0.000       0.040        0.0
+pcs_clk  12         8     0.095      0.040    0.000       0.135        0.1
+pcs_clk  13        17     0.197      0.287    0.000       0.484        0.4
+pcs_clk  14       140     1.737      1.020    0.001       2.758        2.0
+pcs_clk  15        41     0.047      0.000    0.000       0.047        0.0
+total             372                                     5.547        4.1
+=======  =====  =====  ========  =========  =======  ==========  =========
+
+In ``build/signoff_release/pcs_top/power/instances.tsv``, 0 clock network cells have no clock tree name and 0 cells with a clock tree name are not on a clock net.
+
+Hold buffers of ``pcs_top``
+
+=====  =====  ========  =========  =======  ==========  =========
+Cell   Cells  Internal  Switching  Leakage  Total (mW)  Share (%)
+=====  =====  ========  =========  =======  ==========  =========
+BUFx2   3019     0.206      0.094    0.000       0.301        0.2
+total   3019                                     0.301        0.2
+=====  =====  ========  =========  =======  ==========  =========
+
+
+Clock network of ``pcs_top`` from ``build/orfs/results/asap7/pcs_top/base/6_final.odb`` (``scripts/clock_tree_report.py``)
+
+=======  =======  =========  =====  =====  =====  ==========  ==========  ==========  ===========
+Clock    Buffers  Inverters  Loads  Gates  Flops  Flop depth  Mean depth  Macro pins  Macro depth
+=======  =======  =========  =====  =====  =====  ==========  ==========  ==========  ===========
+fab_clk      113          0     37      0   1414  7 to 7             7.0           8  7 to 7     
+pcs_clk      174          0     48      0   2278  14 to 14          14.0          12  2 to 14    
+=======  =======  =========  =====  =====  =====  ==========  ==========  ==========  ===========
+
+Cells and flops at each depth of ``pcs_top`` (a flop at depth N is clocked by a cell at depth N)
+
+=======  =====  =======  =========  =====  =====  =============
+Clock    Depth  Buffers  Inverters  Gates  Loads  Flops clocked
+=======  =====  =======  =========  =====  =====  =============
+fab_clk      1        1          0      0      0              0
+fab_clk      2        2          0      0      0              0
+fab_clk      3        2          0      0      0              0
+fab_clk      4        2          0      0      0              0
+fab_clk      5        8          0      0      0              0
+fab_clk      6        8          0      0      0              0
+fab_clk      7       90          0      0      0           1414
+fab_clk      8        0          0      0     37              0
+pcs_clk      1        1          0      0      0              0
+pcs_clk      2        3          0      0      0              0
+pcs_clk      3        1          0      0      0              0
+pcs_clk      4        1          0      0      0              0
+pcs_clk      5        1          0      0      0              0
+pcs_clk      6        1          0      0      0              0
+pcs_clk      7        1          0      0      0              0
+pcs_clk      8        1          0      0      0              0
+pcs_clk      9        2          0      0      0              0
+pcs_clk     10        2          0      0      0              0
+pcs_clk     11        2          0      0      0              0
+pcs_clk     12        8          0      0      0              0
+pcs_clk     13       17          0      0      0              0
+pcs_clk     14      133          0      0      7           2278
+pcs_clk     15        0          0      0     41              0
+=======  =====  =======  =========  =====  =====  =============
+
+Gated branches of ``pcs_top``
+
+The level has no clock gate.
+
+Buffer chains of ``pcs_top`` (3 stages or more with a fanout of one)
+
+========================  ================  ======  =======  =======  ===========  ================
+First stage               Drives            Stages  Cells    Clock    Flops below  Macro pins below
+========================  ================  ======  =======  =======  ===========  ================
+clkbuf_partition_delay_0  clkbuf_0_pcs_clk       6  6 BUFx4  pcs_clk         2278                 8
+========================  ================  ======  =======  =======  ===========  ================
+
+Where the power goes
+--------------------
+
+In the partition the clock network and the registers take 14.97 mW of the
+26.81 mW (56%). The flops draw 8.14 mW, almost all of it internal power
+(7.27 mW), which a flop draws on every clock edge whether its data changes
+or not. The clock
+tree draws 6.83 mW, and 6.54 mW of that is in the 335 ``BUFx24`` cells.
+Every buffer that drives the tree is a ``BUFx24`` (the smaller cells are
+dummy loads), including the 267 leaf buffers, which clock 18 flops each on
+average, and the seven-stage chain (``delaybuf_1_pcs_clk`` to
+``clkbuf_regs_0_pcs_clk``) that delays the ungated register branch to match
+the gated branches. The lane gates cover 1769 flops each (the decoder gates
+241 of them each), which leaves 1350 flops on the ungated branch.
+Combinational logic takes 8.54 mW (32%), the register files 3.0 mW (11%),
+and the hold buffers 0.29 mW for 1084 ``BUFx2``. By unit, the largest are
+the transmit striping (1.16 mW), each lane's key equation (1.1 mW) and each
+lane's ring (0.98 mW without its register file). Leakage is 0.12 mW, under
+0.5% of the partition, so threshold-voltage swaps recover almost nothing at
+the typical corner.
+
+At the top the four partitions count 107.23 mW (79%) and the packet buffers
+16.0 mW (12%). The top's own cells draw 12.24 mW (9%), of which 5.55 mW is
+the clock network (5.43 mW in 283 ``BUFx24``) and 4.69 mW the 3692 flops.
+The 3019 hold buffers take 0.30 mW and leakage is 0.11 mW. Together with the
+packet buffers the top's own part is 28.24 mW, against the 28.0 mW that the
+release 1.2 budget leaves it, so most of the 13.46 mW to recover at the top
+has to come from the partitions (3.31 mW in each).
+
+Plan
+----
+
+The plan for release 1.2 follows.
