@@ -14,6 +14,125 @@ PORT_RESULTS=$WORK/results/asap7/pcs_port/base
 TOP_RESULTS=$WORK/results/asap7/pcs_top/base
 CORNERS="slow typical fast"
 
+DIGESTS=${DIGESTS:-runs/digests.csv}
+
+# Digests of each level's databases and views, recorded for a run by make signoff
+# (--record) and checked against the build before every hand-off
+digests() {
+  python3 - "$@" <<'PYTHON'
+import csv, hashlib, os, re, sys, tomllib
+
+mode, table, port_results, top_results = sys.argv[1:5]
+results = {"pcs_port": port_results, "pcs_top": top_results}
+header = ["run", "level", "file", "sha256", "recorded"]
+
+def stop(message):
+    print(f"FAIL digests: {message}")
+    sys.exit(1)
+
+# Files of each level
+# Those that the sign-off configurations name under [files], the partition's views
+# that the top reads, and the netlists and clock arrivals that go out beside them.
+names = {level: [] for level in results}
+def add(level, path):
+    folder = f"build/orfs/results/asap7/{level}/base"
+    if os.path.dirname(os.path.normpath(path)) != folder:
+        stop(f"{path} lies outside {folder}")
+    if os.path.basename(path) not in names[level]:
+        names[level].append(os.path.basename(path))
+
+for level in results:
+    with open(f"signoff/{level}.toml", "rb") as source:
+        files = tomllib.load(source).get("files", {})
+    for key in ("odb", "gds", "synth"):
+        if key not in files:
+            stop(f"no {key} under [files] in signoff/{level}.toml")
+        add(level, files[key])
+with open("signoff/pcs_top.toml", "rb") as source:
+    partition = [macro for macro in tomllib.load(source).get("macro", []) if macro.get("name") == "pcs_port"]
+if len(partition) != 1 or "lef" not in partition[0] or not partition[0].get("lib"):
+    stop("no pcs_port macro with a LEF and Liberty views in signoff/pcs_top.toml")
+for path in [partition[0]["lef"], partition[0].get("gds", "")] + list(partition[0]["lib"].values()):
+    if path:
+        add("pcs_port", path)
+for level in results:
+    add(level, f"build/orfs/results/asap7/{level}/base/6_final.v")
+for corner in ("slow", "typical", "fast"):
+    add("pcs_port", f"build/orfs/results/asap7/pcs_port/base/pcs_port_{corner}_insertion.tcl")
+
+def digest(path):
+    if not os.path.isfile(path):
+        return None
+    sha = hashlib.sha256()
+    with open(path, "rb") as data:
+        for block in iter(lambda: data.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+def read_table():
+    if not os.path.exists(table):
+        return []
+    with open(table, newline="") as source:
+        rows = list(csv.reader(source))
+    if not rows or rows[0] != header:
+        stop(f"{table} does not begin with the header {','.join(header)}")
+    for number, row in enumerate(rows[1:], start=2):
+        if len(row) != 5 or row[1] not in results or not re.fullmatch(r"[0-9a-f]{64}", row[3]):
+            stop(f"unparsed line {number} of {table}: {','.join(row)}")
+    return rows[1:]
+
+if mode == "record":
+    run, recorded = sys.argv[5:7]
+    if not re.fullmatch(r"[A-Za-z0-9_.-]+", run) or "," in recorded:
+        stop(f"bad run name '{run}' or note '{recorded}'")
+    rows = [row for row in read_table() if row[0] != run]
+    missing = []
+    for level in results:
+        for name in names[level]:
+            sha = digest(os.path.join(results[level], name))
+            if sha is None:
+                missing.append(f"{level} {name}")
+            else:
+                rows.append([run, level, name, sha, recorded])
+    with open(table, "w", newline="") as target:
+        csv.writer(target, lineterminator="\n").writerows([header] + rows)
+    print(f"Digests of run {run}: {sum(row[0] == run for row in rows)} files in {table}")
+    if missing:
+        stop(f"not in the build, so not recorded for run {run}: {', '.join(missing)}")
+    sys.exit(0)
+
+# Check of the build against the runs it is handed off as
+runs = {"pcs_port": sys.argv[5], "pcs_top": sys.argv[6]}
+if not os.path.exists(table):
+    stop(f"no digest table {table}")
+recorded = {(row[0], row[1], row[2]): row[3] for row in read_table()}
+refused = 0
+for level in results:
+    run = runs[level]
+    for name in names[level]:
+        path = os.path.join(results[level], name)
+        now = digest(path)
+        then = recorded.get((run, level, name))
+        if then is None:
+            print(f"FAIL digest {level} {name}: run '{run}' has no digest of it in {table}")
+        elif now is None:
+            print(f"FAIL digest {level} {name}: {path} is missing")
+        elif now != then:
+            print(f"FAIL digest {level} {name}: {path} differs from run {run}'s, recorded {then}, build {now}")
+        else:
+            print(f"same {level} {name} {now} run {run}")
+            continue
+        refused += 1
+sys.exit(1 if refused else 0)
+PYTHON
+}
+
+if [ "${1:-}" = --record ]; then
+  [ -n "${2:-}" ] || { echo "usage: scripts/handoff.sh --record RUN [NOTE]"; exit 2; }
+  digests record "$DIGESTS" "$PORT_RESULTS" "$TOP_RESULTS" "$2" "${3:-make signoff}"
+  exit
+fi
+
 failed=()
 fail() {
   echo "FAIL handoff: $2"
@@ -36,6 +155,15 @@ mkdir -p "$OUT/pcs_port" "$OUT/pcs_top" "$OUT/logs"
 commit=$(git rev-parse HEAD 2>/dev/null) || { commit=unknown; fail commit "git rev-parse HEAD failed"; }
 echo "Hand-off of commit $commit: pcs_port run ${PORT_RUN:-none}, pcs_top run ${TOP_RUN:-none}"
 [ -n "$PORT_RUN" ] && [ -n "$TOP_RUN" ] || fail runs "no make signoff run of a level in runs/runs.csv"
+
+# The build must hold the databases of the runs that the manifest names.
+digest_lines=$(digests check "$DIGESTS" "$PORT_RESULTS" "$TOP_RESULTS" "$PORT_RUN" "$TOP_RUN")
+digest_status=$?
+echo "$digest_lines"
+if [ $digest_status -ne 0 ]; then
+  echo "HANDOFF REFUSED: the build does not hold the databases of pcs_port run ${PORT_RUN:-none} and pcs_top run ${TOP_RUN:-none} as $DIGESTS records them"
+  exit 1
+fi
 
 # Each delivered file: its path under OUT, then level, source and note for the manifest
 entries=()
@@ -219,6 +347,9 @@ grep -q "^FAIL" <<< "$signoff_lines" && fail signoff "a database handed off is n
   echo "run pcs_port $PORT_RUN"
   echo "run pcs_top $TOP_RUN"
   [ -n "${view_note:-}" ] && echo "note $view_note"
+  echo
+  echo "# Files of the build against the digests of their runs in $DIGESTS"
+  sed 's/^/  /' <<< "$digest_lines"
   echo
   echo "# Inputs of the last sign-off run of each level (build/signoff/LEVEL/report.json): verdict, file, hash as now"
   sed 's/^/  /' <<< "$signoff_lines"

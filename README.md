@@ -92,6 +92,50 @@ The records of the closure are `runs/port_closure.rst`, `runs/top_power_grid.rst
 `runs/top_closure.rst`, `runs/trunk_routing_range.rst`, `runs/trunk_stacks.rst` and
 `runs/signoff_run.rst`.
 
+### Worst paths
+
+`make signoff RUN=NAME` records the digests of each level's databases and
+views under the run's name in `runs/digests.csv`, and `make handoff` refuses
+a build whose files differ from them. It then runs `make worst-paths`, which
+takes the five worst endpoints and the worst path in full from the sign-off
+reports of each level and from the flat timing, setup at SS and hold at FF in
+both modes, and writes them to `runs/paths/NAME/` (`summary.txt` lists the
+worst slack of each). Run clean-6's excerpts are in `runs/paths/clean-6/`.
+
+| Timing | func setup, SS (ps) | hold, FF (ps) | shift setup, SS (ps) |
+|---|---|---|---|
+| `pcs_port` | +68.3 `u_tx_stripe/lane0_data[63]` | +2.0 `g_lane[1].u_rx_lane/u_ring/wr_data[18]` (SI) | +5,684.2 `scan_out[7]` |
+| `pcs_top` | +121.1 `u_transport2/u_rx_buffer` register file, `wdata_in[16]` | +1.9 `u_transport2/u_tx_buffer` register file, `wdata_in[0]` (`fab_clk`) | +552.4 `u_transport1/u_tx_buffer/head_end` |
+| flat | +67.0 `u_port0/u_tx_stripe/lane0_data[63]` | +1.4 `u_port0/g_lane[1].u_tx_lane/level[2]` (SI) | +552.4, as `pcs_top` |
+
+Hold in shift mode is the same as in func mode at every level.
+
+The partition's setup is limited by one select net of the transmit stripe, not
+by logic depth in general. All five worst endpoints are bits of `lane0_data`
+launched from `g_lane[0].u_tx_lane/slot_index[2]`, whose path runs through
+eleven cells, one of them a buffer driving 82 loads, with 205 ps from that
+buffer to the output of the next gate, and its launch clock comes through lane
+0's clock gate 44 ps after the capture clock. The partition's hold is set by
+scan hops, where a flop's output drives the next flop's SI with no cell
+between and the capture clock reaches another leaf of the lane's gated tree
+about 35 ps later. No hold buffer chain or port budget appears among the worst
+paths.
+
+At the top both limits are the packet buffers' register files. The worst setup
+path runs from the receive framing's verdict (`s1_verdict_good`), through
+buffers of 58 and 43 loads and three hold buffers (`hold3812`, `hold4591`,
+`hold3813`, 121 ps together, about the slack), into the write data of port 2's
+receive buffer, whose setup time is 50 ps. The worst hold paths are the
+transmit buffers' write data on `fab_clk`, each one flop and one inverter
+against the register file's 50 ps hold time, with its `wclk` 35 ps later than
+the launching flop's clock. In shift mode the top's worst setup is the 900 ps
+maximum delay on the end-mark read (`head_end`), a crossing from `fab_clk`.
+
+The flat timing gives the partition's stripe path again at +67.0 ps. Its worst
+hold, +1.4 ps, is a scan hop from a PHY input register on the partition's
+ungated tree (`phy_rx_word[36]`) into lane 1's gated tree, a path that is not
+among the partition's own five worst.
+
 ## Layout of the repository
 
 | Folder | Contents |
