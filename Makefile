@@ -29,9 +29,16 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_vie
 	python3 scripts/macro_views.py build/views $<
 
 # Every level from a clean checkout to GDS, the sign-off command on each, and
-# the project's own checks (hours; outside CI)
+# the project's own checks (hours; outside CI). RUN is the run's name in
+# runs/runs.csv: the digests of its databases go to runs/digests.csv and its
+# worst paths to runs/paths/RUN (make worst-paths), whatever the result. The
+# worst paths are not written through $(MAKE), which make -n would run.
 signoff:
-	bash scripts/signoff.sh
+	@[ -n "$(RUN)" ] || { echo "make signoff needs RUN=NAME, the run's name in runs/runs.csv"; exit 2; }
+	bash scripts/signoff.sh; status=$$?; \
+	  WORK=$(WORK) bash scripts/handoff.sh --record $(RUN) || status=1; \
+	  $(WORST_PATHS) || status=1; \
+	  exit $$status
 
 # Continuous integration: the test command of the README
 ci: views
@@ -286,8 +293,10 @@ check-layout-port:
 	$(LAYOUT_CHECK) --odb $(PORT_RESULTS)/6_final.odb --level pcs_port --spef $(PORT_RESULTS)/6_final.spef
 
 check-layout-top:
+	mkdir -p $(LAYOUT_OUT)
 	$(LAYOUT_CHECK) --odb $(TOP_RESULTS)/6_final.odb --level pcs_top --spef $(TOP_RESULTS)/6_final.spef \
-	  --partition-lib $(PORT_RESULTS)/pcs_port_slow.lib
+	  --partition-lib $(PORT_RESULTS)/pcs_port_slow.lib > $(LAYOUT_OUT)/pcs_top_layout.rpt; \
+	  status=$$?; cat $(LAYOUT_OUT)/pcs_top_layout.rpt; exit $$status
 
 # Each rule must fail on a copy of the partition with one planted violation.
 LAYOUT_PLANTS = padding:cell_padding:3_place reservation:m6_reservation:3_place utilization:utilization:3_place \
@@ -305,11 +314,72 @@ check-layout-bad:
 	grep -E "^m6_reservation .* FAIL" build/cases/layout_top_reservation.log
 
 # Hand-off views of both levels with their checks and a manifest, in build/handoff. It
-# fails while a manufacturability rule counts a violation, after writing what it can.
+# refuses a build whose files differ from the digests of their runs in runs/digests.csv,
+# and fails while a manufacturability rule counts a violation, after writing what it can.
 PYTHON_EXE ?= python3
 handoff:
 	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) WORK=$(WORK) THREADS=4 \
 	  bash scripts/handoff.sh
+
+# It must refuse a copy of the build with one byte of the partition's database changed,
+# naming that file alone, a digest table whose run has a wrong digest and no others, and
+# a table with a malformed line.
+.PHONY: handoff-bad worst-paths worst-paths-bad
+HANDOFF_CASES = build/cases/handoff
+handoff-bad:
+	rm -rf $(HANDOFF_CASES)
+	mkdir -p $(HANDOFF_CASES)/work/results/asap7/pcs_port/base $(HANDOFF_CASES)/work/results/asap7/pcs_top
+	ln -s $(realpath $(TOP_RESULTS)) $(HANDOFF_CASES)/work/results/asap7/pcs_top/base
+	for file in $(PORT_RESULTS)/*; do ln -s "$$(realpath "$$file")" $(HANDOFF_CASES)/work/results/asap7/pcs_port/base/; done
+	rm $(HANDOFF_CASES)/work/results/asap7/pcs_port/base/6_final.odb
+	cp $(PORT_RESULTS)/6_final.odb $(HANDOFF_CASES)/work/results/asap7/pcs_port/base/6_final.odb
+	python3 -c 'import sys; data = open(sys.argv[1], "r+b"); data.seek(4096); byte = data.read(1); \
+	  data.seek(4096); data.write(bytes([byte[0] ^ 1]))' $(HANDOFF_CASES)/work/results/asap7/pcs_port/base/6_final.odb
+	WORK=$(HANDOFF_CASES)/work OUT=$(HANDOFF_CASES)/byte bash scripts/handoff.sh > $(HANDOFF_CASES)/byte.log; test $$? -eq 1
+	grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run \S+'s, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
+	  $(HANDOFF_CASES)/byte.log
+	test "$$(grep -c "^FAIL digest" $(HANDOFF_CASES)/byte.log)" -eq 1
+	grep "^HANDOFF REFUSED" $(HANDOFF_CASES)/byte.log
+	DIGESTS=tests/cases/handoff_digests.csv PORT_RUN=wrong-entry TOP_RUN=wrong-entry OUT=$(HANDOFF_CASES)/wrong \
+	  bash scripts/handoff.sh > $(HANDOFF_CASES)/wrong.log; test $$? -eq 1
+	grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run wrong-entry's, recorded 0{64}, build [0-9a-f]{64}$$" \
+	  $(HANDOFF_CASES)/wrong.log
+	grep "^FAIL digest pcs_top 6_final.odb: run 'wrong-entry' has no digest of it" $(HANDOFF_CASES)/wrong.log
+	! grep "^same " $(HANDOFF_CASES)/wrong.log
+	DIGESTS=tests/cases/handoff_digests_unparsed.csv OUT=$(HANDOFF_CASES)/unparsed \
+	  bash scripts/handoff.sh > $(HANDOFF_CASES)/unparsed.log; test $$? -eq 1
+	grep "^FAIL digests: unparsed line 3 of tests/cases/handoff_digests_unparsed.csv" $(HANDOFF_CASES)/unparsed.log
+
+# Worst setup (SS) and hold (FF) endpoints and path of each level and of the flat
+# timing in each mode, excerpted from the reports of make signoff
+WORST_PATHS = python3 scripts/worst_paths.py --run $(RUN) --signoff build/signoff --flat $(FLAT_OUT)/pcs_top/pcs_top \
+  --out runs/paths/$(RUN)
+worst-paths:
+	@[ -n "$(RUN)" ] || { echo "make worst-paths needs RUN=NAME, the run's name in runs/runs.csv"; exit 2; }
+	$(WORST_PATHS)
+
+# It must fail on a truncated report, a missing one and a setup report in place of a
+# hold report, and on nothing else.
+WORST_CASES = build/cases/worst_paths
+worst-paths-bad:
+	rm -rf $(WORST_CASES)
+	for level in pcs_port pcs_top; do for mode in func shift; do for corner in SS FF; do \
+	  mkdir -p $(WORST_CASES)/signoff/$$level/timing/$$mode/$$corner || exit 1; \
+	  ln -s $(CURDIR)/build/signoff/$$level/timing/$$mode/$$corner/*.rpt $(WORST_CASES)/signoff/$$level/timing/$$mode/$$corner/ \
+	    || exit 1; \
+	done; done; done
+	for mode in func shift; do for corner in slow fast; do mkdir -p $(WORST_CASES)/flat/$$mode/$$corner || exit 1; \
+	  ln -s $(FLAT_OUT)/pcs_top/pcs_top/$$mode/$$corner/*.rpt $(WORST_CASES)/flat/$$mode/$$corner/ || exit 1; done; done
+	ln -sf $(CURDIR)/tests/cases/worst_paths_truncated.rpt $(WORST_CASES)/signoff/pcs_port/timing/func/FF/hold.rpt
+	ln -sf $(CURDIR)/build/signoff/pcs_top/timing/shift/SS/setup.rpt $(WORST_CASES)/signoff/pcs_top/timing/shift/FF/hold.rpt
+	rm $(WORST_CASES)/flat/shift/fast/hold.rpt
+	! python3 scripts/worst_paths.py --run bad --signoff $(WORST_CASES)/signoff --flat $(WORST_CASES)/flat \
+	  --out $(WORST_CASES)/out > $(WORST_CASES)/bad.log
+	grep "^FAIL pcs_port func hold FF: .*: path at line 1 ends before its slack line" $(WORST_CASES)/bad.log
+	grep "^FAIL pcs_top shift hold FF: .*: path at line 1 is of type max, min expected" $(WORST_CASES)/bad.log
+	grep "^FAIL flat shift hold FF: .*: missing" $(WORST_CASES)/bad.log
+	test "$$(grep -c "^FAIL" $(WORST_CASES)/bad.log)" -eq 3
+	test ! -e $(WORST_CASES)/out/summary.txt
 
 # The partition's abstract against its routed database, and three broken copies of it
 # that must each fail on their own line.
@@ -363,3 +433,88 @@ flat-timing-bad:
 	  $(FLAT_CASES)/flat_gate_closed > $(FLAT_CASES)/flat_gate_closed.log; test $$? -eq 1
 	grep "FAIL pcs_port func slow: [0-9]* of [0-9]* register clock pins see no clock" $(FLAT_CASES)/flat_gate_closed.log
 	! grep -v "^g_lane\[1\]\." $(FLAT_CASES)/flat_gate_closed/pcs_port/func/slow/unclocked.rpt
+
+# Power of both levels by cell group, unit, clock network and hold buffers, from
+# the sign-off power check's tables. The register files count at the limits'
+# fixed power and each partition at its own level's power_mw.
+POWER_RUN ?= build/signoff
+POWER_OUT ?= build/power
+POWER_TREE = $(OPENROAD) -python -exit -no_init -no_splash scripts/clock_tree_report.py
+.PHONY: power-breakdown power-breakdown-bad
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	$(POWER_TREE) --odb $(PORT_RESULTS)/6_final.odb --level pcs_port --cells $(POWER_OUT)/pcs_port_clock.tsv \
+	  > $(POWER_OUT)/pcs_port_clock.rst
+	$(POWER_TREE) --odb $(TOP_RESULTS)/6_final.odb --level pcs_top --cells $(POWER_OUT)/pcs_top_clock.tsv \
+	  > $(POWER_OUT)/pcs_top_clock.rst
+	python3 scripts/power_breakdown.py --level pcs_port --limits signoff/pcs_port.limits.toml \
+	  --clock-cells $(POWER_OUT)/pcs_port_clock.tsv --report $(POWER_RUN)/pcs_port/report.json \
+	  $(POWER_RUN)/pcs_port/power/instances.tsv > $(POWER_OUT)/pcs_port_power.rst
+	python3 scripts/power_breakdown.py --level pcs_top --limits signoff/pcs_top.limits.toml \
+	  --macro-mw pcs_port=$(POWER_RUN)/pcs_port/report.json \
+	  --clock-cells $(POWER_OUT)/pcs_top_clock.tsv --report $(POWER_RUN)/pcs_top/report.json \
+	  $(POWER_RUN)/pcs_top/power/instances.tsv > $(POWER_OUT)/pcs_top_power.rst
+
+# Both scripts must fail on a table with an unparsed line, a missing file and a
+# missing column.
+power-breakdown-bad:
+	mkdir -p build/cases
+	! python3 scripts/power_breakdown.py --level pcs_port tests/cases/power_instances_bad.tsv \
+	  > build/cases/power_bad_line.log 2>&1
+	grep "FAIL tests/cases/power_instances_bad.tsv line 4: a power figure is not a number" build/cases/power_bad_line.log
+	! python3 scripts/power_breakdown.py --level pcs_port build/cases/no_such_instances.tsv \
+	  > build/cases/power_no_file.log 2>&1
+	grep "FAIL cannot read build/cases/no_such_instances.tsv" build/cases/power_no_file.log
+	sed 1s/leakage_w/leakage/ tests/cases/power_instances_bad.tsv > build/cases/power_no_column.tsv
+	! python3 scripts/power_breakdown.py --level pcs_port build/cases/power_no_column.tsv \
+	  > build/cases/power_no_column.log 2>&1
+	grep "FAIL build/cases/power_no_column.tsv: no column leakage_w" build/cases/power_no_column.log
+	! python3 scripts/power_breakdown.py --level pcs_port --clock-cells tests/cases/power_instances_bad.tsv \
+	  tests/cases/power_instances_bad.tsv > build/cases/power_bad_clock.log 2>&1
+	grep "FAIL tests/cases/power_instances_bad.tsv: no column clock, level, role, flops, macros" build/cases/power_bad_clock.log
+	! $(POWER_TREE) --odb build/cases/no_such.odb --level pcs_port > build/cases/clock_tree_no_file.log 2>&1
+	grep "FAIL cannot read build/cases/no_such.odb" build/cases/clock_tree_no_file.log
+
+# Run-dependent tables of doc/integration.rst and doc/specification.rst, written in
+# place between their markers from one run's build: the routed databases and views,
+# the sign-off runs, and the reports of check-layout-top, port-scan, top-scan and
+# flat-timing. Nothing is written unless every table could be made.
+.PHONY: integration-tables integration-tables-bad
+LAYOUT_OUT ?= build/layout
+TABLES_SIGNOFF ?= build/signoff
+TABLES_SCAN ?= build/scan
+TABLES_SOURCES = --port-results $(PORT_RESULTS) --top-results $(TOP_RESULTS) --signoff $(TABLES_SIGNOFF) \
+  --limits signoff --layout-top $(LAYOUT_OUT)/pcs_top_layout.rpt --scan-port $(TABLES_SCAN)/pcs_port/scan_shift.rpt \
+  --flat $(FLAT_OUT)/pcs_top/pcs_top
+INTEGRATION_TABLES = $(OPENROAD) -python -exit -no_init -no_splash -threads 2 scripts/integration_tables.py
+integration-tables:
+	@[ -n "$(RUN)" ] || { echo "make integration-tables needs RUN=NAME, the run whose build is read"; exit 2; }
+	$(INTEGRATION_TABLES) --run $(RUN) --integration doc/integration.rst --specification doc/specification.rst \
+	  $(TABLES_SOURCES) --scan-top $(TABLES_SCAN)/pcs_top/scan_shift.rpt
+
+# It must fail, leaving both documents as they were, on a truncated scan report, a
+# missing end marker and a missing layout report.
+TABLES_CASES ?= build/cases/integration_tables
+TABLES_BAD = $(INTEGRATION_TABLES) --run bad --integration $(TABLES_CASES)/integration.rst \
+  --specification $(TABLES_CASES)/specification.rst $(TABLES_SOURCES)
+integration-tables-bad:
+	rm -rf $(TABLES_CASES)
+	mkdir -p $(TABLES_CASES)
+	cp doc/integration.rst doc/specification.rst $(TABLES_CASES)/
+	! $(TABLES_BAD) --scan-top tests/cases/integration_scan_truncated.rpt > $(TABLES_CASES)/scan.log 2>&1
+	grep "^FAIL integration_tables: tests/cases/integration_scan_truncated.rpt line 21: unparsed chain line" \
+	  $(TABLES_CASES)/scan.log
+	cmp doc/integration.rst $(TABLES_CASES)/integration.rst
+	cmp doc/specification.rst $(TABLES_CASES)/specification.rst
+	sed '/^\.\. end of generated table port-power$$/d' doc/specification.rst > $(TABLES_CASES)/specification.rst
+	cp $(TABLES_CASES)/specification.rst $(TABLES_CASES)/specification.before
+	! $(TABLES_BAD) --scan-top $(TABLES_SCAN)/pcs_top/scan_shift.rpt > $(TABLES_CASES)/marker.log 2>&1
+	grep "^FAIL integration_tables: .*/specification.rst: table port-power has no end marker" $(TABLES_CASES)/marker.log
+	cmp doc/integration.rst $(TABLES_CASES)/integration.rst
+	cmp $(TABLES_CASES)/specification.before $(TABLES_CASES)/specification.rst
+	cp doc/specification.rst $(TABLES_CASES)/specification.rst
+	! $(TABLES_BAD) --scan-top $(TABLES_SCAN)/pcs_top/scan_shift.rpt --layout-top $(TABLES_CASES)/no_such.rpt \
+	  > $(TABLES_CASES)/layout.log 2>&1
+	grep "^FAIL integration_tables: cannot read layout check report .*/no_such.rpt" $(TABLES_CASES)/layout.log
+	cmp doc/integration.rst $(TABLES_CASES)/integration.rst
+	cmp doc/specification.rst $(TABLES_CASES)/specification.rst

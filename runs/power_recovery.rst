@@ -490,4 +490,131 @@ has to come from the partitions (3.31 mW in each).
 Plan
 ----
 
-The plan for release 1.2 follows.
+Three levers follow from the tables, in this order.
+
+1. The clock tree's buffer size. Every tree buffer is a ``BUFx24`` because
+   the tree builder characterizes and places its largest buffer. A leaf
+   that clocks 18 flops needs a ``BUFx4``. This touches no RTL and no
+   timing rule, and both levels gain from it.
+2. Register clock gates in the partition's lanes, where a bank of at least
+   32 flops loads on fewer than half of the cycles (``runs/rtl_freeze.rst``,
+   the specification's Clock gating). They save the flops' clock-pin power
+   and the leaves below them.
+3. Hold margin after routing (``runs/hold_margin.rst``). The hold buffers
+   are 1% of either level, so they are a margin question more than a power
+   one, and they are counted in every run below.
+
+The top's own share falls with the first lever alone. Its framing,
+configuration path and buffer pointers are never gated.
+
+Judged after the clock tree
+---------------------------
+
+Each idea was judged on the database after the clock tree, with placement
+parasitics and the workload's activity (``scripts/stage_power.sh``: the
+sign-off command's power check simulates the database's netlist on the
+workload run and stops at extraction, since nothing is routed, and
+``scripts/stage_power.tcl`` reads its activity file). The figure is the
+cells' power alone, without the macros' fixed power, and it is a figure for
+comparisons at one stage, never a result. The baseline is release 1.1's own
+database after the tree (run ``clean-6``), which gives 23.80 mW against the
+23.81 mW of its routed sign-off. Every run below starts from ``clean-6``'s
+placement, except where the RTL changed (``full2``: gated RTL, from
+synthesis).
+
+.. list-table:: ``pcs_port`` after the tree, cells only (mW, ``scripts/stage_power.sh``)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Flops
+     - Clock tree (cells)
+     - Hold buffers (cells)
+     - Logic
+     - Total
+     - Flow setup / hold (ps)
+   * - ``clean-6``
+     - release 1.1
+     - 8.18
+     - 6.78 (567)
+     - 0.52 (2,041)
+     - 8.30
+     - 23.80
+     - +10.3 / +5.0
+   * - ``cts-a``
+     - tree of ``BUFx4`` to ``BUFx12``, sink buffer ``BUFx4``
+     - 8.18
+     - 6.52 (1,579)
+     - 0.52 (2,085)
+     - 8.26
+     - 23.49
+     - +12.8 / +5.0
+   * - ``cts-b``
+     - as ``cts-a``, sink buffer ``BUFx8``
+     - 8.18
+     - 6.29 (1,148)
+     - 0.53 (2,019)
+     - 8.26
+     - 23.27
+     - +26.2 / +5.0
+   * - ``cts-e``
+     - ``BUFx24`` tree, each buffer resized to 45 ps at SS
+     - 8.19
+     - 3.77 (567)
+     - 0.59 (2,374)
+     - 8.30
+     - 20.85
+     - +27.3 / +5.0
+   * - ``cts-c``
+     - as ``cts-a`` with cluster size 20 and diameter 50 stated
+     - 8.26
+     - 2.89 (320)
+     - 0.44 (1,733)
+     - 8.25
+     - 19.85
+     - +28.9 / +5.0
+   * - ``cts-f``
+     - as ``cts-c``, then resized to 55 ps at SS
+     - 8.26
+     - 2.71 (320)
+     - 0.40 (1,546)
+     - 8.25
+     - 19.62
+     - +45.7 / +5.0
+   * - ``full1``
+     - gated RTL, tree as ``cts-e``
+     - 6.61
+     - 3.16 (795)
+     - 0.51 (2,648)
+     - 8.46
+     - 18.77
+     - +16.1 / +5.1
+   * - ``full2``
+     - gated RTL, tree as ``cts-f``
+     - 6.66
+     - 2.40 (607)
+     - 0.46 (2,462)
+     - 8.37
+     - 17.91
+     - +3.6 / +5.4
+
+Given a small sink buffer alone (``cts-a``, ``cts-b``), the tree builder
+clusters the leaves by that buffer's capacitance limit and makes 814 leaves
+of six flops each, whose buffers eat the saving. With the cluster size and
+diameter stated it keeps about 18 flops a leaf (``cts-c``), and the tree
+falls from 6.78 to 2.89 mW. That tree's worst clock slew is 62.7 ps at TT on
+one overloaded leaf (86.6 ps at SS), over the specification's 60 ps, so
+``flow/scripts/clock_resize.tcl`` then sizes each tree buffer to the
+smallest that keeps its net under 55 ps at SS. In ``cts-f`` that upsized
+nine leaves to ``BUFx6f`` and left the worst register's slew at 43.3 ps at
+TT (55.9 ps at SS). The clock gates of the RTL (``full2`` against ``cts-f``)
+take another 1.71 mW, 1.60 of it in the flops and 0.31 in the tree. The
+gated lanes need more hold buffers (2,462 against 1,546), since each gate
+adds a branch of the tree.
+
+The same two settings at the top, on ``clean-6``'s placement, took the top's
+own cells from 11.74 to 9.21 mW (clock tree 5.72 to 2.99 mW; 283 ``BUFx24``
+became 198 ``BUFx4``, 61 ``BUFx6f``, 14 ``BUFx8`` and 5 ``BUFx12``), with
+2,123 hold buffers against 1,701. The tree builder's own sizes (``BUFx4``
+sinks, cluster size 20 and diameter 5 as before) gave 9.32 mW, and the
+resizing of a ``BUFx24`` tree 9.41 mW.

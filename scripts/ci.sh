@@ -39,6 +39,7 @@ run_cases() { step cases python3 model/make_cases.py --check; }
 run_unit_rs() { step unit_rs bash tests/unit/run_rs.sh build/ci/unit_rs 1; }
 run_unit_lane() { step unit_lane bash tests/unit/run_lane.sh build/ci/unit_lane 1; }
 run_unit_port() { step unit_port env BUILD_DIR=build/ci/unit_port bash tests/unit/run_port.sh; }
+run_unit_restart() { step unit_restart bash tests/unit/run_restart.sh build/ci/unit_restart; }
 run_unit_top() { step unit_top env BUILD_DIR=build/ci/unit_top bash tests/unit/run_top.sh 1; }
 run_reset_x() { step reset_x make reset-x; }
 run_reset_x_bad() { step reset_x_bad make reset-x-bad; }
@@ -51,11 +52,11 @@ run_early_port() { step early_port make ci-early-port; }
 # clock tree database rather than a routed one.
 run_early_top() { step early_top make ci-early-top PORT_ABSTRACT_SOURCE=4_cts; }
 
-order="tools model cases unit_rs unit_lane unit_port unit_top reset_x reset_x_bad proofs signoff_port_bench signoff_top_bench flow early_port early_top"
+order="tools model cases unit_rs unit_lane unit_port unit_restart unit_top reset_x reset_x_bad proofs signoff_port_bench signoff_top_bench flow early_port early_top"
 
 group tools model cases
 if [ -z "$stopped" ]; then
-  (group unit_rs unit_lane unit_port unit_top reset_x reset_x_bad proofs) &
+  (group unit_rs unit_lane unit_port unit_restart unit_top reset_x reset_x_bad proofs) &
   (group signoff_port_bench) &
   (group signoff_top_bench) &
   (group flow early_port early_top) &

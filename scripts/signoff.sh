@@ -50,6 +50,9 @@ step scan_top make top-scan
 step flat_timing make flat-timing
 step flat_timing_bad make flat-timing-bad
 step gds_bad make check-gds-bad
+step worst_paths_bad make worst-paths-bad
+step power_breakdown_bad make power-breakdown-bad
+step integration_tables_bad make integration-tables-bad
 
 passed=$(grep -c "^PASS" "$results")
 failed=$(grep -c "^FAIL" "$results")
