@@ -926,9 +926,20 @@ Clock structure
 
 In each partition, the clock pin is at the centre of the north edge. The tree
 branches from there to the lane clusters, with the lane and decoder gates at
-the roots of their subtrees. Trunk nets route on M5 and M6. The register
-files' clock pins get leaf buffers of their own beside the register tree's
-leaves, so that they are clocked with the registers around them.
+the roots of their subtrees and the lanes' block gates (see `Clock gating`_)
+at the roots of subtrees below their lane gate. Trunk nets route on M5 and
+M6. The register files' clock pins get leaf buffers of their own beside the
+register tree's leaves, so that they are clocked with the registers around
+them.
+
+The tree is built from small buffers at both levels: ``BUFx4`` leaves of up
+to 20 registers within a cluster diameter of 50 (5 at the top, see the top's
+flow settings), and ``BUFx4`` to ``BUFx12`` branches (``BUFx16`` at the top).
+After the tree every buffer is set to the smallest size that keeps its net's
+slew under 55 ps at the slow corner, which is about 40 ps at the typical
+corner against the 60 ps limit. Release 1.1 built its tree from ``BUFx24``
+alone, which drew a quarter of the partition's power
+(``runs/power_recovery.rst``).
 
 Trunk nets are laid before the detailed router runs, at both levels. After the
 clock tree, a cell with a trunk pin under the power grid (an M5 strap, or the

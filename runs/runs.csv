@@ -47,3 +47,13 @@ clean-6,pcs_port,make signoff from a clean clone of abe84e8 (103 min 21 s uninte
 clean-6,pcs_top,make signoff from a clean clone of abe84e8; SIGNOFF PASS (28 checks); hold +1.9 ps FF; trunk rule 0.00 um; release 1.1,121.1,0,1.9,0,0,3593.1,27265,62.80,signoff_run.rst
 release-port-6,pcs_port,signoff run --release on clean-6's partition database (1afae7c); SIGNOFF PASS (28 checks); release 1.1,68.3,0,2.0,0,0,4958.0,35624,51.60,signoff_run.rst
 release-top-6,pcs_top,signoff run --release on clean-6's top database (1afae7c); SIGNOFF PASS (29 checks); release 1.1,121.1,0,1.9,0,0,3593.1,27265,62.80,signoff_run.rst
+cts-a,pcs_port,clock tree from clean-6's placement; BUFx4 to BUFx12 tree with BUFx4 sinks; 1579 tree cells; stage power 23.49 mW (clean-6's tree 23.80),12.8,0,5.0,,,,,,power_recovery.rst
+cts-b,pcs_port,clock tree from clean-6's placement; as cts-a with BUFx8 sinks; 1148 tree cells; stage power 23.27 mW,26.2,0,5.0,,,,,,power_recovery.rst
+cts-c,pcs_port,clock tree from clean-6's placement; as cts-a with cluster size 20 and diameter 50; 320 tree cells; stage power 19.85 mW; worst clock slew 62.7 ps TT,28.9,0,5.0,,,,,,power_recovery.rst
+cts-e,pcs_port,clock tree from clean-6's placement; BUFx24 tree resized to 45 ps at SS; stage power 20.85 mW,27.3,0,5.0,,,,,,power_recovery.rst
+cts-f,pcs_port,clock tree from clean-6's placement; as cts-c then resized to 55 ps at SS; stage power 19.62 mW; worst clock slew 43.3 ps TT,45.7,0,5.0,,,,,,power_recovery.rst
+cts-top-a,pcs_top,clock tree from clean-6's placement; BUFx4 to BUFx16 tree with BUFx4 sinks; own cells 9.32 mW at the stage (clean-6's tree 11.74),,,10.0,,,,,,power_recovery.rst
+cts-top-e,pcs_top,clock tree from clean-6's placement; BUFx24 tree resized to 45 ps at SS; own cells 9.41 mW at the stage,,,10.0,,,,,,power_recovery.rst
+cts-top-f,pcs_top,clock tree from clean-6's placement; as cts-top-a then resized to 55 ps at SS; own cells 9.21 mW at the stage,,,10.0,,,,,,power_recovery.rst
+full1,pcs_port,gated RTL from synthesis to the clock tree; tree as cts-e; stage power 18.77 mW,16.1,0,5.1,,,,,,power_recovery.rst
+full2,pcs_port,gated RTL from synthesis to the routed ECO and views; tree as cts-f; stage power 17.91 mW after the tree; ECO rounds reached 3.5 ps (target 5),,,,,,,,,power_recovery.rst

@@ -168,17 +168,25 @@ by side. It ends with a line `CI: N passed, N failed` and keeps its logs in
 `build/ci/`. On a clean clone of commit 6b5db19 with an empty HOME it gave 15
 passed, 0 failed, in 13.2 minutes on this machine.
 
-`make signoff` rebuilds both levels from the committed files to GDS, ECOs
-included, runs `signoff run --record` on each level (the partition's beside
-the top's build) and the project's own checks, each with the bad input it
-must fail on: the layout rules and figures (`check-layout`,
+`make signoff RUN=NAME` rebuilds both levels from the committed files to
+GDS, ECOs included, runs `signoff run --record` on each level (the
+partition's beside the top's build) and the project's own checks, each with
+the bad input it must fail on: the layout rules and figures (`check-layout`,
 `check-layout-bad`), the partition LEF (`check-partition-lef`,
 `check-partition-lef-bad`), the scan shift simulation (`port-scan`,
 `port-scan-bad`, `top-scan`), the four-state reset simulation (`reset-x`,
 `reset-x-bad`, `reset-x-gates`), flat timing (`flat-timing`,
-`flat-timing-bad`) and the top's GDS (`check-gds-bad`). Its steps and logs
-are in `build/signoff_logs/`. `make handoff` then collects the views for chip
-integration into `build/handoff` (`doc/integration.rst`).
+`flat-timing-bad`), the top's GDS (`check-gds-bad`), and the bad inputs of
+the worst-path excerpts, the power breakdown and the integration tables.
+Its steps and logs are in `build/signoff_logs/`. It then records the digests
+of the run's databases and views under NAME in `runs/digests.csv` and writes
+the worst paths to `runs/paths/NAME/`. `make handoff` collects the views for
+chip integration into `build/handoff` (`doc/integration.rst`), and refuses a
+build whose files differ from the digests of its runs (`make handoff-bad`
+shows the refusal). `make power-breakdown` tables the power of a run by group
+and unit (`runs/power_recovery.rst`), and `make integration-tables RUN=NAME`
+writes the run-dependent tables of the integration note and the
+specification from that run's build.
 `make views` writes the register files' sign-off views without the kit's
 placeholder power tables, so that the analysis takes the specification's
 SRAM power.
