@@ -175,7 +175,7 @@ class Run:
             return "clock tree buffers and inverters"
         if re.match(r"(SDF|DFF|ASYNC_DFF)", cell):
             return "flops"
-        if instance.startswith("hold"):
+        if re.search(r"(^|/)hold\d+$", instance):
             return "hold buffers"
         return "other combinational logic"
 
