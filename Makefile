@@ -53,9 +53,9 @@ port-synth:
 	$(call orfs,pcs_port) synth
 
 # Routed cell area over the scan netlist's, measured on the last routed run
-# (cells and taps 5095.6 um2 routed against 4802.1 um2 synthesized, less about
-# 100 um2 of shift-path hold buffers that the split repair no longer inserts)
-PORT_ROUTED_GROWTH = 1.040
+# (run full2, gated RTL: cells and taps 4985.1 um2 routed against 4886.7 um2
+# synthesized, and about 20 um2 more for the trunk buffers that stay BUFx24)
+PORT_ROUTED_GROWTH = 1.024
 
 $(WORK)/pcs_port_core.mk: $(PORT_RESULTS)/1_synth.odb flow/scripts/size_core.tcl
 	RESULTS_DIR=$(PORT_RESULTS) CORE_SIZE_FILE=$@ UTILIZATION=0.52 ASPECT=0.5 ROUTED_GROWTH=$(PORT_ROUTED_GROWTH) \
