@@ -618,3 +618,46 @@ became 198 ``BUFx4``, 61 ``BUFx6f``, 14 ``BUFx8`` and 5 ``BUFx12``), with
 2,123 hold buffers against 1,701. The tree builder's own sizes (``BUFx4``
 sinks, cluster size 20 and diameter 5 as before) gave 9.32 mW, and the
 resizing of a ``BUFx24`` tree 9.41 mW.
+
+Development run to routing
+--------------------------
+
+Run ``full2`` (gated RTL, the tree of ``cts-f``) went on from the tree to
+the routed ECO and the partition's views, and ``signoff run`` on its
+databases gave 20.84 mW on the workload run (26.81 mW in release 1.1), setup
++46.1 ps at SS and hold +3.5 ps at FF, with 24 checks passing. Three things
+failed, and each changed the flow before the clean run.
+
+- ``routing`` found 32 ``Lef58EolKeepOut`` markers on M4, and two
+  ``Corner Spacing`` markers, already on the database after detailed routing
+  (``signoff run --only routing`` on ``5_route.odb``). Nearly all lie
+  between the two via stacks of one ``BUFx4`` whose input and output are both
+  trunk nets. A buffer of that kind now keeps the ``BUFx24`` of release 1.1
+  (``clock_resize.tcl``), whose output pin starts 0.31 um from its input pin.
+  On ``clean-6``'s placement that is 57 buffers, and the tree stage's power
+  rose from 19.62 to 20.15 mW.
+- ``lvs``, ``routing`` and ``parasitics`` found two trunk nets of lane 0's
+  ring write gate open. They had their fixed wiring after detailed routing,
+  and the ECO's rounds left them with none. The ECO now lays any trunk net
+  without wiring again from the trunk pass after its route
+  (``trunk_lay.tcl``), and the router then clears the other nets around it.
+  A replay of the ECO on ``full2``'s routed database with a check after each
+  step kept every trunk net through its first round, so which step drops them
+  was not found.
+- The layout check read 51.08% utilization against 52% (+-0.5%). The
+  partition's core is sized from the scan netlist with a routed growth, which
+  was 1.040 and is now 1.024 (``full2`` grew 2.0%).
+
+.. code-block:: text
+
+   signoff run signoff/pcs_port.toml (full2)
+   FAIL  routing      4 of 7 items passed
+           fail opens: 2 of 36793 signal nets open: g_lane[0].u_rx_lane/u_ring/write_clk ...
+           fail rules/Lef58EolKeepOut/M4: 32 ...
+   PASS  power        3 of 3 items passed
+   figures: ... power_mw=20.838 ... setup_slack_ns=0.046057 hold_slack_ns=0.003531
+
+   make check-layout-port (full2)
+   utilization                      51.08% 51.5-52.5%  FAIL
+   insertion_delay_pcs_clk         439.2ps          -  INFO
+   clock_skew_pcs_clk               77.4ps          -  INFO
