@@ -207,3 +207,35 @@ lines and 97.7% of branches, and the draws give 27 of 30 and 19 of 20 with
 design does not decide them within its limit. The
 neighbours' properties themselves are not proved formally; they rest on the
 RTL text and on the assertions that every bench run checks.
+
+Release 1.2, gated lanes
+------------------------
+
+The clock gates of release 1.2 changed the RTL and so the draw. CI on commit
+6e49e76 (``signoff run --only lock,design,bench,coverage,mutants`` at both
+levels) gives the same counts as before. The partition catches 29 of 30 of the
+general draw and 19 of 20 of the control draw, with two and one proved
+equivalent by the command. Its survivors are 1, the descrambler's reset value
+as above, and control mutant 100, the same change as 98 above. The top catches
+27 of 30 and 19 of 20. Its survivors are 2, 14, 23 and control mutant 110,
+which are the changes listed above as 2, 15, 22 and 109. Each is still proved by
+``tests/formal/prove_top_mutants.py``, whose ring cases (109 and its control)
+now read the clock gate as a wire (``tests/formal/clock_gate_transparent.sv``),
+since every ring bank behind a gate keeps its own load condition.
+
+::
+
+    PASS 109: proved, expected proved: PDR proved every compared output equal in 77.6 s
+    PASS 109-control: disproved, expected disproved: counterexample at step 73 (57.2 s)
+
+The restart unit tests (``tests/unit/port_restart_tb.sv``) were checked on
+faulted copies of the gated RTL. Ten gate and reset faults left the pins
+unchanged, and we take them as harmless: dropping the reset term of the
+``block_encoder``, ``rx_block_regroup``, ``tx_fec_insert``, ``rx_ring`` and
+decoder gates (nothing behind them has a reset), of the ``block_decoder`` and
+``rx_gearbox`` gates (their reset values are read only with a valid bit that is
+reset outside the gate), of the ``rx_descrambler`` gate (a stale state reaches
+only the first block after lock, which is always sent as errored), of the lane
+gate (``port_enable`` resets to 1 on the first reset edge), and a verdict bank
+gated without reset (the unknown value is ORed away in ``rx_bond``). None of
+these was proved.
