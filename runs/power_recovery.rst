@@ -60,8 +60,8 @@ Group                             Cells  Flops  Internal  Switching  Leakage  To
 flops                              4888   4888     7.268      0.857    0.013       8.138       30.4
 clock gates                           4      0     0.004      0.009    0.000       0.013        0.1
 clock tree buffers and inverters    574      0     4.262      2.549    0.003       6.815       25.4
-hold buffers                       1084      0     0.213      0.077    0.000       0.289        1.1
-other combinational logic         28942      0     4.173      4.256    0.108       8.537       31.8
+hold buffers                       2172      0     0.357      0.181    0.000       0.537        2.0
+other combinational logic         27854      0     4.029      4.152    0.108       8.289       30.9
 macros                                2      0     0.000      0.014    0.000       0.014        0.1
 fill, decap, tap and tie cells    51854      0     0.000      0.000    0.000       0.000        0.0
 total                             87348   4888                                    23.807       88.8
@@ -201,10 +201,9 @@ Hold buffers of ``pcs_port``
 =====  =====  ========  =========  =======  ==========  =========
 Cell   Cells  Internal  Switching  Leakage  Total (mW)  Share (%)
 =====  =====  ========  =========  =======  ==========  =========
-BUFx2   1084     0.213      0.077    0.000       0.289        1.1
-total   1084                                     0.289        1.1
+BUFx2   2172     0.357      0.181    0.000       0.537        2.0
+total   2172                                     0.537        2.0
 =====  =====  ========  =========  =======  ==========  =========
-
 
 Clock network of ``pcs_port`` from ``build/orfs/results/asap7/pcs_port/base/6_final.odb`` (``scripts/clock_tree_report.py``)
 
@@ -264,8 +263,8 @@ Group                             Cells   Flops  Internal  Switching  Leakage  T
 ================================  ======  =====  ========  =========  =======  ==========  =========
 flops                               3692   3692     4.535      0.142    0.009       4.687        3.5
 clock tree buffers and inverters     372      0     3.372      2.172    0.002       5.547        4.1
-hold buffers                        3019      0     0.206      0.094    0.000       0.301        0.2
-other combinational logic          19562      0     0.686      0.835    0.101       1.621        1.2
+hold buffers                        4294      0     0.311      0.217    0.000       0.528        0.4
+other combinational logic          18287      0     0.581      0.712    0.101       1.394        1.0
 macros                                12      0     0.000      0.081    0.000       0.081        0.1
 fill, decap, tap and tie cells    112528      0     0.000      0.000    0.000       0.000        0.0
 total                             139185   3692                                    12.236        9.0
@@ -402,10 +401,9 @@ Hold buffers of ``pcs_top``
 =====  =====  ========  =========  =======  ==========  =========
 Cell   Cells  Internal  Switching  Leakage  Total (mW)  Share (%)
 =====  =====  ========  =========  =======  ==========  =========
-BUFx2   3019     0.206      0.094    0.000       0.301        0.2
-total   3019                                     0.301        0.2
+BUFx2   4294     0.311      0.217    0.000       0.528        0.4
+total   4294                                     0.528        0.4
 =====  =====  ========  =========  =======  ==========  =========
-
 
 Clock network of ``pcs_top`` from ``build/orfs/results/asap7/pcs_top/base/6_final.odb`` (``scripts/clock_tree_report.py``)
 
@@ -472,8 +470,8 @@ average, and the seven-stage chain (``delaybuf_1_pcs_clk`` to
 ``clkbuf_regs_0_pcs_clk``) that delays the ungated register branch to match
 the gated branches. The lane gates cover 1769 flops each (the decoder gates
 241 of them each), which leaves 1350 flops on the ungated branch.
-Combinational logic takes 8.54 mW (32%), the register files 3.0 mW (11%),
-and the hold buffers 0.29 mW for 1084 ``BUFx2``. By unit, the largest are
+Combinational logic takes 8.29 mW (31%), the register files 3.0 mW (11%),
+and the 2,172 hold buffers 0.54 mW. By unit, the largest are
 the transmit striping (1.16 mW), each lane's key equation (1.1 mW) and each
 lane's ring (0.98 mW without its register file). Leakage is 0.12 mW, under
 0.5% of the partition, so threshold-voltage swaps recover almost nothing at
@@ -482,7 +480,7 @@ the typical corner.
 At the top the four partitions count 107.23 mW (79%) and the packet buffers
 16.0 mW (12%). The top's own cells draw 12.24 mW (9%), of which 5.55 mW is
 the clock network (5.43 mW in 283 ``BUFx24``) and 4.69 mW the 3692 flops.
-The 3019 hold buffers take 0.30 mW and leakage is 0.11 mW. Together with the
+The 4,294 hold buffers take 0.53 mW and leakage is 0.11 mW. Together with the
 packet buffers the top's own part is 28.24 mW, against the 28.0 mW that the
 release 1.2 budget leaves it, so most of the 13.46 mW to recover at the top
 has to come from the partitions (3.31 mW in each).
@@ -661,3 +659,14 @@ failed, and each changed the flow before the clean run.
    utilization                      51.08% 51.5-52.5%  FAIL
    insertion_delay_pcs_clk         439.2ps          -  INFO
    clock_skew_pcs_clk               77.4ps          -  INFO
+
+Two clean runs were stopped before they gave a result. ``clean-7`` (commit
+7a78293) was stopped at the partition's ECO once ``full2``'s sign-off showed
+the markers above. ``clean-8`` (commit 984beb5) was stopped at the partition's
+ECO, after ``signoff run --only routing`` on its routed partition found three
+``Lef58EolKeepOut`` markers on M2 between two stacks of ``lane_clk[0]`` that
+stood 0.072 um apart. The trunk pass had let a stack stand close to another
+stack of its own net. It now keeps the spacing from such a stack unless the
+two touch (``trunk_lib.tcl``), and on ``clean-8``'s global route it placed
+all 598 stacks. ``clean-8``'s ECO, with the placed cells held, reached 8.1 ps
+of hold after its first routing, where ``full2``'s had reached 4.7 ps.
