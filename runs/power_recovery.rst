@@ -595,6 +595,14 @@ synthesis).
      - 8.37
      - 17.91
      - +3.6 / +5.4
+   * - ``clean-9``
+     - release 1.2's clean run, trunk buffers ``BUFx24`` (96)
+     - 6.64
+     - 2.93 (607)
+     - 0.47 (2,449)
+     - 8.68
+     - 18.76
+     - -0.6 / +5.0
 
 Given a small sink buffer alone (``cts-a``, ``cts-b``), the tree builder
 clusters the leaves by that buffer's capacitance limit and makes 814 leaves

@@ -1,19 +1,19 @@
 name,figure,value
 pcs_port,bench_line_bits_per_cycle,40
 pcs_port,bench_rx_latency_cycles,98
-pcs_port,cell_area_um2,4957.97
+pcs_port,cell_area_um2,4978.79
 pcs_port,core_area_um2,10581.6
 pcs_port,die_area_um2,11057.2
 pcs_port,excepted_endpoints,2
 pcs_port,exceptions,5
-pcs_port,hold_slack_ns,0.001974
+pcs_port,hold_slack_ns,0.00803
 pcs_port,max_delays_ns,0.9
 pcs_port,period_ns,0.969697
-pcs_port,power_mw,26.8071
-pcs_port,setup_slack_ns,0.068328
-pcs_port,synth_cells,34848
-pcs_port,timed_endpoints,20141
-pcs_port,wire_length_um,155567
+pcs_port,power_mw,21.8291
+pcs_port,setup_slack_ns,0.050589
+pcs_port,synth_cells,35677
+pcs_port,timed_endpoints,20181
+pcs_port,wire_length_um,158201
 pcs_top,bench_line_bits_per_cycle,40
 pcs_top,bench_response_ns,183.8
 pcs_top,cell_area_um2,3593.12
