@@ -526,3 +526,78 @@ from 08:43 for 42 minutes, side by side:
 
 ``.ci/run`` on a clean clone of commit 6b5db19 with an empty HOME, from 09:03
 beside the top's release run: ``CI: 15 passed, 0 failed`` in 13.2 minutes.
+
+Clean make signoff, run clean-9 (release 1.2)
+=============================================
+
+``make signoff RUN=clean-9 NUM_CORES=14`` ran on a clean clone of commit
+cf17464 with an empty ``build/``, from 15:16. The partition built in 37.7
+minutes and passed sign-off with every partition check. The top built in 40.5
+minutes, and its sign-off failed the routing check on nine
+``Lef58EolKeepOut`` markers on M4, all between the two via stacks of one
+``BUFx4`` of the delay chain ahead of the top's own tree:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 677 s
+           fail rules/Lef58EolKeepOut/M4: 9 in .../pcs_top/routing/violations.txt:
+           clknet_partition_delay_0 and clknet_partition_delay_1 at 311.029 99.153 um,
+           clknet_partition_delay_0 and clknet_partition_trunk at 311.029 98.883 um, ...
+
+Commit 6e38165 builds that chain from ``BUFx24``, as the partition's trunk
+buffers already were. The run was stopped during the top's sign-off, the clone
+was brought to 6e38165, the top's results from the clock tree on were removed,
+and ``make signoff RUN=clean-9`` ran again at 16:53. Every partition stage
+and the top up to its placement were current and were not run again; the
+partition's sign-off and checks ran again beside the top's build. So clean-9
+is not one uninterrupted run. Commit 6e38165 changes only the top's chain
+(``post_cts.tcl``, in a branch that runs only where a partition's clock pin
+is driven), so the partition's stages are those that 6e38165 builds.
+Earlier clean runs of this release were stopped before they gave a result
+(``clean-7`` and ``clean-8``, ``runs/power_recovery.rst``).
+
+.. code-block:: text
+
+   first part (cf17464), stopped during the top's sign-off:
+   PASS port_build (2262 s)
+   PASS signoff_pcs_port (1110 s)
+   PASS layout_port (44 s)
+   PASS scan_port (49 s)
+   PASS scan_port_bad (47 s)
+   PASS reset_x (35 s)
+   PASS reset_x_bad (5 s)
+   PASS partition_lef (11 s)
+   PASS partition_lef_bad (29 s)
+   PASS top_build (2433 s)
+
+   SIGNOFF PASS pcs_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``pcs_port`` timing (func; shift hold as func):
+
+========  ===========  ==========
+corner    setup (ps)   hold (ps)
+========  ===========  ==========
+SS        +50.6        +13.4
+TT        +170.5       +14.6
+FF        +241.6       +8.0
+========  ===========  ==========
+
+Shift setup +5,680.3 / +5,783.2 / +5,839.4 ps. Power 21.83 mW on the workload
+(estimate, typical-only SRAM views; release 1.1: 26.81 mW). IR drop 0.273%;
+DRC and LVS pass, 0 router violations; die 147.312 x 75.060 um, core 145.152 x
+72.900 um, 35,677 cells after synthesis and 36,766 placed, routed
+utilization 51.80%, SLVT 30.48%; clock slew 44.4 ps at TT, insertion 404.8 ps
+and skew 64.5 ps at SS (sign-off's figures); mutants 29 of 30 and 19 of 20.
+The ECO reached 8.0 ps of hold after its first routing, with 36,172 cells held
+in place. The layout check passes every rule, the trunk rule at 0.00 um on 122
+trunk nets; 553 of the 598 trunk pin stacks stand at the pin's preferred
+access point.
+
+``signoff run --release`` on the partition's databases, in a clone of commit
+4c57908 (``runs/signoff.csv`` at clean-9's partition figures) from 16:17 on
+four cores, beside the top's build: SIGNOFF PASS, 28 checks.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pcs_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
