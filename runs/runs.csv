@@ -57,3 +57,9 @@ cts-top-e,pcs_top,clock tree from clean-6's placement; BUFx24 tree resized to 45
 cts-top-f,pcs_top,clock tree from clean-6's placement; as cts-top-a then resized to 55 ps at SS; own cells 9.21 mW at the stage,,,10.0,,,,,,power_recovery.rst
 full1,pcs_port,gated RTL from synthesis to the clock tree; tree as cts-e; stage power 18.77 mW,16.1,0,5.1,,,,,,power_recovery.rst
 full2,pcs_port,gated RTL from synthesis to the routed ECO and views; tree as cts-f; stage power 17.91 mW after the tree; ECO rounds reached 3.5 ps (target 5),,,,,,,,,power_recovery.rst
+cts-g,pcs_port,clock tree from clean-6's placement; as cts-f with the trunk buffers kept BUFx24 (57); stage power 20.15 mW; routed: trunk pass needed its second try,20.5,0,5.0,,,,,,power_recovery.rst
+clean-7,pcs_port,make signoff from a clean clone of 7a78293; stopped at the partition's ECO after full2's sign-off found the trunk markers; no result,,,,,,,,,power_recovery.rst
+clean-8,pcs_port,make signoff from a clean clone of 984beb5; stopped at the partition's ECO; its routed partition had 3 Lef58EolKeepOut markers on M2 between two stacks of one net; no result,,,,,,,,,power_recovery.rst
+clean-9,pcs_port,make signoff from a clean clone of cf17464 (resumed at the top's clock tree with 6e38165); SIGNOFF PASS (27 checks); power 21.83 mW; trunk rule 0.00 um; release 1.2,50.6,0,8.0,0,0,4978.8,36766,51.80,signoff_run.rst
+clean-9,pcs_top,make signoff: first part (cf17464) failed routing on 9 Lef58EolKeepOut markers at the delay chain; resumed from the clock tree with 6e38165; SIGNOFF PASS (28 checks); power 113.58 mW; release 1.2,110.4,0,6.2,0,0,3545.9,27534,62.74,signoff_run.rst
+release-port-9,pcs_port,signoff run --release on clean-9's partition database (4c57908); SIGNOFF PASS (28 checks); release 1.2,50.6,0,8.0,0,0,4978.8,36766,51.80,signoff_run.rst

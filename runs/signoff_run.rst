@@ -601,3 +601,83 @@ four cores, beside the top's build: SIGNOFF PASS, 28 checks.
 
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS pcs_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The part resumed at 6e38165, from 16:53 for 68 min 45 s (the first part's
+script outlived its stop by five minutes and wrote ten lines of its own into
+the results file, which were taken out; the steps below are all of the second
+part):
+
+.. code-block:: text
+
+   PASS port_build (11 s)
+   PASS signoff_pcs_port (1127 s)
+   PASS layout_port (34 s)
+   PASS scan_port (34 s)
+   PASS scan_port_bad (40 s)
+   PASS reset_x (29 s)
+   PASS reset_x_bad (6 s)
+   PASS partition_lef (10 s)
+   PASS partition_lef_bad (30 s)
+   PASS top_build (1992 s)
+   PASS signoff_pcs_top (1054 s)
+   PASS reset_x_gates (60 s)
+   PASS layout_top (20 s)
+   PASS layout_bad (110 s)
+   PASS scan_top (227 s)
+   FAIL flat_timing (346 s)
+   PASS flat_timing_bad (293 s)
+   PASS gds_bad (3 s)
+   PASS worst_paths_bad (0 s)
+   PASS power_breakdown_bad (2 s)
+   PASS integration_tables_bad (6 s)
+
+   SIGNOFF PASS pcs_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pcs_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``pcs_top`` timing (func; shift hold as func):
+
+========  ===========  ==========
+corner    setup (ps)   hold (ps)
+========  ===========  ==========
+SS        +110.4       +19.6
+TT        +282.7       +15.0
+FF        +344.2       +6.2
+========  ===========  ==========
+
+Shift setup +557.1 / +664.7 / +722.0 ps. Power 113.58 mW for the die on the
+workload (estimate; release 1.1: 135.46 mW), 26.26 mW of it the top's own
+cells and packet buffers. IR drop VDD 0.90%, VSS 0.97%; DRC and LVS pass;
+27,534 cells placed; clock slew 39.4 ps at TT; skew 39.7 ps (``pcs_clk``)
+and 41.1 ps (``fab_clk``) at SS in the layout check. The partition clock's
+delay chain has ten ``BUFx24`` stages, and the partitions' pins see the
+clock 437.6 ps before the mean of the top's own registers (613.2 ps). The
+ECO's first round routed to -0.7 ps of hold after repairing to 10.0 ps, and
+its second to +6.2 ps (1,903 hold buffers in all). The layout check passes
+every rule, the trunk rule at 0.00 um on 67 trunk nets, SLVT 28.83%.
+
+Flat timing passes setup in both modes at both corners and misses hold at FF
+on two paths, in func and shift alike:
+
+.. code-block:: text
+
+   SUMMARY pcs_top  func  slow setup WNS   104.1 ps  hold WNS     3.5 ps  no clock 0 of 23260  PASS
+   SUMMARY pcs_top  func  fast setup WNS   332.7 ps  hold WNS    -3.2 ps (2 failing)  FAIL
+   SUMMARY pcs_top  shift slow setup WNS   557.1 ps  hold WNS     3.5 ps  PASS
+   SUMMARY pcs_top  shift fast setup WNS   722.0 ps  hold WNS    -3.2 ps (2 failing)  FAIL
+
+Both are top scan inputs (``scan_in[35]`` -3.2 ps and ``scan_in[33]``
+-0.1 ps) through two wire buffers into the SI of a synchronizer flop in
+``u_transport3/u_rx_framing``. The flat run counts their input budget from a
+clock arrival of 339.7 ps, and the capturing flop sees 394.2 ps at FF. The
+top's own sign-off counts from its own registers (378 ps at FF) and passes
+them. The row stands in ``signoff/pending``.
+
+``PORT_RUN=clean-9 TOP_RUN=clean-9 make handoff`` in the clone on clean-9's
+``build/``: every one of the 15 files matches the digests that ``make
+signoff`` recorded, the three layout rules read zero at both levels, 21
+files in the manifest, HANDOFF PASS. ``make handoff-bad`` passes: the copy
+with one byte of the partition's database changed, the wrong digest and the
+malformed line are each refused.
+
+``make integration-tables RUN=clean-9`` wrote the 12 run-dependent tables of
+``doc/integration.rst`` and ``doc/specification.rst`` from clean-9's build.

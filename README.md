@@ -17,76 +17,105 @@ buffers and framing above it, is in `runs/pcs_top_route.png`.
 
 ## Status
 
-**Release 1.1 is commit 1afae7c, and the design is signed off at both
-levels against its specification.** Its clean `make signoff` run clean-6
-(commit abe84e8; 1afae7c adds only records, `runs/signoff.csv` and the empty
-`signoff/pending`; 103 min 21 s on ten threads, uninterrupted,
-`runs/signoff_run.rst`) gives **SIGNOFF PASS at `pcs_port` (27 checks) and
-at `pcs_top` (28 checks)**, and every project check passes, the three layout
-rules at zero at both levels. `signoff run --release` on clean-6's databases
-gives SIGNOFF PASS at both levels (28 and 29 checks), and `make handoff`
-passes with all three layout rules at zero. The clock trunks, the rule that
-release 1.0 missed, are now
-drawn as via stacks at their pins and routed alone on their two layers
-before the other nets, as fixed wiring (`runs/trunk_stacks.rst`);
-`signoff/pending` is empty.
+**Release 1.2 is commit @REL@. It meets the power goals of this release and
+gives SIGNOFF PASS at both levels, but it is not signed off in full: flat
+timing misses hold at FF by 3.2 ps on two top scan inputs
+(`signoff/pending`), and its clean run was resumed once.** The clean
+`make signoff RUN=clean-9` of commit cf17464 (14 threads) built and signed
+off the partition, and its top failed sign-off's routing check on nine
+end-of-line markers at the top's clock delay chain. Commit 6e38165 builds that
+chain from `BUFx24`, and the same clone ran again from the top's clock tree
+(68 min 45 s; `runs/signoff_run.rst`). It gives **SIGNOFF PASS at `pcs_port`
+(27 checks) and at `pcs_top` (28 checks)**, and every other project check
+passes, the three layout rules at zero at both levels. `signoff run
+--release` on clean-9's databases gives SIGNOFF PASS (28 checks) at `pcs_port` and @RELTOP@
+at `pcs_top`, and `make handoff` passes (its refusal case, `make
+handoff-bad`, fails as it should).
 
-Release 1.0 (commit 5005396, run clean-4) passed the `signoff` command at
-both levels but missed the trunk rule (199.4 um off M5-M6 at the partition,
-180.3 um off M6-M7 at the top).
+Release 1.2 recovers power on the workload run (`runs/power_recovery.rst`):
+`pcs_port` draws **21.83 mW** (goal at most 23.5 mW; release 1.1: 26.81 mW)
+and the die **113.58 mW** (goal at most 122.0 mW; release 1.1: 135.46 mW).
+Two changes give it. The clock tree is built from `BUFx4` leaves in place of
+the tree builder's `BUFx24` everywhere, with the buffers that carry trunk
+nets at both pins kept at `BUFx24` for their via stacks. Ten register clock
+gates per lane, behind the lane gate, stop the block-rate banks, which load
+on 15% to 30% of the workload's cycles (`runs/rtl_freeze.rst`, the
+specification's Clock gating). The ECO now repairs hold until the routed
+reading reaches 5 ps, with the placed cells held (`runs/hold_margin.rst`).
 
-The RTL is frozen at commit 0dd84f2 (`runs/rtl_freeze.rst`); the closure
-passes changed no RTL.
+Release 1.1 is commit 1afae7c (run clean-6, SIGNOFF PASS at both levels, 26.81
+and 135.46 mW). Release 1.0 (commit 5005396, run clean-4) passed the
+`signoff` command at both levels but missed the trunk rule.
+
+The RTL froze at commit 0dd84f2 (`runs/rtl_freeze.rst`). It changed after the
+freeze once, for the clock gates of release 1.2 (commit ef1fb5e), for the
+reason given there.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-6, abe84e8 |
-| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-6 (`pcs_port`) |
-| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns) | 183.8 ns worst | clean-6 (`pcs_top` bench) |
-| pcs_clk setup, `pcs_port` | met at SS | +68.3 ps SS, +223.4 TT, +281.4 FF (clean-4: +82.9 SS) | clean-6 |
-| hold, `pcs_port` | met at FF | +2.0 ps FF, +7.7 TT, +6.5 SS (clean-4: +5.2 FF) | clean-6 |
-| setup, `pcs_top` | met at SS | +121.1 ps SS, +280.8 TT, +339.8 FF | clean-6 |
-| hold, `pcs_top` | met at FF | +1.9 ps FF, +14.7 TT, +22.8 SS | clean-6 |
-| shift setup, `pcs_port` / `pcs_top` | met | +5,684.2 / +552.4 ps at SS | clean-6 |
-| static IR drop, `pcs_port` | at most 0.5% | VDD 0.360%, VSS 0.351% | clean-6 |
-| static IR drop, `pcs_top` | at most 2.5% | VDD 1.11%, VSS 1.64% (clean-4: 1.30% / 1.31%; first pass: VSS 5.97%) | clean-6 |
-| power, one `pcs_port` / whole die (estimates: typical-only SRAM views) | | 26.8 mW / 135.5 mW | clean-6 |
-| DRC, LVS, router violations | clean, no class beyond a stock block's | pass, pass, 0 at both levels | clean-6 |
-| clock slew at registers, TT | at most 60 ps | 23.7 ps (`pcs_port`), 38.6 ps (`pcs_top`; clean-2: 74.0 ps on one pin) | clean-6 |
-| `pcs_port` outline | 10,500 to 11,500 um2, about 2:1 | die 147.312 x 75.060 um (11,057 um2), core 145.152 x 72.900 um | clean-6 |
-| `pcs_port` utilization | 52%, padding not counted | 51.60% routed | clean-6, `make check-layout-port` |
-| `pcs_top` outline | at most 85,000 um2 | die 609.120 x 133.920 um (81,573 um2), core 606.960 x 131.760 um, channels 5.184 um | clean-6 |
-| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 34,848 after synthesis, 35,624 placed; `pcs_top` 21,494 own cells after synthesis, 27,265 placed | clean-6 |
-| hold buffers in the top's ECO | | 818 (clean-4: 736; clean-2: about 2,060) | clean-6 |
-| SLVT share of cells | at most 35% | 30.29% (`pcs_port`), 29.14% (`pcs_top`) | clean-6, `make check-layout` |
-| clock trunks on M5-M6 / M6-M7 | zero violations | 0.00 um off-layer at both levels (clean-4: 199.4 um and 180.3 um; first pass 258 and 968 um) | clean-6, `make check-layout` |
-| cell padding, M6 reservation | zero violations | 0 and 0 at both levels | clean-6, `make check-layout` |
-| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass (391 reserved tracks) | clean-6, `make check-partition-lef` |
-| insertion delay of the partition (views) | | 306.3 ps SS, 230.4 TT, 188.3 FF | clean-6 |
-| top clock skew, SS | | 43.1 ps (`pcs_clk`), 43.9 ps (`fab_clk`) | clean-6, `make check-layout-top` |
-| flat timing, both modes and corners | met, every register clocked | met: func setup +67.0 ps SS / +335.1 FF, hold +5.2 SS / +1.4 FF; shift setup +552.4 / +716.7, hold as func; 0 of 23,260 clock pins unclocked | clean-6, `make flat-timing` |
-| scan shift through every chain | all chains | 8 of 8 (`pcs_port`), 40 of 40 (`pcs_top`) | clean-6 |
-| four-state reset, FEC off, ports disabled | no unknown control output | pass at both levels and on the partition netlist | clean-6 |
-| coverage, lines and branches | 90% | 99.7% / 99.3% (`pcs_port`), 97.9% / 97.7% (`pcs_top`) | clean-6 |
-| mutants caught (general / control draw) | | 29 of 30 / 19 of 20 (`pcs_port`; clean-4: 28 of 30, survivor 26's proof at the command's time limit), 27 of 30 / 19 of 20 (`pcs_top`); every survivor is proved equivalent or listed in `runs/mutants.rst` | clean-6 |
-| `make signoff` run time, ten threads | | 103 min 21 s, uninterrupted (clean-4: 111 min 49 s) | clean-6 |
+| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-9, cf17464 |
+| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-9 (`pcs_port`) |
+| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns) | 183.8 ns worst | clean-9 (`pcs_top` bench) |
+| power on the workload run, `pcs_port` (estimate: typical-only SRAM views) | at most 23.5 mW | 21.83 mW (clean-6: 26.81) | clean-9 |
+| power on the workload run, whole die (estimate) | at most 122.0 mW | 113.58 mW (clean-6: 135.46) | clean-9 |
+| pcs_clk setup, `pcs_port` | met at SS | +50.6 ps SS, +170.5 TT, +241.6 FF (clean-6: +68.3 SS) | clean-9 |
+| hold, `pcs_port` | met at FF | +8.0 ps FF, +14.6 TT, +13.4 SS (clean-6: +2.0 FF) | clean-9 |
+| setup, `pcs_top` | met at SS | +110.4 ps SS, +282.7 TT, +344.2 FF (clean-6: +121.1 SS) | clean-9 |
+| hold, `pcs_top` | met at FF | +6.2 ps FF, +15.0 TT, +19.6 SS (clean-6: +1.9 FF) | clean-9 |
+| shift setup, `pcs_port` / `pcs_top` | met | +5,680.3 / +557.1 ps at SS | clean-9 |
+| static IR drop, `pcs_port` | at most 0.5% | 0.273% (clean-6: 0.360%) | clean-9 |
+| static IR drop, `pcs_top` | at most 2.5% | VDD 0.90%, VSS 0.97% (clean-6: 1.11% / 1.64%) | clean-9 |
+| DRC, LVS, router violations | clean, no class beyond a stock block's | pass, pass, 0 at both levels | clean-9 |
+| clock slew at registers, TT | at most 60 ps | 44.4 ps (`pcs_port`; clean-6: 23.7), 39.4 ps (`pcs_top`) | clean-9 |
+| `pcs_port` outline | 9,500 to 11,500 um2, about 2:1 | die 147.312 x 75.060 um (11,057 um2), core 145.152 x 72.900 um | clean-9 |
+| `pcs_port` utilization | 52%, padding not counted | 51.80% routed | clean-9, `make check-layout-port` |
+| `pcs_top` outline | at most 85,000 um2 | die 609.120 x 133.920 um (81,573 um2), core 606.960 x 131.760 um, channels 5.184 um | clean-9 |
+| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 35,677 after synthesis, 36,766 placed; `pcs_top` 21,494 own cells after synthesis, 27,534 placed | clean-9 |
+| clock gates, `pcs_port` | | 24 (4 in release 1.1); 72.5% of the flops behind a gate, 41.0% behind a second gate inside a lane | clean-9 synthesis |
+| hold buffers, all / ending on a scan input | | `pcs_port` 2,575 / 206 (clean-6: 2,172 / 241); `pcs_top` 4,576 / 951 (clean-6: 4,294 / 1,422); the top's ECO inserted 1,903 | clean-9, `scripts/hold_buffer_count.py` |
+| SLVT share of cells | at most 35% | 30.48% (`pcs_port`), 28.83% (`pcs_top`) | clean-9, `make check-layout` |
+| clock trunks on M5-M6 / M6-M7 | zero violations | 0.00 um off-layer at both levels (122 and 67 trunk nets) | clean-9, `make check-layout` |
+| cell padding, M6 reservation | zero violations | 0 and 0 at both levels | clean-9, `make check-layout` |
+| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass (391 reserved tracks) | clean-9, `make check-partition-lef` |
+| insertion delay of the partition (views) | | 381.0 ps SS, 282.4 TT, 227.4 FF (clean-6: 306.3 / 230.4 / 188.3) | clean-9 |
+| partition clock skew, SS | | 70.4 ps over all registers (clean-6: 49.1); means of the 25 gated branches within 59.1 ps (clean-6: 13.8 ps over 5) | clean-9, `make check-layout-port`, `scripts/branch_arrival.tcl` |
+| top clock skew, SS | | 39.7 ps (`pcs_clk`), 41.1 ps (`fab_clk`) (clean-6: 43.1 / 43.9) | clean-9, `make check-layout-top` |
+| flat timing, both modes and corners | met, every register clocked | **missed**: hold at FF -3.2 ps and -0.1 ps on `scan_in[35]` and `scan_in[33]` (func and shift); func SS setup +104.1 / hold +3.5 ps, FF setup +332.7 ps; shift setup +557.1 / +722.0 ps; 0 of 23,260 clock pins unclocked (clean-6: met, hold +1.4 ps FF) | clean-9, `make flat-timing` |
+| scan shift through every chain | all chains | 8 of 8 (`pcs_port`), 40 of 40 (`pcs_top`) | clean-9 |
+| four-state reset, FEC off, ports disabled | no unknown control output | pass at both levels and on the partition netlist | clean-9 |
+| coverage, lines and branches | 90% | 99.7% / 98.5% (`pcs_port`), 97.9% / 97.2% (`pcs_top`) | clean-9 |
+| mutants caught (general / control draw) | | 29 of 30 / 19 of 20 (`pcs_port`), 27 of 30 / 19 of 20 (`pcs_top`); every survivor is proved equivalent or listed in `runs/mutants.rst` | clean-9 |
+| `make signoff` run time | | not one uninterrupted run: 96 minutes to the top's failed sign-off, then 68 min 45 s from the top's clock tree on fourteen threads (clean-6: 103 min 21 s on ten) | clean-9 |
 
 Figures that rest on the register files' typical-only views or on the
 partition's timing views are estimates.
 
-What is open: nothing in `signoff/pending`. Thin places and known limits:
+What is open: flat timing's hold at FF on two top scan inputs, the one row of
+`signoff/pending`. The flat run counts their input budget from a clock
+arrival of 339.7 ps against 394.2 ps at the capturing flop, and the top's
+own sign-off, which counts from its own registers, passes them; the likely
+cause, not confirmed, is that the top's delay chain matches the partitions at
+the slow corner only. A clean run that is not resumed is still to be made.
+Thin places and known limits:
 
-- Hold at FF is +2.0 ps in the partition and +1.9 ps at the top (flat
-  +1.4 ps): positive, with little margin. The ECO stops after its first round
-  once the reading is not negative.
-- `make handoff` names each level's run in its manifest after the last
-  `make signoff` row of `runs/runs.csv` for that level unless `PORT_RUN` and
-  `TOP_RUN` are given; it cannot tell whether `build/` holds that run's
-  databases.
-- 36 of the partition's 405 trunk pins and 12 of the top's 355 take their
-  stack away from the router's preferred access point; a router window that
-  holds such a stack but none of the pin's access points would stop the
-  detailed router (DRT-1231). It did not happen in clean-6.
+- The gated lanes cost clock margin. The partition's insertion delay rose
+  from 329.8 to 404.8 ps at SS and its skew from 49.1 to 70.4 ps, because the
+  tree builder balances the 25 gated branches only coarsely (their means lie
+  within 59.1 ps at SS). Setup fell from +68.3 to +50.6 ps at SS, and the
+  partition has 2,575 hold buffers against 2,172.
+- 96 trunk buffers of the partition stay `BUFx24` (1 mW or so of its
+  21.83 mW) because two via stacks on a `BUFx4` break the M4 end-of-line
+  rule.
+- The ECO's route can still stop on DRT-1231 at a pin that no new cell
+  touches, and then routes every net again. A trunk net that loses its
+  wiring in the ECO is laid again from the trunk pass; which step dropped
+  two of them in the development run was not found.
+- 45 of the partition's 598 and 15 of the top's 369 trunk pins take their stack away from the router's preferred access
+  point.
+- The restart unit tests leave ten gate and reset faults unseen at the pins
+  (`runs/mutants.rst`), and two of the model's files disagree with the RTL:
+  the FEC request bit of the transmit training blocks, and the data of a
+  codeword whose error-locating pass finds too few roots.
 
 The records of the closure are `runs/port_closure.rst`, `runs/top_power_grid.rst`,
 `runs/top_closure.rst`, `runs/trunk_routing_range.rst`, `runs/trunk_stacks.rst` and
@@ -96,45 +125,40 @@ The records of the closure are `runs/port_closure.rst`, `runs/top_power_grid.rst
 
 `make signoff RUN=NAME` records the digests of each level's databases and
 views under the run's name in `runs/digests.csv`, and `make handoff` refuses
-a build whose files differ from them. It then runs `make worst-paths`, which
-takes the five worst endpoints and the worst path in full from the sign-off
-reports of each level and from the flat timing, setup at SS and hold at FF in
-both modes, and writes them to `runs/paths/NAME/` (`summary.txt` lists the
-worst slack of each). Run clean-6's excerpts are in `runs/paths/clean-6/`.
+a build whose files differ from them. It then writes the five worst
+endpoints and the worst path in full, setup at SS and hold at FF in both
+modes, of each level and of the flat timing to `runs/paths/NAME/`
+(`summary.txt` lists the worst slack of each). Run clean-9's excerpts are in
+`runs/paths/clean-9/`, and clean-6's in `runs/paths/clean-6/`.
 
-| Timing | func setup, SS (ps) | hold, FF (ps) | shift setup, SS (ps) |
+| Timing, clean-9 | func setup, SS (ps) | hold, FF (ps) | shift setup, SS (ps) |
 |---|---|---|---|
-| `pcs_port` | +68.3 `u_tx_stripe/lane0_data[63]` | +2.0 `g_lane[1].u_rx_lane/u_ring/wr_data[18]` (SI) | +5,684.2 `scan_out[7]` |
-| `pcs_top` | +121.1 `u_transport2/u_rx_buffer` register file, `wdata_in[16]` | +1.9 `u_transport2/u_tx_buffer` register file, `wdata_in[0]` (`fab_clk`) | +552.4 `u_transport1/u_tx_buffer/head_end` |
-| flat | +67.0 `u_port0/u_tx_stripe/lane0_data[63]` | +1.4 `u_port0/g_lane[1].u_tx_lane/level[2]` (SI) | +552.4, as `pcs_top` |
+| `pcs_port` | +50.6 `u_reset_sync/u_sync/stage1` (reset pin, 900 ps maximum delay); registers +105.4 `u_tx_stripe/lane0_data[35]` | +8.0 `g_lane[1].u_rx_lane/u_regroup/active` (SI) | +5,680.3 `phy_rx_word[19]` |
+| `pcs_top` | +110.4 `u_transport1/u_rx_buffer` register file, `wdata_in[39]` | +6.2 `u_transport2/u_tx_buffer` register file, `wen_in` (`fab_clk`) | +557.1 `u_transport3/u_tx_buffer/head_end` |
+| flat | +104.1 `u_port0/u_tx_stripe/lane0_data[35]` | -3.2 `u_transport3/u_rx_framing/u_read_sync/u_sync/q[0]` (SI, from `scan_in[35]`) | +557.1, as `pcs_top` |
 
 Hold in shift mode is the same as in func mode at every level.
 
-The partition's setup is limited by one select net of the transmit stripe, not
-by logic depth in general. All five worst endpoints are bits of `lane0_data`
-launched from `g_lane[0].u_tx_lane/slot_index[2]`, whose path runs through
-eleven cells, one of them a buffer driving 82 loads, with 205 ps from that
-buffer to the output of the next gate, and its launch clock comes through lane
-0's clock gate 44 ps after the capture clock. The partition's hold is set by
-scan hops, where a flop's output drives the next flop's SI with no cell
-between and the capture clock reaches another leaf of the lane's gated tree
-about 35 ps later. No hold buffer chain or port budget appears among the worst
-paths.
+In the partition the worst setup endpoint is now the reset pin's maximum
+delay into the reset synchronizer. That budget counts from the mean clock
+arrival at the registers, which the gated branches moved from 329.8 to
+404.8 ps at SS. The worst register paths are still the transmit stripe's
+bits of `lane0_data`, launched from `g_lane[0].u_tx_lane/slot_index[2]`
+through one select net of many loads, at +105.4 ps (clean-6: +68.3). Hold in
+the partition is set by scan hops from one flop's output into the next one's
+SI, at +8.0 ps where the ECO's routed target is 5 ps.
 
-At the top both limits are the packet buffers' register files. The worst setup
-path runs from the receive framing's verdict (`s1_verdict_good`), through
-buffers of 58 and 43 loads and three hold buffers (`hold3812`, `hold4591`,
-`hold3813`, 121 ps together, about the slack), into the write data of port 2's
-receive buffer, whose setup time is 50 ps. The worst hold paths are the
-transmit buffers' write data on `fab_clk`, each one flop and one inverter
-against the register file's 50 ps hold time, with its `wclk` 35 ps later than
-the launching flop's clock. In shift mode the top's worst setup is the 900 ps
-maximum delay on the end-mark read (`head_end`), a crossing from `fab_clk`.
+At the top both limits are the packet buffers' register files, as in
+clean-6. The worst setup path runs from the receive framing's verdict
+(`s1_verdict_good`) into the write data of port 1's receive buffer, whose
+setup time is 50 ps, and the worst hold path is a transmit buffer's write
+enable on `fab_clk` against the register file's 50 ps hold time. In shift mode
+the top's worst setup is the 900 ps maximum delay on the end-mark read
+(`head_end`), a crossing from `fab_clk`.
 
-The flat timing gives the partition's stripe path again at +67.0 ps. Its worst
-hold, +1.4 ps, is a scan hop from a PHY input register on the partition's
-ungated tree (`phy_rx_word[36]`) into lane 1's gated tree, a path that is not
-among the partition's own five worst.
+The flat timing gives the partition's stripe path again at +104.1 ps. Its
+worst hold is the open item above: a top scan input through two wire
+buffers into a synchronizer flop's SI.
 
 ## Layout of the repository
 
