@@ -63,3 +63,4 @@ clean-8,pcs_port,make signoff from a clean clone of 984beb5; stopped at the part
 clean-9,pcs_port,make signoff from a clean clone of cf17464 (resumed at the top's clock tree with 6e38165); SIGNOFF PASS (27 checks); power 21.83 mW; trunk rule 0.00 um; release 1.2,50.6,0,8.0,0,0,4978.8,36766,51.80,signoff_run.rst
 clean-9,pcs_top,make signoff: first part (cf17464) failed routing on 9 Lef58EolKeepOut markers at the delay chain; resumed from the clock tree with 6e38165; SIGNOFF PASS (28 checks); power 113.58 mW; release 1.2,110.4,0,6.2,0,0,3545.9,27534,62.74,signoff_run.rst
 release-port-9,pcs_port,signoff run --release on clean-9's partition database (4c57908); SIGNOFF PASS (28 checks); release 1.2,50.6,0,8.0,0,0,4978.8,36766,51.80,signoff_run.rst
+release-top-9,pcs_top,signoff run --release on clean-9's top database (f0658f3); SIGNOFF PASS (29 checks); release 1.2 candidate,110.4,0,6.2,0,0,3545.9,27534,62.74,signoff_run.rst

@@ -681,3 +681,15 @@ malformed line are each refused.
 
 ``make integration-tables RUN=clean-9`` wrote the 12 run-dependent tables of
 ``doc/integration.rst`` and ``doc/specification.rst`` from clean-9's build.
+
+``signoff run --release`` on the top's databases, in a clone of commit
+f0658f3 (``runs/signoff.csv`` at clean-9's figures at both levels) from 17:44
+on ten cores for 27 minutes, beside the run's last checks: SIGNOFF PASS, 29
+checks.
+
+.. code-block:: text
+
+   SIGNOFF PASS pcs_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Release 1.2 is not cut on this run: flat timing misses hold at FF, and the run
+was resumed once.

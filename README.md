@@ -17,8 +17,9 @@ buffers and framing above it, is in `runs/pcs_top_route.png`.
 
 ## Status
 
-**Release 1.2 is commit @REL@. It meets the power goals of this release and
-gives SIGNOFF PASS at both levels, but it is not signed off in full: flat
+**Release 1.2 is not cut yet. Its candidate, commit f0658f3 (later commits add records only), meets the power
+goals of this release and gives SIGNOFF PASS at both levels, but it is not
+signed off in full: flat
 timing misses hold at FF by 3.2 ps on two top scan inputs
 (`signoff/pending`), and its clean run was resumed once.** The clean
 `make signoff RUN=clean-9` of commit cf17464 (14 threads) built and signed
@@ -28,7 +29,7 @@ chain from `BUFx24`, and the same clone ran again from the top's clock tree
 (68 min 45 s; `runs/signoff_run.rst`). It gives **SIGNOFF PASS at `pcs_port`
 (27 checks) and at `pcs_top` (28 checks)**, and every other project check
 passes, the three layout rules at zero at both levels. `signoff run
---release` on clean-9's databases gives SIGNOFF PASS (28 checks) at `pcs_port` and @RELTOP@
+--release` on clean-9's databases gives SIGNOFF PASS (28 checks) at `pcs_port` and SIGNOFF PASS (29 checks)
 at `pcs_top`, and `make handoff` passes (its refusal case, `make
 handoff-bad`, fails as it should).
 
