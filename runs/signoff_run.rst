@@ -693,3 +693,7 @@ checks.
 
 Release 1.2 is not cut on this run: flat timing misses hold at FF, and the run
 was resumed once.
+
+``.ci/run`` on a clean clone of commit 866cc06 with an empty HOME, from 18:08:
+``CI: 16 passed, 0 failed`` in 14.2 minutes (the new step ``unit_restart``
+among them).

@@ -190,8 +190,8 @@ It runs the model tests, the unit benches, the four-state reset simulation
 flow of `pcs_port` through global placement with its constraint and floorplan
 checks, and `signoff run --early` at both levels. Independent groups run side
 by side. It ends with a line `CI: N passed, N failed` and keeps its logs in
-`build/ci/`. On a clean clone of commit 6b5db19 with an empty HOME it gave 15
-passed, 0 failed, in 13.2 minutes on this machine.
+`build/ci/`. On a clean clone of commit 866cc06 with an empty HOME it gave 16
+passed, 0 failed, in 14.2 minutes on this machine.
 
 `make signoff RUN=NAME` rebuilds both levels from the committed files to
 GDS, ECOs included, runs `signoff run --record` on each level (the
