@@ -155,7 +155,7 @@ top-final: top-route
 top-eco: top-final
 	if [ ! -f $(TOP_RESULTS)/7_eco.odb ] || [ $(TOP_RESULTS)/5_route.odb -nt $(TOP_RESULTS)/7_eco.odb ]; then \
 	  RESULTS_DIR=$(TOP_RESULTS) SDC=constraints/pcs_top_func.sdc FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow \
-	    HOLD_MARGIN=10 HOLD_TARGET=5 ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M6-M7 PARTITION_LIB_DIR=$(PORT_RESULTS) \
+	    HOLD_MARGIN=10 HOLD_TARGET=5 SCAN_IN_HOLD_ALLOWANCE=25 ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M6-M7 PARTITION_LIB_DIR=$(PORT_RESULTS) \
 	    MACRO_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/eco_slew.tcl > $(WORK)/pcs_top_eco.log 2>&1 && \
 	  cp $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/6_1_fill.odb && \
