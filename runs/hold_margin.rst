@@ -186,3 +186,72 @@ is not known. Two changes look worth trying. One is to keep the clock nets'
 wires through the full route and route again only the clock nets of
 registers that moved. The other is to fix the registers in place for the ECO's
 detailed placement, so that no clock pin wire changes. Neither was tried.
+
+Flat hold at FF on the top's scan inputs
+----------------------------------------
+
+Run clean-9 passed sign-off at both levels, but flat timing (``make
+flat-timing``) missed hold at FF by 3.2 ps on ``scan_in[35]`` and by 0.1 ps on
+``scan_in[33]``, in both modes. Each path runs from the top's input through
+two buffers into the SI of one of the top's own registers
+(``u_transport3/u_rx_framing/u_read_sync/u_sync/q[0]`` and
+``u_transport1/u_tx_buffer/u_read_pointer/gray[3]``). In the top's own
+sign-off no hold path at FF under +10.1 ps started at a scan input.
+
+Cause. Both runs read the same SDC, whose input budgets count from the
+register nearest the mean clock arrival (``at_mean_arrival``). In the top's
+own sign-off the partitions are macros, so that mean is the top's own
+registers'. In the flat run it takes in the partitions' registers too, nine
+in ten of the die's ``pcs_clk`` registers. We read both means in the flat
+session of clean-9's databases (``mean_clock_arrival pcs_clk``): the die's
+lay at 564.0 ps at SS and 365.3 ps at FF, and the top's own registers' at
+575.6 and 378.1 ps (the flat run's ``REFERENCE`` row), 11.6 and 12.8 ps
+later. The flat run's input budget therefore starts earlier, and input hold
+is that much harder there. The offset comes from the delay chain at the root
+of the top's tree (``post_cts.tcl``), which adds ``BUFx24`` stages until the
+top's registers reach the partitions' mean at the slow corner, and stops at
+the first stage that reaches or passes it. In clean-9's clock tree stage
+nine stages left the top's registers 6.8 ps short and ten put them 17.2 ps
+past, 24 ps a stage, so ten were built. The die's mean can thus lie up to
+about one stage before the top's own, and inputs into the top's registers
+lose up to that much hold in flat timing; outputs gain it.
+
+Fix (commits 2d54bb3, ba7c053). The flow repairs the ``pcs_clk`` scan inputs'
+hold against a minimum input delay of -25 ps, one stage and a little more:
+``SCAN_IN_HOLD_ALLOWANCE = 25`` in ``flow/pcs_top/config.mk``, read by the
+top's clock tree stage, global route and the ECO, and passed to the ECO by
+the Makefile. Sign-off and flat timing don't set it, and time the budget as
+written (0 ps). The other ``pcs_clk`` inputs, ``phy*_rx_data``, end at the
+partitions' port registers; their flat hold at FF was not among the ten worst
+endpoints (+6.5 ps and up) in clean-9, and they take no allowance.
+
+Other fixes weighed. Choosing the chain length nearest the partitions' mean
+would halve the offset but give it either sign, so that the top's outputs
+could lose hold in flat timing in place of its inputs. A finer last stage
+(a smaller buffer) is barred by the trunk stack rule on cells that carry
+trunk nets at both pins (commit 6e38165).
+
+Development run ``dev10``. clean-9's partition and the top's placement were
+copied, and the top ran again from its clock tree to the ECO with commit
+2d54bb3 (ba7c053 changes only a comment), on four threads. The delay chain came out as in
+clean-9 (ten stages). The clock tree stage inserted 1,393 and 570 hold
+buffers (clean-9: 1,387 and 570), global route the same 650 and 61, and the
+ECO's rounds read -0.4 ps and then +6.8 ps after routing (clean-9: -0.7 and
++6.2). Flat timing (``scripts/flat_timing.sh``) then passed in both modes at
+both corners: hold +4.8 ps at FF, on the partitions' ``u_rx_bond/hold_data[40]``
+as in clean-9, and +12.1 ps at SS; setup +104.1 ps at SS. The four top scan
+inputs' flat hold at FF, read in the same session from the SDC with a query
+after it:
+
+==============  ========  =======
+input           clean-9   dev10
+==============  ========  =======
+``scan_in[32]``  +1.6     +22.4
+``scan_in[33]``  -0.1     +24.0
+``scan_in[34]``  +9.4     +32.0
+``scan_in[35]``  -3.2     +68.4
+==============  ========  =======
+
+The die's and the top's own means were unchanged (the flat run's reference
+378.0 ps at FF). Sign-off and power were not run on dev10; the clean run
+judges them.
