@@ -16,16 +16,16 @@ pcs_port,timed_endpoints,20181
 pcs_port,wire_length_um,158201
 pcs_top,bench_line_bits_per_cycle,40
 pcs_top,bench_response_ns,183.8
-pcs_top,cell_area_um2,3545.9
+pcs_top,cell_area_um2,3546.48
 pcs_top,core_area_um2,79973
 pcs_top,die_area_um2,81573.4
 pcs_top,excepted_endpoints,560
 pcs_top,exceptions,13
-pcs_top,hold_slack_ns,0.006239
+pcs_top,hold_slack_ns,0.006811
 pcs_top,max_delays_ns,0.9
 pcs_top,period_ns,0.969697
-pcs_top,power_mw,113.579
-pcs_top,setup_slack_ns,0.110372
+pcs_top,power_mw,113.578
+pcs_top,setup_slack_ns,0.110121
 pcs_top,synth_cells,21494
 pcs_top,timed_endpoints,17862
-pcs_top,wire_length_um,154257
+pcs_top,wire_length_um,154242
