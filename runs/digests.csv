@@ -29,3 +29,18 @@ clean-9,pcs_top,6_final.odb,ef71746a5dbcbcb516a2cbeb545b9b20d399fa8056ec7e0348ca
 clean-9,pcs_top,6_final.gds,2ac00c0f1a75cd03cbe36b9834aee742710af47e231543cbf47e9c22a4728e4c,make signoff
 clean-9,pcs_top,1_2_yosys.v,133ae92d083fa9fa9be68bbcb40462f98a9ffbe8e04b8792bad01795602d8bcd,make signoff
 clean-9,pcs_top,6_final.v,677f8fd86db78a6c8e7898cdc5d2e421badcddff1634031e1482f26038998ea8,make signoff
+clean-10,pcs_port,6_final.odb,8914e2766d004ac2f9c84b7dcae546a3e53c6605ef4bb8a5b23a4856babda3e3,make signoff
+clean-10,pcs_port,6_final.gds,38365e68edb5d1e242bdf059c2b13dd7afb7e98c3eca570427d5ac2976087a6c,make signoff
+clean-10,pcs_port,1_2_yosys.v,327c5219486694b82a123e750d238c5d8d37e2dab003302938332df1e6cc3f62,make signoff
+clean-10,pcs_port,pcs_port.lef,d2408ae20ed95fc46d897ddfa0826c145ae7c29a854e8f91da4eaf88bd9f9694,make signoff
+clean-10,pcs_port,pcs_port_slow.lib,aa4d1dbedcda90df8bfd71d9b4784eeda52eee47c31797f8dead4a94697be69a,make signoff
+clean-10,pcs_port,pcs_port_typical.lib,587f9e26d18c644b1540f4e69afc65312fd58327f992d5da4cd04d83ef3b05d5,make signoff
+clean-10,pcs_port,pcs_port_fast.lib,e1fb2e3be7b327467dc4db98ed3e855cec7e96be0c587e0197fa435b0f19a7c9,make signoff
+clean-10,pcs_port,6_final.v,c50415dc46aac6d6e13b8cfb5baa0c8e1edc72c31fdc21edfd2a29de3078f9ab,make signoff
+clean-10,pcs_port,pcs_port_slow_insertion.tcl,1ae5bd20ff7b9fdab60d2488d1e614ef0e2ab08b83627ffb022d03315804748d,make signoff
+clean-10,pcs_port,pcs_port_typical_insertion.tcl,5c3620c9378fbefc2ea47825c41a35a78fbacd36e11b04204e16015fad94e994,make signoff
+clean-10,pcs_port,pcs_port_fast_insertion.tcl,d2c8a8be757e845ea633351c81e044d9c94aac456d29be12430d91995ac1363d,make signoff
+clean-10,pcs_top,6_final.odb,a791cdaf5422bafb8d9d5054192e6641216e339755642b95a1393f03bf17c6b5,make signoff
+clean-10,pcs_top,6_final.gds,7e1b65d150386c14fa2524ff84758286883814a12c727697f15b1c04a8b3b8b6,make signoff
+clean-10,pcs_top,1_2_yosys.v,2efeb19fa2f79a54eca196ab9ad602f74e4430ddf3e25900ae5f5adbc2dd02aa,make signoff
+clean-10,pcs_top,6_final.v,7bee6b5c0c618b0ff0d48a39ee46daa9c1e1e029cca65a559bf333b605d95035,make signoff

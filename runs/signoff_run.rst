@@ -697,3 +697,111 @@ was resumed once.
 ``.ci/run`` on a clean clone of commit 866cc06 with an empty HOME, from 18:08:
 ``CI: 16 passed, 0 failed`` in 14.2 minutes (the new step ``unit_restart``
 among them).
+
+Clean make signoff, run clean-10 (release 1.2)
+==============================================
+
+``make signoff RUN=clean-10 NUM_CORES=10`` ran on a clean clone of commit
+ba7c053 with an empty ``build/``, from 18:55:26 to 20:37:13 (101 min 47 s),
+as one uninterrupted run. Commit ba7c053 differs from clean-9's sources by the
+top flow's hold allowance on the ``pcs_clk`` scan inputs
+(``SCAN_IN_HOLD_ALLOWANCE``, ``runs/hold_margin.rst``) and the comment that
+gives its reason. An earlier start at 18:47 from commit 2d54bb3, whose
+comment on the allowance gave a wrong figure, was stopped after eight minutes,
+during the partition's build, and its clone was removed.
+
+.. code-block:: text
+
+   PASS port_build (1941 s)
+   PASS signoff_pcs_port (972 s)
+   PASS layout_port (34 s)
+   PASS scan_port (31 s)
+   PASS scan_port_bad (32 s)
+   PASS reset_x (27 s)
+   PASS reset_x_bad (6 s)
+   PASS partition_lef (10 s)
+   PASS partition_lef_bad (29 s)
+   PASS top_build (2202 s)
+   PASS signoff_pcs_top (975 s)
+   PASS reset_x_gates (63 s)
+   PASS layout_top (19 s)
+   PASS layout_bad (108 s)
+   PASS scan_top (221 s)
+   PASS flat_timing (318 s)
+   PASS flat_timing_bad (251 s)
+   PASS gds_bad (3 s)
+   PASS worst_paths_bad (0 s)
+   PASS power_breakdown_bad (1 s)
+   PASS integration_tables_bad (5 s)
+   SIGNOFF SCRIPTS: 21 passed, 0 failed
+
+   SIGNOFF PASS pcs_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pcs_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The partition's routed database (``6_final.odb``), its final netlist and its
+four views are byte for byte those of clean-9 (``runs/digests.csv``); its
+synthesis netlist differs only in the source paths of its attributes, and
+its GDS only in the date stamps. Its figures are clean-9's: setup +50.6 /
++170.5 / +241.6 ps and hold +13.4 / +14.6 / +8.0 ps at SS / TT / FF, 21.83 mW,
+IR drop 0.273%, utilization 51.80%, SLVT 30.48%.
+
+``pcs_top`` timing (func; shift hold as func):
+
+========  ===========  ==========
+corner    setup (ps)   hold (ps)
+========  ===========  ==========
+SS        +110.1       +28.2
+TT        +261.9       +17.5
+FF        +326.9       +6.8
+========  ===========  ==========
+
+Shift setup +556.6 / +664.3 / +721.8 ps. Power 113.58 mW for the die on the
+workload (estimate; release 1.1: 135.46 mW), 26.26 mW of it the top's own
+cells and packet buffers. IR drop VDD 0.90%, VSS 0.97%; DRC and LVS pass, 0
+router violations; 27,542 cells placed; clock slew 39.6 ps at TT; skew 39.7 ps
+(``pcs_clk``) and 40.8 ps (``fab_clk``) at SS in the layout check. The delay
+chain has ten ``BUFx24`` stages, as in clean-9. The clock tree stage's first
+hold repair inserted 1,393 buffers against clean-9's 1,387, and its second
+570 in both runs; global route inserted the same 650 and 61. The
+ECO's first round routed to -0.4 ps of hold after repairing to 10.0 ps, and
+its second to +6.8 ps (1,906 hold buffers in all; 4,584 in the top, 955 of
+them ending on a scan input). The layout check passes every rule, the trunk
+rule at 0.00 um on 67 trunk nets, SLVT 28.83%. The top's database equals that
+of the development run ``dev10`` (``runs/hold_margin.rst``), which ran the
+same top on four threads from clean-9's placement.
+
+Top setup at FF and TT fell from clean-9's +344.2 and +282.7 ps to +326.9
+and +261.9 ps; the worst setup at SS, on the receive buffer's register file,
+moved by 0.3 ps.
+
+Flat timing passes in both modes at both corners:
+
+.. code-block:: text
+
+   SUMMARY pcs_top  func  slow setup WNS   104.1 ps  hold WNS    12.1 ps  unannotated 0  no clock 0 of 23260  PASS
+   SUMMARY pcs_top  func  fast setup WNS   332.4 ps  hold WNS     4.8 ps  unannotated 0  no clock 0 of 23260  PASS
+   SUMMARY pcs_top  shift slow setup WNS   556.6 ps  hold WNS    12.1 ps  unannotated 0  no clock 0 of 23260  PASS
+   SUMMARY pcs_top  shift fast setup WNS   721.8 ps  hold WNS     4.8 ps  unannotated 0  no clock 0 of 23260  PASS
+
+The worst flat hold is inside the partitions (``u_port2/u_rx_bond/hold_data[40]``,
+from the lane's block decoder). No path in the flat hold reports (the 20
+worst of each clock, in each mode at each corner) starts at a scan input.
+
+``PORT_RUN=clean-10 TOP_RUN=clean-10 make handoff`` in the clone on clean-10's
+``build/``: every one of the 15 files matches the digests that ``make
+signoff`` recorded, the three layout rules read zero at both levels, 21 files
+in the manifest, HANDOFF PASS. ``make handoff`` with the run taken from
+``runs/runs.csv`` (clean-10 at both levels) passes as well. ``make
+handoff-bad`` passes: the copy with one byte of the partition's database
+changed, the wrong digest and the malformed line are each refused. Its first
+try failed, because ``runs/runs.csv`` had no clean-10 rows yet, so the bad
+case was judged against clean-9's digests, which the synthesis netlists and
+GDS of clean-10 don't match; with the rows in, it passed.
+
+``make integration-tables RUN=clean-10`` wrote the 12 run-dependent tables of
+``doc/integration.rst`` and ``doc/specification.rst`` from clean-10's build,
+and ``make power-breakdown`` the tables of ``runs/power_recovery.rst``.
+
+The lock check is not applicable in the clean clones, which have no locked
+limits beside them. In the working checkout ``signoff run --only lock`` passes
+at both levels (3 of 3 items each).

@@ -10,28 +10,23 @@ packets.
 
 ![pcs_port after routing](runs/pcs_port_route.png)
 
-The picture shows the routed partition of run clean-6, its cells coloured by
+The picture shows the routed partition of run clean-10, its cells coloured by
 unit, with each lane's register file at its outer edge. The top of the same
 run, with the four partitions along the south edge and each port's packet
 buffers and framing above it, is in `runs/pcs_top_route.png`.
 
 ## Status
 
-**Release 1.2 is not cut yet. Its candidate, commit f0658f3 (later commits add records only), meets the power
-goals of this release and gives SIGNOFF PASS at both levels, but it is not
-signed off in full: flat
-timing misses hold at FF by 3.2 ps on two top scan inputs
-(`signoff/pending`), and its clean run was resumed once.** The clean
-`make signoff RUN=clean-9` of commit cf17464 (14 threads) built and signed
-off the partition, and its top failed sign-off's routing check on nine
-end-of-line markers at the top's clock delay chain. Commit 6e38165 builds that
-chain from `BUFx24`, and the same clone ran again from the top's clock tree
-(68 min 45 s; `runs/signoff_run.rst`). It gives **SIGNOFF PASS at `pcs_port`
-(27 checks) and at `pcs_top` (28 checks)**, and every other project check
-passes, the three layout rules at zero at both levels. `signoff run
---release` on clean-9's databases gives SIGNOFF PASS (28 checks) at `pcs_port` and SIGNOFF PASS (29 checks)
-at `pcs_top`, and `make handoff` passes (its refusal case, `make
-handoff-bad`, fails as it should).
+**Release 1.2 is commit ba7c053, run clean-10.** The clean `make signoff
+RUN=clean-10` of ba7c053 ran as one uninterrupted run on ten threads (101 min
+47 s; `runs/signoff_run.rst`). It gives **SIGNOFF PASS at `pcs_port` (27
+checks) and at `pcs_top` (28 checks)**, and all 21 project steps pass: flat
+timing in both modes at both corners, the three layout rules at zero at both
+levels, scan, four-state reset and every bad case. `make handoff` passes on
+its build, and its refusal case, `make handoff-bad`, fails as it should.
+`signoff run --release` on clean-10's databases is recorded in
+`runs/signoff_run.rst`. Later commits add records only and change no design,
+flow or constraint file. `signoff/pending` is empty.
 
 Release 1.2 recovers power on the workload run (`runs/power_recovery.rst`):
 `pcs_port` draws **21.83 mW** (goal at most 23.5 mW; release 1.1: 26.81 mW)
@@ -43,6 +38,11 @@ gates per lane, behind the lane gate, stop the block-rate banks, which load
 on 15% to 30% of the workload's cycles (`runs/rtl_freeze.rst`, the
 specification's Clock gating). The ECO now repairs hold until the routed
 reading reaches 5 ps, with the placed cells held (`runs/hold_margin.rst`).
+The top's flow repairs its `pcs_clk` scan inputs' hold against a 25 ps
+allowance, because flat timing counts their budget from the die's mean clock
+arrival, which lies up to one delay-chain stage before the top's own
+(`runs/hold_margin.rst`); the first clean run of this release, clean-9,
+missed flat hold at FF by 3.2 ps there.
 
 Release 1.1 is commit 1afae7c (run clean-6, SIGNOFF PASS at both levels, 26.81
 and 135.46 mW). Release 1.0 (commit 5005396, run clean-4) passed the
@@ -52,53 +52,58 @@ The RTL froze at commit 0dd84f2 (`runs/rtl_freeze.rst`). It changed after the
 freeze once, for the clock gates of release 1.2 (commit ef1fb5e), for the
 reason given there.
 
+The partition of clean-10 is byte for byte the database of clean-9, so its
+figures are the same in both runs.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-9, cf17464 |
-| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-9 (`pcs_port`) |
-| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns) | 183.8 ns worst | clean-9 (`pcs_top` bench) |
-| power on the workload run, `pcs_port` (estimate: typical-only SRAM views) | at most 23.5 mW | 21.83 mW (clean-6: 26.81) | clean-9 |
-| power on the workload run, whole die (estimate) | at most 122.0 mW | 113.58 mW (clean-6: 135.46) | clean-9 |
-| pcs_clk setup, `pcs_port` | met at SS | +50.6 ps SS, +170.5 TT, +241.6 FF (clean-6: +68.3 SS) | clean-9 |
-| hold, `pcs_port` | met at FF | +8.0 ps FF, +14.6 TT, +13.4 SS (clean-6: +2.0 FF) | clean-9 |
-| setup, `pcs_top` | met at SS | +110.4 ps SS, +282.7 TT, +344.2 FF (clean-6: +121.1 SS) | clean-9 |
-| hold, `pcs_top` | met at FF | +6.2 ps FF, +15.0 TT, +19.6 SS (clean-6: +1.9 FF) | clean-9 |
-| shift setup, `pcs_port` / `pcs_top` | met | +5,680.3 / +557.1 ps at SS | clean-9 |
-| static IR drop, `pcs_port` | at most 0.5% | 0.273% (clean-6: 0.360%) | clean-9 |
-| static IR drop, `pcs_top` | at most 2.5% | VDD 0.90%, VSS 0.97% (clean-6: 1.11% / 1.64%) | clean-9 |
-| DRC, LVS, router violations | clean, no class beyond a stock block's | pass, pass, 0 at both levels | clean-9 |
-| clock slew at registers, TT | at most 60 ps | 44.4 ps (`pcs_port`; clean-6: 23.7), 39.4 ps (`pcs_top`) | clean-9 |
-| `pcs_port` outline | 9,500 to 11,500 um2, about 2:1 | die 147.312 x 75.060 um (11,057 um2), core 145.152 x 72.900 um | clean-9 |
-| `pcs_port` utilization | 52%, padding not counted | 51.80% routed | clean-9, `make check-layout-port` |
-| `pcs_top` outline | at most 85,000 um2 | die 609.120 x 133.920 um (81,573 um2), core 606.960 x 131.760 um, channels 5.184 um | clean-9 |
-| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 35,677 after synthesis, 36,766 placed; `pcs_top` 21,494 own cells after synthesis, 27,534 placed | clean-9 |
-| clock gates, `pcs_port` | | 24 (4 in release 1.1); 72.5% of the flops behind a gate, 41.0% behind a second gate inside a lane | clean-9 synthesis |
-| hold buffers, all / ending on a scan input | | `pcs_port` 2,575 / 206 (clean-6: 2,172 / 241); `pcs_top` 4,576 / 951 (clean-6: 4,294 / 1,422); the top's ECO inserted 1,903 | clean-9, `scripts/hold_buffer_count.py` |
-| SLVT share of cells | at most 35% | 30.48% (`pcs_port`), 28.83% (`pcs_top`) | clean-9, `make check-layout` |
-| clock trunks on M5-M6 / M6-M7 | zero violations | 0.00 um off-layer at both levels (122 and 67 trunk nets) | clean-9, `make check-layout` |
-| cell padding, M6 reservation | zero violations | 0 and 0 at both levels | clean-9, `make check-layout` |
-| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass (391 reserved tracks) | clean-9, `make check-partition-lef` |
-| insertion delay of the partition (views) | | 381.0 ps SS, 282.4 TT, 227.4 FF (clean-6: 306.3 / 230.4 / 188.3) | clean-9 |
-| partition clock skew, SS | | 70.4 ps over all registers (clean-6: 49.1); means of the 25 gated branches within 59.1 ps (clean-6: 13.8 ps over 5) | clean-9, `make check-layout-port`, `scripts/branch_arrival.tcl` |
-| top clock skew, SS | | 39.7 ps (`pcs_clk`), 41.1 ps (`fab_clk`) (clean-6: 43.1 / 43.9) | clean-9, `make check-layout-top` |
-| flat timing, both modes and corners | met, every register clocked | **missed**: hold at FF -3.2 ps and -0.1 ps on `scan_in[35]` and `scan_in[33]` (func and shift); func SS setup +104.1 / hold +3.5 ps, FF setup +332.7 ps; shift setup +557.1 / +722.0 ps; 0 of 23,260 clock pins unclocked (clean-6: met, hold +1.4 ps FF) | clean-9, `make flat-timing` |
-| scan shift through every chain | all chains | 8 of 8 (`pcs_port`), 40 of 40 (`pcs_top`) | clean-9 |
-| four-state reset, FEC off, ports disabled | no unknown control output | pass at both levels and on the partition netlist | clean-9 |
-| coverage, lines and branches | 90% | 99.7% / 98.5% (`pcs_port`), 97.9% / 97.2% (`pcs_top`) | clean-9 |
-| mutants caught (general / control draw) | | 29 of 30 / 19 of 20 (`pcs_port`), 27 of 30 / 19 of 20 (`pcs_top`); every survivor is proved equivalent or listed in `runs/mutants.rst` | clean-9 |
-| `make signoff` run time | | not one uninterrupted run: 96 minutes to the top's failed sign-off, then 68 min 45 s from the top's clock tree on fourteen threads (clean-6: 103 min 21 s on ten) | clean-9 |
+| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-10, ba7c053 |
+| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-10 (`pcs_port`) |
+| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns) | 183.8 ns worst | clean-10 (`pcs_top` bench) |
+| power on the workload run, `pcs_port` (estimate: typical-only SRAM views) | at most 23.5 mW | 21.83 mW (clean-6: 26.81) | clean-10 |
+| power on the workload run, whole die (estimate) | at most 122.0 mW | 113.58 mW (clean-6: 135.46) | clean-10 |
+| pcs_clk setup, `pcs_port` | met at SS | +50.6 ps SS, +170.5 TT, +241.6 FF (clean-6: +68.3 SS) | clean-10 |
+| hold, `pcs_port` | met at FF | +8.0 ps FF, +14.6 TT, +13.4 SS (clean-6: +2.0 FF) | clean-10 |
+| setup, `pcs_top` | met at SS | +110.1 ps SS, +261.9 TT, +326.9 FF (clean-6: +121.1 SS) | clean-10 |
+| hold, `pcs_top` | met at FF | +6.8 ps FF, +17.5 TT, +28.2 SS (clean-6: +1.9 FF) | clean-10 |
+| shift setup, `pcs_port` / `pcs_top` | met | +5,680.3 / +556.6 ps at SS | clean-10 |
+| static IR drop, `pcs_port` | at most 0.5% | 0.273% (clean-6: 0.360%) | clean-10 |
+| static IR drop, `pcs_top` | at most 2.5% | VDD 0.90%, VSS 0.97% (clean-6: 1.11% / 1.64%) | clean-10 |
+| DRC, LVS, router violations | clean, no class beyond a stock block's | pass, pass, 0 at both levels | clean-10 |
+| clock slew at registers, TT | at most 60 ps | 44.4 ps (`pcs_port`; clean-6: 23.7), 39.6 ps (`pcs_top`) | clean-10 |
+| `pcs_port` outline | 9,500 to 11,500 um2, about 2:1 | die 147.312 x 75.060 um (11,057 um2), core 145.152 x 72.900 um | clean-10 |
+| `pcs_port` utilization | 52%, padding not counted | 51.80% routed | clean-10, `make check-layout-port` |
+| `pcs_top` outline | at most 85,000 um2 | die 609.120 x 133.920 um (81,573 um2), core 606.960 x 131.760 um, channels 5.184 um | clean-10 |
+| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 35,677 after synthesis, 36,766 placed; `pcs_top` 21,494 own cells after synthesis, 27,542 placed | clean-10 |
+| clock gates, `pcs_port` | | 24 (4 in release 1.1); 72.5% of the flops behind a gate, 41.0% behind a second gate inside a lane | clean-10 synthesis |
+| hold buffers, all / ending on a scan input | | `pcs_port` 2,575 / 206 (clean-6: 2,172 / 241); `pcs_top` 4,584 / 955 (clean-6: 4,294 / 1,422); the top's ECO inserted 1,906 | clean-10, `scripts/hold_buffer_count.py` |
+| SLVT share of cells | at most 35% | 30.48% (`pcs_port`), 28.83% (`pcs_top`) | clean-10, `make check-layout` |
+| clock trunks on M5-M6 / M6-M7 | zero violations | 0.00 um off-layer at both levels (122 and 67 trunk nets) | clean-10, `make check-layout` |
+| cell padding, M6 reservation | zero violations | 0 and 0 at both levels | clean-10, `make check-layout` |
+| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass (391 reserved tracks) | clean-10, `make check-partition-lef` |
+| insertion delay of the partition (views) | | 381.0 ps SS, 282.4 TT, 227.4 FF (clean-6: 306.3 / 230.4 / 188.3) | clean-10 |
+| partition clock skew, SS | | 70.4 ps over all registers (clean-6: 49.1); means of the 25 gated branches within 59.1 ps (clean-6: 13.8 ps over 5) | clean-9 and clean-10 (one database), `make check-layout-port`, `scripts/branch_arrival.tcl` |
+| top clock skew, SS | | 39.7 ps (`pcs_clk`), 40.8 ps (`fab_clk`) (clean-6: 43.1 / 43.9) | clean-10, `make check-layout-top` |
+| flat timing, both modes and corners | met, every register clocked | met: func SS setup +104.1 / hold +12.1 ps, FF setup +332.4 / hold +4.8 ps; shift setup +556.6 / +721.8 ps; 0 of 23,260 clock pins unclocked (clean-6: hold +1.4 ps FF; clean-9: hold -3.2 ps FF) | clean-10, `make flat-timing` |
+| scan shift through every chain | all chains | 8 of 8 (`pcs_port`), 40 of 40 (`pcs_top`) | clean-10 |
+| four-state reset, FEC off, ports disabled | no unknown control output | pass at both levels and on the partition netlist | clean-10 |
+| coverage, lines and branches | 90% | 99.7% / 98.5% (`pcs_port`), 97.9% / 97.2% (`pcs_top`) | clean-10 |
+| mutants caught (general / control draw) | | 29 of 30 / 19 of 20 (`pcs_port`), 27 of 30 / 19 of 20 (`pcs_top`); every survivor is proved equivalent or listed in `runs/mutants.rst` | clean-10 |
+| `make signoff` run time | | 101 min 47 s on ten threads, one uninterrupted run (clean-6: 103 min 21 s on ten) | clean-10 |
 
 Figures that rest on the register files' typical-only views or on the
 partition's timing views are estimates.
 
-What is open: flat timing's hold at FF on two top scan inputs, the one row of
-`signoff/pending`. The flat run counts their input budget from a clock
-arrival of 339.7 ps against 394.2 ps at the capturing flop, and the top's
-own sign-off, which counts from its own registers, passes them; the likely
-cause, not confirmed, is that the top's delay chain matches the partitions at
-the slow corner only. A clean run that is not resumed is still to be made.
-Thin places and known limits:
+Nothing of the specification is open in `signoff/pending`. Thin places and
+known limits:
 
+- Flat hold at FF is +4.8 ps, on a path inside the partitions
+  (`u_rx_bond/hold_data[40]`), at least 3.2 ps below its figure in the
+  partition's own sign-off, whose worst is +8.0 ps. The partitions' registers run 11 to 15 ps ahead of the top's own
+  at both corners, because the top's delay chain moves in 24 ps steps and
+  stops at the first one past the partitions' mean; the scan inputs' 25 ps
+  allowance covers that for inputs into the top's registers, and the other
+  `pcs_clk` inputs end at the partitions' port registers.
 - The gated lanes cost clock margin. The partition's insertion delay rose
   from 329.8 to 404.8 ps at SS and its skew from 49.1 to 70.4 ps, because the
   tree builder balances the 25 gated branches only coarsely (their means lie
@@ -129,14 +134,14 @@ views under the run's name in `runs/digests.csv`, and `make handoff` refuses
 a build whose files differ from them. It then writes the five worst
 endpoints and the worst path in full, setup at SS and hold at FF in both
 modes, of each level and of the flat timing to `runs/paths/NAME/`
-(`summary.txt` lists the worst slack of each). Run clean-9's excerpts are in
-`runs/paths/clean-9/`, and clean-6's in `runs/paths/clean-6/`.
+(`summary.txt` lists the worst slack of each). Run clean-10's excerpts are in
+`runs/paths/clean-10/`, and those of clean-9 and clean-6 beside them.
 
-| Timing, clean-9 | func setup, SS (ps) | hold, FF (ps) | shift setup, SS (ps) |
+| Timing, clean-10 | func setup, SS (ps) | hold, FF (ps) | shift setup, SS (ps) |
 |---|---|---|---|
 | `pcs_port` | +50.6 `u_reset_sync/u_sync/stage1` (reset pin, 900 ps maximum delay); registers +105.4 `u_tx_stripe/lane0_data[35]` | +8.0 `g_lane[1].u_rx_lane/u_regroup/active` (SI) | +5,680.3 `phy_rx_word[19]` |
-| `pcs_top` | +110.4 `u_transport1/u_rx_buffer` register file, `wdata_in[39]` | +6.2 `u_transport2/u_tx_buffer` register file, `wen_in` (`fab_clk`) | +557.1 `u_transport3/u_tx_buffer/head_end` |
-| flat | +104.1 `u_port0/u_tx_stripe/lane0_data[35]` | -3.2 `u_transport3/u_rx_framing/u_read_sync/u_sync/q[0]` (SI, from `scan_in[35]`) | +557.1, as `pcs_top` |
+| `pcs_top` | +110.1 `u_transport1/u_rx_buffer` register file, `wdata_in[39]` | +6.8 `u_transport2/u_tx_buffer` register file, `wen_in` (`fab_clk`) | +556.6 `u_transport3/u_tx_buffer/head_end` |
+| flat | +104.1 `u_port0/u_tx_stripe/lane0_data[35]` | +4.8 `u_port2/u_rx_bond/hold_data[40]` | +556.6, as `pcs_top` |
 
 Hold in shift mode is the same as in func mode at every level.
 
@@ -158,8 +163,9 @@ the top's worst setup is the 900 ps maximum delay on the end-mark read
 (`head_end`), a crossing from `fab_clk`.
 
 The flat timing gives the partition's stripe path again at +104.1 ps. Its
-worst hold is the open item above: a top scan input through two wire
-buffers into a synchronizer flop's SI.
+worst hold is a path inside the partitions, from a lane's block decoder into
+the bond's hold register, at least 3.2 ps below the partition's own worst
+hold of +8.0 ps.
 
 ## Layout of the repository
 
