@@ -67,3 +67,5 @@ release-top-9,pcs_top,signoff run --release on clean-9's top database (f0658f3);
 dev10,pcs_top,clean-9's partition and top placement; top from the clock tree to the ECO with SCAN_IN_HOLD_ALLOWANCE=25 (2d54bb3); ECO rounds -0.4 then +6.8 ps; flat timing PASS (hold +4.8 ps FF; +12.1 ps SS; setup +104.1 ps SS); no sign-off,,,6.8,,,,,,hold_margin.rst
 clean-10,pcs_port,make signoff from a clean clone of ba7c053; one uninterrupted run (101 min 47 s on ten threads); SIGNOFF PASS (27 checks); power 21.83 mW; databases and views equal to clean-9's; release 1.2,50.6,0,8.0,0,0,4978.8,36766,51.80,signoff_run.rst
 clean-10,pcs_top,make signoff from a clean clone of ba7c053; one uninterrupted run; SIGNOFF PASS (28 checks); power 113.58 mW; flat timing PASS in both modes and corners (hold +4.8 ps FF); release 1.2,110.1,0,6.8,0,0,3546.5,27542,62.74,signoff_run.rst
+release-port-10,pcs_port,signoff run --release on clean-10's partition database (61a9105); SIGNOFF PASS (28 checks); release 1.2,50.6,0,8.0,0,0,4978.8,36766,51.80,signoff_run.rst
+release-top-10,pcs_top,signoff run --release on clean-10's top database (61a9105); SIGNOFF PASS (29 checks); release 1.2,110.1,0,6.8,0,0,3546.5,27542,62.74,signoff_run.rst

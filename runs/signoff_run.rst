@@ -805,3 +805,22 @@ and ``make power-breakdown`` the tables of ``runs/power_recovery.rst``.
 The lock check is not applicable in the clean clones, which have no locked
 limits beside them. In the working checkout ``signoff run --only lock`` passes
 at both levels (3 of 3 items each).
+
+``signoff run --release`` on clean-10's databases, in a clone of commit
+61a9105 (the records of clean-10, ``runs/signoff.csv`` at its figures and
+``signoff/pending`` empty), with ``build/`` linked to clean-10's build and the
+reports in a folder of their own: the partition from 20:47 on four cores
+(17.5 minutes), then the top from 20:52 on ten cores (23.2 minutes), both
+SIGNOFF PASS.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pcs_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pcs_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Before those, the same release runs on the earlier records commits 8502efd
+(the partition, whose ``runs/signoff.csv`` rows already held clean-10's
+figures) and 7737f5d (the top) had also passed, with 28 and 29 checks.
+

@@ -24,9 +24,10 @@ checks) and at `pcs_top` (28 checks)**, and all 21 project steps pass: flat
 timing in both modes at both corners, the three layout rules at zero at both
 levels, scan, four-state reset and every bad case. `make handoff` passes on
 its build, and its refusal case, `make handoff-bad`, fails as it should.
-`signoff run --release` on clean-10's databases is recorded in
-`runs/signoff_run.rst`. Later commits add records only and change no design,
-flow or constraint file. `signoff/pending` is empty.
+`signoff run --release` on clean-10's databases, in a clone of the records
+commit 61a9105, gives SIGNOFF PASS at `pcs_port` (28 checks) and at `pcs_top`
+(29 checks). The commits after ba7c053 add records and documents only and
+change no design, flow or constraint file. `signoff/pending` is empty.
 
 Release 1.2 recovers power on the workload run (`runs/power_recovery.rst`):
 `pcs_port` draws **21.83 mW** (goal at most 23.5 mW; release 1.1: 26.81 mW)
