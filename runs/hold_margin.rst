@@ -9,13 +9,13 @@ reading, and its reading after routing (``hold_check.tcl``) equals sign-off's.
 So the loss lies between repair and the routed result. This record gives where
 it comes from and what a routed target in the ECO did.
 
-The figures below come from our own OpenSTA sessions on copies of clean-6's
+The figures below come from the project's own OpenSTA sessions on copies of clean-6's
 databases, with ``eco_libs.tcl``, ``setRC.tcl`` and the functional SDC read
 with ``::clock_tree_built 1``, as ``hold_check.tcl`` does. The database the ECO
 started from is ``5_route.odb``. The finish stage copies it to ``6_1_fill.odb``
 and writes it out unchanged as ``6_final.odb``, which the ECO reads, so
 ``6_1_fill.odb`` and ``6_final.odb`` in the results folder now hold the ECO's
-result. We extracted ``5_route.odb`` again with ``hold_check.tcl``, which gave
+result. ``5_route.odb`` was extracted again with ``hold_check.tcl``, which gave
 the same starting hold as the ECO log (-11.8 ps at the partition, -55.2 ps at
 the top), so this extraction stands in for the ``6_final.spef`` the ECO read.
 
@@ -105,7 +105,7 @@ extraction of the round before and logging both readings. After the third
 round, a reading still under the target gives FLW-933 as a warning and
 sign-off judges the result. The Makefile sets a 5 ps target for both blocks,
 and 8 ps of repair margin at the partition (5 ps plus the 3 ps measured
-above). We ran the ECO as ``port-eco`` does, on 4 threads, on a copy of
+above). The ECO ran as ``port-eco`` runs it, on 4 threads, on a copy of
 clean-6's partition before its ECO (``HOLD_MARGIN=8 HOLD_TARGET=5``):
 
 .. code-block:: text
@@ -202,7 +202,7 @@ Cause. Both runs read the same SDC, whose input budgets count from the
 register nearest the mean clock arrival (``at_mean_arrival``). In the top's
 own sign-off the partitions are macros, so that mean is the top's own
 registers'. In the flat run it takes in the partitions' registers too, nine
-in ten of the die's ``pcs_clk`` registers. We read both means in the flat
+in ten of the die's ``pcs_clk`` registers. Both means were read in a flat
 session of clean-9's databases (``mean_clock_arrival pcs_clk``): the die's
 lay at 564.0 ps at SS and 365.3 ps at FF, and the top's own registers' at
 575.6 and 378.1 ps (the flat run's ``REFERENCE`` row), 11.6 and 12.8 ps
@@ -243,15 +243,16 @@ as in clean-9, and +12.1 ps at SS; setup +104.1 ps at SS. The four top scan
 inputs' flat hold at FF, read in the same session from the SDC with a query
 after it:
 
-==============  ========  =======
-input           clean-9   dev10
-==============  ========  =======
-``scan_in[32]``  +1.6     +22.4
-``scan_in[33]``  -0.1     +24.0
-``scan_in[34]``  +9.4     +32.0
-``scan_in[35]``  -3.2     +68.4
-==============  ========  =======
+===============  ========  =======
+input            clean-9   dev10
+===============  ========  =======
+``scan_in[32]``  +1.6      +22.4
+``scan_in[33]``  -0.1      +24.0
+``scan_in[34]``  +9.4      +32.0
+``scan_in[35]``  -3.2      +68.4
+===============  ========  =======
 
-The die's and the top's own means were unchanged (the flat run's reference
-378.0 ps at FF). Sign-off and power were not run on dev10; the clean run
-judges them.
+The top's own mean was unchanged (the flat run's reference, 378.0 ps at FF
+against 378.1 ps); the die's mean was not read in dev10. Sign-off and power
+were not run on dev10. Run clean-10 (``runs/signoff_run.rst``) built the same
+top database and judged both.
