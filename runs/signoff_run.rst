@@ -824,3 +824,6 @@ Before those, the same release runs on the earlier records commits 8502efd
 (the partition, whose ``runs/signoff.csv`` rows already held clean-10's
 figures) and 7737f5d (the top) had also passed, with 28 and 29 checks.
 
+``.ci/run`` on a clean clone of commit 912ab68 with an empty HOME, from 21:20:
+``CI: 16 passed, 0 failed`` in 12.0 minutes. The one later commit, 585f711,
+changes only ``runs/hold_margin.rst``.
