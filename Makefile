@@ -518,3 +518,6 @@ integration-tables-bad:
 	grep "^FAIL integration_tables: cannot read layout check report .*/no_such.rpt" $(TABLES_CASES)/layout.log
 	cmp doc/integration.rst $(TABLES_CASES)/integration.rst
 	cmp doc/specification.rst $(TABLES_CASES)/specification.rst
+
+# Revision 0x7B04, the ECO of release 1.3
+include eco/eco.mk
