@@ -26,7 +26,7 @@ for file in "$root/tb/reset_x_port_tb.sv" "$root/tb/reset_x_top_tb.sv" \
 done
 
 # RTL under test, or a copy whose training state has lost its reset
-rtl=$root/rtl
+rtl=${RTL_DIR:-$root/rtl}
 if [ $mutant -eq 1 ]; then
   rm -rf "$out/mutant"
   mkdir -p "$out/mutant"

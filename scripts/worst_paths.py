@@ -86,20 +86,24 @@ def main():
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--flat", default="build/flat/pcs_top/pcs_top")
     parser.add_argument("--out")
+    parser.add_argument("--eco-flat", help="flat timing of revision 0x7B04; adds the ECO levels")
     args = parser.parse_args()
     out = args.out or os.path.join("runs/paths", args.run)
 
     # Sign-off reports are in ns to four places, the flat reports in ps to one.
     sections = []
-    for level in ("pcs_port", "pcs_top"):
+    levels = ("pcs_port", "pcs_top") + (("pcs_port_eco", "pcs_top_eco") if args.eco_flat else ())
+    flats = (("flat", args.flat),) + ((("flat_eco", args.eco_flat),) if args.eco_flat else ())
+    for level in levels:
         for mode in MODES:
             for check, path_type, corner, _ in CHECKS:
                 report = os.path.relpath(os.path.join(args.signoff, level, "timing", mode, corner, f"{check}.rpt"))
                 sections.append((level, mode, check, corner, report, path_type, 4, 1000.0))
-    for mode in MODES:
-        for check, path_type, corner, folder in CHECKS:
-            report = os.path.relpath(os.path.join(args.flat, mode, folder, f"{check}.rpt"))
-            sections.append(("flat", mode, check, corner, report, path_type, 1, 1.0))
+    for flat, folder_path in flats:
+        for mode in MODES:
+            for check, path_type, corner, folder in CHECKS:
+                report = os.path.relpath(os.path.join(folder_path, mode, folder, f"{check}.rpt"))
+                sections.append((flat, mode, check, corner, report, path_type, 1, 1.0))
 
     os.makedirs(out, exist_ok=True)
     for level, mode, check, corner, *_ in sections:
@@ -126,7 +130,7 @@ def main():
                 target.write(f"{slack:9.1f}  {group:<10}  {pin:<64}  {start}\n")
             target.write("\nWorst path\n\n")
             target.write("\n".join(text) + "\n")
-        summary.append(f"{level:<9} {mode:<6} {check:<6} {corner:<3} {table[0][0]:9.1f}  {table[0][1]}")
+        summary.append(f"{level:<12} {mode:<6} {check:<6} {corner:<3} {table[0][0]:9.1f}  {table[0][1]}")
         print(f"{name}: worst {table[0][0]:.1f} ps at {table[0][1]}")
 
     if failures:
@@ -134,7 +138,7 @@ def main():
         return 1
     with open(os.path.join(out, "summary.txt"), "w") as target:
         target.write(f"# Written by scripts/worst_paths.py for run {args.run}: worst slack of each excerpt\n\n")
-        target.write(f"{'level':<9} {'mode':<6} {'check':<6} {'at':<3} {'slack_ps':>9}  endpoint\n")
+        target.write(f"{'level':<12} {'mode':<6} {'check':<6} {'at':<3} {'slack_ps':>9}  endpoint\n")
         target.write("\n".join(summary) + "\n")
 
     print(f"WORST PATHS PASS: {len(sections)} excerpts in {out}")

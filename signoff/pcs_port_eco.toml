@@ -69,12 +69,37 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
 # Revision 0x7B04 is an ECO on release 1.2's routed partition, rebuilt in the
-# same run: only the patch's cells and wires may differ.
+# same run: the start cells stay where they are and the clock tree keeps its
+# cells and sinks.
 [frozen]
 start = "build/orfs/results/asap7/pcs_port/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be written"
+except = [
+  # the new CONTROL.counters_hold register, a new sink of its leaf clock net
+  "u_port_regs.counters_hold$_SDFFE_PP0P_",
+  # the 64 gates of release 1.2's next-state cones of the changed registers
+  # (the 13 event capture registers and rsp_rdata[3:0]) that no other logic reads
+  "u_port_regs._476_", "u_port_regs._477_", "u_port_regs._478_", "u_port_regs._479_",
+  "u_port_regs._480_", "u_port_regs._481_", "u_port_regs._731_", "u_port_regs._732_",
+  "u_port_regs._733_", "u_port_regs._734_", "u_port_regs._735_", "u_port_regs._736_",
+  "u_port_regs._737_", "u_port_regs._738_", "u_port_regs._739_", "u_port_regs._740_",
+  "u_port_regs._741_", "u_port_regs._742_", "u_port_regs._743_", "u_port_regs._744_",
+  "u_port_regs._745_", "u_port_regs._746_", "u_port_regs._747_", "u_port_regs._748_",
+  "u_port_regs._749_", "u_port_regs._750_", "u_port_regs._751_", "u_port_regs._752_",
+  "u_port_regs._753_", "u_port_regs._754_", "u_port_regs._755_", "u_port_regs._756_",
+  "u_port_regs._757_", "u_port_regs._758_", "u_port_regs._759_", "u_port_regs._760_",
+  "u_port_regs._761_", "u_port_regs._762_", "u_port_regs._763_", "u_port_regs._764_",
+  "u_port_regs._765_", "u_port_regs._766_", "u_port_regs._767_", "u_port_regs._768_",
+  "u_port_regs._769_", "u_port_regs._770_", "u_port_regs._771_", "u_port_regs._772_",
+  "u_port_regs._773_", "u_port_regs._774_", "u_port_regs._775_", "u_port_regs._776_",
+  "u_port_regs._777_", "u_port_regs._778_", "u_port_regs._779_", "u_port_regs._780_",
+  "u_port_regs._781_", "u_port_regs._790_", "u_port_regs._791_", "u_port_regs._792_",
+  "u_port_regs._793_", "u_port_regs._794_", "u_port_regs._795_", "u_port_regs._796_",
+]
+reason = """The new counters_hold register is added to the clock tree as one more sink of
+the leaf net of its neighbours. The removed gates are the part of the old
+next-state logic of the changed registers that nothing else reads; the
+patched cones replace them (eco/cone_patch.py, runs/eco_counters_hold.rst)."""
 
 [[goal]]
 figure = "cells_added"
