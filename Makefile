@@ -37,6 +37,7 @@ signoff:
 	@[ -n "$(RUN)" ] || { echo "make signoff needs RUN=NAME, the run's name in runs/runs.csv"; exit 2; }
 	bash scripts/signoff.sh; status=$$?; \
 	  WORK=$(WORK) bash scripts/handoff.sh --record $(RUN) || status=1; \
+	  python3 scripts/release_digests.py record --run $(RUN) --work $(WORK) --note "make signoff" || status=1; \
 	  $(WORST_PATHS) || status=1; \
 	  exit $$status
 
@@ -313,47 +314,103 @@ check-layout-bad:
 	! $(LAYOUT_CHECK) --odb build/cases/layout_top_reservation.odb --level pcs_top > build/cases/layout_top_reservation.log
 	grep -E "^m6_reservation .* FAIL" build/cases/layout_top_reservation.log
 
-# Hand-off views of both levels with their checks and a manifest, in build/handoff. It
-# refuses a build whose files differ from the digests of their runs in runs/digests.csv,
-# and fails while a manufacturability rule counts a violation, after writing what it can.
+# Hand-off views of both levels with their checks and a manifest: revision 0x7B04 (the
+# ECO, flow variant eco) in build/handoff, and with REVISION=1.2 release 1.2 (variant
+# base) in build/handoff_1.2. It refuses a build whose files differ from the digests of
+# their runs in runs/digests.csv, and fails while a manufacturability rule counts a
+# violation, after writing what it can.
 PYTHON_EXE ?= python3
+REVISION ?= 0x7B04
 handoff:
-	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) WORK=$(WORK) THREADS=4 \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) WORK=$(WORK) THREADS=4 REVISION=$(REVISION) \
 	  bash scripts/handoff.sh
 
 # It must refuse a copy of the build with one byte of the partition's database changed,
 # naming that file alone, a digest table whose run has a wrong digest and no others, and
-# a table with a malformed line.
+# a table with a malformed line. Release 1.2's copy is judged against the run of its
+# last make signoff. Revision 0x7B04's is judged against the digests of the untouched
+# build, recorded by --record into a scratch table, which tests the record too.
 .PHONY: handoff-bad worst-paths worst-paths-bad
 HANDOFF_CASES = build/cases/handoff
 handoff-bad:
 	rm -rf $(HANDOFF_CASES)
-	mkdir -p $(HANDOFF_CASES)/work/results/asap7/pcs_port/base $(HANDOFF_CASES)/work/results/asap7/pcs_top
-	ln -s $(realpath $(TOP_RESULTS)) $(HANDOFF_CASES)/work/results/asap7/pcs_top/base
-	for file in $(PORT_RESULTS)/*; do ln -s "$$(realpath "$$file")" $(HANDOFF_CASES)/work/results/asap7/pcs_port/base/; done
-	rm $(HANDOFF_CASES)/work/results/asap7/pcs_port/base/6_final.odb
-	cp $(PORT_RESULTS)/6_final.odb $(HANDOFF_CASES)/work/results/asap7/pcs_port/base/6_final.odb
-	python3 -c 'import sys; data = open(sys.argv[1], "r+b"); data.seek(4096); byte = data.read(1); \
-	  data.seek(4096); data.write(bytes([byte[0] ^ 1]))' $(HANDOFF_CASES)/work/results/asap7/pcs_port/base/6_final.odb
-	WORK=$(HANDOFF_CASES)/work OUT=$(HANDOFF_CASES)/byte bash scripts/handoff.sh > $(HANDOFF_CASES)/byte.log; test $$? -eq 1
+	for variant in base eco; do \
+	  mkdir -p $(HANDOFF_CASES)/work/results/asap7/pcs_port/$$variant $(HANDOFF_CASES)/work/results/asap7/pcs_top || exit 1; \
+	  ln -s $(realpath $(WORK))/results/asap7/pcs_top/$$variant $(HANDOFF_CASES)/work/results/asap7/pcs_top/$$variant || exit 1; \
+	  for file in $(WORK)/results/asap7/pcs_port/$$variant/*; do \
+	    ln -s "$$(realpath "$$file")" $(HANDOFF_CASES)/work/results/asap7/pcs_port/$$variant/ || exit 1; done; \
+	  rm $(HANDOFF_CASES)/work/results/asap7/pcs_port/$$variant/6_final.odb; \
+	  cp $(WORK)/results/asap7/pcs_port/$$variant/6_final.odb $(HANDOFF_CASES)/work/results/asap7/pcs_port/$$variant/6_final.odb; \
+	  python3 -c 'import sys; data = open(sys.argv[1], "r+b"); data.seek(4096); byte = data.read(1); \
+	    data.seek(4096); data.write(bytes([byte[0] ^ 1]))' $(HANDOFF_CASES)/work/results/asap7/pcs_port/$$variant/6_final.odb || exit 1; \
+	done
+	REVISION=1.2 WORK=$(HANDOFF_CASES)/work OUT=$(HANDOFF_CASES)/byte bash scripts/handoff.sh > $(HANDOFF_CASES)/byte.log; test $$? -eq 1
 	grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run \S+'s, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
 	  $(HANDOFF_CASES)/byte.log
 	test "$$(grep -c "^FAIL digest" $(HANDOFF_CASES)/byte.log)" -eq 1
 	grep "^HANDOFF REFUSED" $(HANDOFF_CASES)/byte.log
-	DIGESTS=tests/cases/handoff_digests.csv PORT_RUN=wrong-entry TOP_RUN=wrong-entry OUT=$(HANDOFF_CASES)/wrong \
+	WORK=$(WORK) DIGESTS=$(HANDOFF_CASES)/digests.csv bash scripts/handoff.sh --record untouched "make handoff-bad" \
+	  > $(HANDOFF_CASES)/record.log
+	WORK=$(HANDOFF_CASES)/work DIGESTS=$(HANDOFF_CASES)/digests.csv PORT_RUN=untouched TOP_RUN=untouched OUT=$(HANDOFF_CASES)/eco_byte \
+	  bash scripts/handoff.sh > $(HANDOFF_CASES)/eco_byte.log; test $$? -eq 1
+	grep -E "^FAIL digest pcs_port_eco 6_final.odb: .* differs from run untouched's, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
+	  $(HANDOFF_CASES)/eco_byte.log
+	test "$$(grep -c "^FAIL digest" $(HANDOFF_CASES)/eco_byte.log)" -eq 1
+	grep "^HANDOFF REFUSED" $(HANDOFF_CASES)/eco_byte.log
+	REVISION=1.2 DIGESTS=tests/cases/handoff_digests.csv PORT_RUN=wrong-entry TOP_RUN=wrong-entry OUT=$(HANDOFF_CASES)/wrong \
 	  bash scripts/handoff.sh > $(HANDOFF_CASES)/wrong.log; test $$? -eq 1
 	grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run wrong-entry's, recorded 0{64}, build [0-9a-f]{64}$$" \
 	  $(HANDOFF_CASES)/wrong.log
 	grep "^FAIL digest pcs_top 6_final.odb: run 'wrong-entry' has no digest of it" $(HANDOFF_CASES)/wrong.log
 	! grep "^same " $(HANDOFF_CASES)/wrong.log
+	DIGESTS=tests/cases/handoff_digests.csv PORT_RUN=wrong-entry TOP_RUN=wrong-entry OUT=$(HANDOFF_CASES)/wrong_eco \
+	  bash scripts/handoff.sh > $(HANDOFF_CASES)/wrong_eco.log; test $$? -eq 1
+	grep "^FAIL digest pcs_port_eco 6_final.odb: run 'wrong-entry' has no digest of it" $(HANDOFF_CASES)/wrong_eco.log
+	! grep "^same " $(HANDOFF_CASES)/wrong_eco.log
 	DIGESTS=tests/cases/handoff_digests_unparsed.csv OUT=$(HANDOFF_CASES)/unparsed \
 	  bash scripts/handoff.sh > $(HANDOFF_CASES)/unparsed.log; test $$? -eq 1
 	grep "^FAIL digests: unparsed line 3 of tests/cases/handoff_digests_unparsed.csv" $(HANDOFF_CASES)/unparsed.log
 
+# Release 1.2's files in the build against the digests of the run that released it:
+# databases, final netlists and views as they are, the GDS with the dates of its
+# BGNLIB and BGNSTR records zeroed, and the synthesis netlists without their source
+# attributes. Dates and source paths differ between machines and clone folders.
+.PHONY: release-digests release-digests-record release-digests-bad
+RELEASE_RUN ?= clean-10
+release-digests:
+	python3 scripts/release_digests.py compare --run $(RELEASE_RUN) --work $(WORK)
+
+# Normalized digests of a run's build into runs/release_digests.csv, for example
+# make release-digests-record RELEASE_RUN=clean-10 WORK=/var/cache/gemsbok-clean10/build/orfs
+release-digests-record:
+	python3 scripts/release_digests.py record --run $(RELEASE_RUN) --work $(WORK) \
+	  --note "scripts/release_digests.py record from the run's build folder"
+
+# It must name a GDS with one byte changed outside its date records and a synthesis
+# netlist with one gate changed (pcs_port), and nothing else. It must pass a GDS with
+# new dates and a netlist from another clone folder (pcs_top).
+DIGEST_CASES = build/cases/release_digests
+release-digests-bad:
+	rm -rf $(DIGEST_CASES)
+	mkdir -p $(DIGEST_CASES)
+	python3 tests/cases/bad_release_digests.py --work $(WORK) --out $(DIGEST_CASES)/work > $(DIGEST_CASES)/plant.log
+	python3 scripts/release_digests.py record --plain --run untouched --work $(WORK) \
+	  --table $(DIGEST_CASES)/digests.csv > $(DIGEST_CASES)/record.log
+	python3 scripts/release_digests.py compare --run untouched --work $(DIGEST_CASES)/work \
+	  --table $(DIGEST_CASES)/digests.csv --digests $(DIGEST_CASES)/digests.csv > $(DIGEST_CASES)/bad.log; test $$? -eq 1
+	grep -E "^FAIL digest pcs_port 6_final.gds:dates_zeroed: .* differs from run untouched's, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
+	  $(DIGEST_CASES)/bad.log
+	grep -E "^FAIL digest pcs_port 1_2_yosys.v:sources_removed: .* differs from run untouched's, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
+	  $(DIGEST_CASES)/bad.log
+	test "$$(grep -c "^FAIL" $(DIGEST_CASES)/bad.log)" -eq 2
+	grep -E "^same pcs_top 6_final.gds:dates_zeroed [0-9a-f]{64} run untouched \(plain digest differs\)$$" $(DIGEST_CASES)/bad.log
+	grep -E "^same pcs_top 1_2_yosys.v:sources_removed [0-9a-f]{64} run untouched \(plain digest differs\)$$" $(DIGEST_CASES)/bad.log
+	grep "^RELEASE DIGESTS FAIL: 2 of 15 files differ" $(DIGEST_CASES)/bad.log
+
 # Worst setup (SS) and hold (FF) endpoints and path of each level and of the flat
 # timing in each mode, excerpted from the reports of make signoff
 WORST_PATHS = python3 scripts/worst_paths.py --run $(RUN) --signoff build/signoff --flat $(FLAT_OUT)/pcs_top/pcs_top \
-  --out runs/paths/$(RUN)
+  --eco-flat $(FLAT_OUT)/pcs_top_eco/pcs_top --out runs/paths/$(RUN)
 worst-paths:
 	@[ -n "$(RUN)" ] || { echo "make worst-paths needs RUN=NAME, the run's name in runs/runs.csv"; exit 2; }
 	$(WORST_PATHS)

@@ -42,7 +42,8 @@ ECO_PORT_ENV = BASE_RESULTS=$(PORT_RESULTS) ECO_RESULTS=$(ECO_PORT_RESULTS) PATC
 .PHONY: eco eco-port eco-port-views eco-top
 eco: eco-top
 
-eco-port: eco-synth port-eco
+eco-port: eco-synth
+	test -f $(PORT_RESULTS)/6_final.odb -a -f $(PORT_RESULTS)/6_final.spef || { echo "no release 1.2 partition in $(PORT_RESULTS)"; exit 1; }
 	python3 eco/cone_patch.py --old $(PORT_RESULTS)/1_2_yosys.v --new $(ECO_PORT_RESULTS)/1_2_yosys.v \
 	  --module 'port_regs$$pcs_port.u_port_regs' --instance u_port_regs $(ECO_REGISTERS) \
 	  --out $(ECO_PORT_RESULTS)/eco_patch.new --report $(ECO_PORT_RESULTS)/eco_patch.rpt
@@ -74,7 +75,8 @@ eco-views:
 
 # The top is release 1.2's database; its GDS is merged again with the ECO
 # partition's.
-eco-top: eco-port-views top-eco
+eco-top: eco-port-views
+	test -f $(TOP_RESULTS)/6_final.odb -a -f $(TOP_RESULTS)/6_final.def || { echo "no release 1.2 top in $(TOP_RESULTS)"; exit 1; }
 	mkdir -p $(ECO_TOP_RESULTS) $(WORK)/logs/asap7/pcs_top/eco $(WORK)/reports/asap7/pcs_top/eco
 	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
 	  cmp -s $(TOP_RESULTS)/$$file $(ECO_TOP_RESULTS)/$$file || cp $(TOP_RESULTS)/$$file $(ECO_TOP_RESULTS)/$$file || exit 1; done

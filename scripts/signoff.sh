@@ -56,6 +56,12 @@ step port_build make views port-abstract
 step top_build make top-sources
 wait
 
+# Release 1.2 as rebuilt against the run that released it (clean-10): databases,
+# final netlists and views by plain digest, the GDS without its dates and the
+# synthesis netlists without their source paths
+step release_digests make release-digests
+step release_digests_bad make release-digests-bad
+
 # The top's sign-off reads the partition's. The ECO top is release 1.2's
 # database with the ECO partition's views and GDS.
 step eco_top make eco-top

@@ -101,9 +101,12 @@ the leaf net of its neighbours. The removed gates are the part of the old
 next-state logic of the changed registers that nothing else reads; the
 patched cones replace them (eco/cone_patch.py, runs/eco_counters_hold.rst)."""
 
+# The patch synthesises to 134 cells: 133 in the changed registers' cones and
+# the new register (eco/cone_patch.py). 20 more are allowed for hold buffers on
+# the new paths.
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 154
 
 [[goal]]
 figure = "cells_moved"

@@ -77,6 +77,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
+# The top's own database is release 1.2's, rebuilt in the same run, and only the
+# partitions inside it change. The start is that run's DEF of it: the check
+# refuses a start whose file equals the final database, as the copy here does.
+[frozen]
+start = "build/orfs/results/asap7/pcs_top/base/6_final.def"
+keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8",
+          "M9", "V9", "Pad"]
+except = []
+reason = "nothing of the top's own cells, pins, wires or fill may change, only the partitions' layout inside their abstracts"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
 # Supply feed points for the drop analysis: the chip's bumps, modelled as points
 # on the M9 straps under each 16 um pad (the specification, Power).
 [power]
