@@ -69,3 +69,5 @@ clean-10,pcs_port,make signoff from a clean clone of ba7c053; one uninterrupted 
 clean-10,pcs_top,make signoff from a clean clone of ba7c053; one uninterrupted run; SIGNOFF PASS (28 checks); power 113.58 mW; flat timing PASS in both modes and corners (hold +4.8 ps FF); release 1.2,110.1,0,6.8,0,0,3546.5,27542,62.74,signoff_run.rst
 release-port-10,pcs_port,signoff run --release on clean-10's partition database (61a9105); SIGNOFF PASS (28 checks); release 1.2,50.6,0,8.0,0,0,4978.8,36766,51.80,signoff_run.rst
 release-top-10,pcs_top,signoff run --release on clean-10's top database (61a9105); SIGNOFF PASS (29 checks); release 1.2,110.1,0,6.8,0,0,3546.5,27542,62.74,signoff_run.rst
+dev-eco-1,pcs_port_eco,ECO of revision 0x7B04 on clean-10's partition with the synthesis buffers left out of the cones (103 cells); signoff run: 41 pins over the slew limit on two new nets of up to 16 loads,45.7,0,8.0,0,0,,,,eco_counters_hold.rst
+dev-eco-2,pcs_port_eco,ECO of revision 0x7B04 on clean-10's partition with the synthesis buffers kept (134 cells); signoff run: every physical and logic check passes (frozen; equiv; timing; LVS; IR) before the bench patches,45.7,0,8.0,0,0,4985.2,36836,51.86,eco_counters_hold.rst
