@@ -87,6 +87,11 @@ A data block carries one 64-bit transport word, payload bit i being word
 bit i. Any other type in a control block, or a sync header of ``00`` or
 ``11``, is an invalid block.
 
+The FEC request bit is set from the sender's ``CONTROL.fec_enable`` in every
+training block it sends, whatever the code. A receiver reads the bit only in
+training blocks of code 3, and ``STATUS`` bit 10 holds the value of the latest
+one.
+
 Codewords
 ~~~~~~~~~
 
@@ -105,6 +110,18 @@ g(x) = (x + alpha^0)(x + alpha^1)(x + alpha^2)(x + alpha^3), the encoding is
 systematic, and the syndromes are S_j = r(alpha^j) for j = 0 to 3. An error in
 symbol m has locator alpha^(197-m). The decoder corrects up to two symbol
 errors.
+
+With FEC on, a codeword whose syndromes fit one or two symbol errors in
+positions 0 to 197 is corrected, and every other codeword with a nonzero
+syndrome is bad. A bad codeword is delivered as received, with one exception.
+Let D = S_1^2 + S_0 S_2, sigma_1 = (S_1 S_2 + S_0 S_3) / D and
+sigma_2 = (S_1 S_3 + S_2^2) / D. When D, sigma_1 and sigma_2 are all nonzero
+and x^2 + sigma_1 x + sigma_2 has exactly one root X among the locators of
+positions 0 to 197, the symbol at that position is changed by
+Y = (S_1 + S_0 (sigma_1 + X)) / sigma_1, and the codeword is still bad. This
+happens, for example, when the syndromes are those of one error inside the
+codeword and one at a position beyond 197. With FEC off nothing is
+corrected, and a codeword is bad when any syndrome is nonzero.
 
 The payloads of blocks 1 to 23 (data and control alike) are scrambled with
 the self-synchronizing scrambler x^58 + x^39 + 1: each payload bit in
@@ -152,7 +169,7 @@ Link training
        the lane it arrived on
    * - FEC
      - 3
-     - training ``0x03`` with the FEC request bit of ``CONTROL``
+     - training ``0x03``
      - at least 16 sent, and 8 of code 3 received or, after one of code 3, any
        non-training block received
    * - active
@@ -248,10 +265,10 @@ first block of a lane after block or codeword lock is regained, and when it
 is the first block of a codeword whose previous codeword on the same lane was
 bad or was never read (an unpaired codeword is dropped when the next one
 arrives), since the descrambler spreads that codeword's last 58 bits into it.
-After each codeword pair's last block comes its verdict. With FEC on a
-codeword is bad when it is uncorrectable; with FEC off it is bad when any
-syndrome is not zero, and nothing is corrected. A consumer must discard every
-packet with a block in a pair whose verdict is bad.
+After each codeword pair's last block comes its verdict. The blocks of a bad
+codeword are decoded from the word as the decoder leaves it (see Codewords),
+so their kinds and data need not be those that were sent. A consumer must
+discard every packet with a block in a pair whose verdict is bad.
 
 Receive latency is counted in cycles from the cycle a block's first bit is on
 ``phy_rx_data`` to the cycle the block is on ``tp_rx``, less the skew that the
@@ -280,9 +297,13 @@ receives and returns its credit, so the top's count stays exact.
 Registers
 ~~~~~~~~~
 
+Two revisions of the partition exist. Release 1.2 is revision ``0x7B03``.
+Revision ``0x7B04`` (release 1.3) adds ``CONTROL.counters_hold`` and changes
+nothing else. ``ID`` tells them apart.
+
 One request may be outstanding. Counters are 16 bits and stop at ``0xFFFF``.
-A write to a counter sets it; an event in the same cycle as the write is
-counted on top of the written value.
+A write to a counter sets it. An event in the same cycle as the write is
+counted on top of the written value, unless the counters are held.
 
 .. list-table::
    :header-rows: 1
@@ -295,14 +316,16 @@ counted on top of the written value.
    * - ``0x00``
      - ``ID``
      - RO
-     - ``0x7B03``
-     - identifier
+     - ``0x7B03`` or ``0x7B04``
+     - revision of the partition
    * - ``0x01``
      - ``CONTROL``
      - RW
      - ``0x0003``
      - bit 0 ``port_enable``, bit 1 ``fec_enable``, bit 2 ``restart``
-       (write 1 to restart training; reads 0)
+       (write 1 to restart training; reads 0), bit 3 ``counters_hold``
+       (revision ``0x7B04``; in revision ``0x7B03`` it reads 0 and a write
+       of it is ignored)
    * - ``0x02``
      - ``STATUS``
      - RO
@@ -352,6 +375,42 @@ counted on top of the written value.
      - training timeouts
 
 Addresses ``0x0B`` to ``0xFF`` read as zero and ignore writes.
+
+Counter hold
+~~~~~~~~~~~~
+
+In revision ``0x7B04``, while ``CONTROL.counters_hold`` is 1 none of the seven
+counters (``0x04`` to ``0x0A``) counts an event. Events in those cycles are
+lost, not counted later. A write still sets a held counter, and an event in
+the same cycle is not added to it. The hold lets firmware read a consistent
+set of counters:
+
+1. Read ``CONTROL`` and write it back with bit 3 set.
+2. Read the counters (seven round trips, since one request may be
+   outstanding) and write those to be cleared or preset.
+3. Read ``CONTROL`` and write it back with bit 3 clear.
+
+A write of ``CONTROL`` always sets ``port_enable`` and ``fec_enable`` too, so
+the read before each write is needed. Writing ``0x0008``, for example,
+disables the port and turns FEC off.
+
+The hold acts on the events where they enter the register block, which
+registers them once before counting them. Take a write of ``CONTROL`` whose
+request is on the register bus pins in cycle W. An event that reaches the
+register block in cycle W + 1 or earlier is counted as the old setting says,
+and one in cycle W + 2 or later as the new one says. Only the events of
+``ERROR_BLOCKS`` can be seen at the pins, since an errored block reaches the
+register block in the cycle in which it is on ``tp_rx``. When the write sets
+the hold, the first errored block on ``tp_rx`` that is not counted is one in
+cycle W + 2. When it clears the hold, the first errored block counted again is
+one in cycle W + 2. The events of the other six counters arise inside the
+partition and have no cycle at the pins.
+
+A port reset (``pcs_rst_n``) returns ``CONTROL`` to ``0x0003``, which clears
+the hold. A reset of the top's ``fab_clk`` domain alone does not reach the
+partitions, so a hold stays on through it. The top's own counters (``0x10``
+to ``0x14``) are never held. For example, a bad pair during a hold is counted
+in ``RX_DROPPED`` but not in ``CW_UNCORRECTABLE``.
 
 pcs_top
 -------

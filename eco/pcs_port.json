@@ -43,7 +43,8 @@
       "+test=reset_fec_off",
       "+test=resets",
       "+test=lane_outage",
-      "+test=fec_training"
+      "+test=fec_training",
+      "+test=counters_hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -84,8 +84,8 @@ def miscorrected_error(generator, count, blocks):
 # Lane streams
 
 def training_pair(code, fec_request):
-    lane0 = (line.KIND_TRAIN, line.training_data(code, 0, fec_request if code == line.TS_FEC else 0))
-    lane1 = (line.KIND_TRAIN, line.training_data(code, 1, fec_request if code == line.TS_FEC else 0))
+    lane0 = (line.KIND_TRAIN, line.training_data(code, 0, fec_request))
+    lane1 = (line.KIND_TRAIN, line.training_data(code, 1, fec_request))
     return [lane0, lane1] * line.CW_DATA_BLOCKS
 
 
@@ -254,10 +254,14 @@ def lane_case_files():
 
 
 def tx_reset_files():
-    transmitter = bond.PortTransmitter()
-    for _ in range(2):
-        transmitter.send_pair(training_pair(line.TS_LOCK, 0))
-    return {"tx_reset_phy.hex": phy_lines(transmitter.lane_words())}
+    """The first two pairs after reset, with FEC on (CONTROL's reset value) and off."""
+    files = {}
+    for name, fec_request in (("tx_reset_phy.hex", 1), ("tx_reset_fec_off_phy.hex", 0)):
+        transmitter = bond.PortTransmitter()
+        for _ in range(2):
+            transmitter.send_pair(training_pair(line.TS_LOCK, fec_request))
+        files[name] = phy_lines(transmitter.lane_words())
+    return files
 
 
 def gf_files():

@@ -87,6 +87,10 @@ def decode(word):
     A word is flagged when the syndromes fit no pattern of one or two errors
     inside positions 0 to 197. Within that rule the result is unique, so an
     implementation that differs from this one in any verdict is wrong.
+
+    A flagged word comes back as received, except where the two-error locator
+    has a single root inside positions 0 to 197: that symbol is changed by its
+    error value all the same, as the interface document specifies.
     """
     word = list(word)
     s0, s1, s2, s3 = syndrome = syndromes(word)
@@ -98,18 +102,22 @@ def decode(word):
     if determinant:
         lambda1 = gf.div(gf.mul(s1, s2) ^ gf.mul(s0, s3), determinant)
         lambda2 = gf.div(gf.mul(s1, s3) ^ gf.mul(s2, s2), determinant)
+        if lambda1 == 0 or lambda2 == 0:
+            return _uncorrectable(word, syndrome)
         locators = [x for x in _POSITION_OF_LOCATOR
                     if gf.mul(x, x) ^ gf.mul(lambda1, x) ^ lambda2 == 0]
-        if len(locators) != 2 or lambda1 == 0:
-            return _uncorrectable(word, syndrome)
 
-        # Forney for t = 2: the denominator is lambda1 for both positions
+        # Forney for t = 2: the denominator is lambda1 for both positions, and
+        # the other root is lambda1 + X
         denominator_inverse = gf.inv(lambda1)
         corrections = []
-        for index, x in enumerate(locators):
-            other = locators[1 - index]
-            value = gf.mul(s1 ^ gf.mul(s0, other), denominator_inverse)
+        for x in locators:
+            value = gf.mul(s1 ^ gf.mul(s0, lambda1 ^ x), denominator_inverse)
             corrections.append((_POSITION_OF_LOCATOR[x], value))
+        if len(locators) != 2:
+            for position, value in corrections:
+                word[position] ^= value
+            return DecodeResult(syndrome, True, [], word)
     else:
         # One error: S1 = e.X, S2 = e.X^2, S3 = e.X^3
         if s0 == 0 or s1 == 0:

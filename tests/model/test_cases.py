@@ -105,3 +105,22 @@ class LaneCaseTest(unittest.TestCase):
             self.assertLessEqual(len(corrupted), 2 if case.fec_enable else 0, case.name)
             for packet in corrupted:
                 self.assertTrue(framing.hec_ok(packet[0]))
+
+
+class TrainingBlockTest(unittest.TestCase):
+    def test_fec_request_in_every_training_block(self):
+        for code in (line.TS_LOCK, line.TS_LANE, line.TS_FEC):
+            for request in (0, 1):
+                blocks = make_cases.training_pair(code, request)
+                self.assertEqual(len(blocks), bond.PAIR_BLOCKS)
+                for index, (kind, data) in enumerate(blocks):
+                    self.assertEqual(kind, line.KIND_TRAIN)
+                    self.assertEqual(data, line.training_data(code, index % 2, request))
+                    self.assertEqual((data >> 24) & 1, request)
+
+    def test_reset_streams_differ_only_by_the_request(self):
+        files = make_cases.tx_reset_files()
+        fec_on = files["tx_reset_phy.hex"]
+        fec_off = files["tx_reset_fec_off_phy.hex"]
+        self.assertEqual(len(fec_on), len(fec_off))
+        self.assertNotEqual(fec_on, fec_off)

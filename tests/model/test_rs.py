@@ -42,6 +42,22 @@ def nearby_error_patterns(syndrome):
     return found
 
 
+def parity_for_syndromes(target):
+    """Values on the four parity symbols whose syndromes are target."""
+    locators = [rs.locator(m) for m in range(rs.K, rs.N)]
+    rows = [[gf.alpha_pow(gf.log(x) * j) for x in locators] + [target[j]] for j in range(rs.PARITY)]
+    for column in range(rs.PARITY):
+        pivot = next(r for r in range(column, rs.PARITY) if rows[r][column])
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        scale = gf.inv(rows[column][column])
+        rows[column] = [gf.mul(v, scale) for v in rows[column]]
+        for r in range(rs.PARITY):
+            if r != column and rows[r][column]:
+                factor = rows[r][column]
+                rows[r] = [a ^ gf.mul(factor, b) for a, b in zip(rows[r], rows[column])]
+    return [rows[r][rs.PARITY] for r in range(rs.PARITY)]
+
+
 class EncoderTest(unittest.TestCase):
     def test_generator_roots(self):
         self.assertEqual(rs.GENERATOR, [0x01, 0x0F, 0x36, 0x78, 0x40])
@@ -120,7 +136,7 @@ class DecoderTest(unittest.TestCase):
             result = rs.decode(received)
             if result.bad:
                 flagged += 1
-                self.assertEqual(result.word, received)
+                self.assertLessEqual(sum(1 for a, b in zip(result.word, received) if a != b), 1)
                 continue
             miscorrected += 1
             self.assertNotEqual(result.word, codeword)
@@ -165,6 +181,28 @@ class DecoderTest(unittest.TestCase):
             x = gf.alpha_pow(degree)
             self.assertEqual(syndrome[1], gf.mul(syndrome[0], x))
             self.assertTrue(rs.decode(word).bad, degree)
+
+    def test_flagged_word_with_one_locator_root(self):
+        # One error inside the code and the syndromes of a second one at
+        # position 198 or 199, laid on the parity: the locator has one root
+        # inside, and that symbol is corrected although the word is flagged
+        generator = Xorshift(11)
+        for trial in range(20):
+            codeword = random_codeword(generator)
+            inside = generator.below(rs.K)
+            value = generator.between(1, 255)
+            outside = gf.alpha_pow(255 - 1 - trial % 2)
+            outside_value = generator.between(1, 255)
+            target = [gf.mul(outside_value, gf.alpha_pow(gf.log(outside) * j)) for j in range(rs.PARITY)]
+            received = corrupt(codeword, {inside: value})
+            for offset, delta in enumerate(parity_for_syndromes(target)):
+                received[rs.K + offset] ^= delta
+            result = rs.decode(received)
+            self.assertTrue(result.bad)
+            self.assertEqual(result.corrected_count, 0)
+            self.assertEqual(result.word[inside], codeword[inside])
+            changed = [m for m in range(rs.N) if result.word[m] != received[m]]
+            self.assertEqual(changed, [inside])
 
     def test_all_zero_syndrome_but_one(self):
         word = [0] * rs.N

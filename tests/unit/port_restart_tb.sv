@@ -57,7 +57,7 @@ module port_restart_tb;
   logic [71:0] case_events [$];
   logic [23:0] case_counters [$];
   logic [39:0] tx_reset_words [$];
-  logic [39:0] tx_first_words [$];
+  logic [39:0] tx_reset_words_fec_off [$];
 
   // CONTROL as written
   bit control_fec = 1'b1;
@@ -117,7 +117,6 @@ module port_restart_tb;
   int          case_event = 0;
   logic [65:0] case_block [0:63];
   int          case_block_count = 0;
-  int          case_bad_data = 0;
 
   // Transport traffic
   int          credits = TX_CREDITS;
@@ -374,8 +373,17 @@ module port_restart_tb;
       end
     end
     $fclose(handle);
-    if (tx_reset_words.size() < 100) begin
-      fatal("tx_reset_phy.hex holds too few words");
+    open_case("tx_reset_fec_off_phy.hex", handle);
+    found = 1;
+    while (found) begin
+      next_value(handle, 10, found, codeword);
+      if (found) begin
+        tx_reset_words_fec_off.push_back(codeword[39:0]);
+      end
+    end
+    $fclose(handle);
+    if (tx_reset_words.size() < 100 || tx_reset_words_fec_off.size() != tx_reset_words.size()) begin
+      fatal("tx_reset_phy.hex or tx_reset_fec_off_phy.hex holds too few words");
     end
   endtask
 
@@ -648,6 +656,7 @@ module port_restart_tb;
 
   task automatic capture_tx();
     longint index;
+    logic [39:0] expected_word;
     for (int lane = 0; lane < 2; lane++) begin
       for (int i = 0; i < LANE_BITS; i++) begin
         index = tx_total + i;
@@ -660,21 +669,12 @@ module port_restart_tb;
       start_epoch();
     end
     if (tx_running) begin
-      // The model sets the FEC request only in code 3 training blocks and the
-      // port in all of them, so the model's words are the reference with FEC
-      // off. With FEC on, every restart must repeat the first one.
+      // restart against the model's first two pairs
       if (tx_reset_index < tx_reset_words.size()) begin
-        if (!epoch_fec) begin
-          check(phy_tx_data === tx_reset_words[tx_reset_index],
-                $sformatf("transmit word %0d after the restart is %h, the model gives %h", tx_reset_index, phy_tx_data,
-                          tx_reset_words[tx_reset_index]));
-        end else if (tx_first_words.size() < tx_reset_words.size()) begin
-          tx_first_words.push_back(phy_tx_data);
-        end else begin
-          check(phy_tx_data === tx_first_words[tx_reset_index],
-                $sformatf("transmit word %0d after the restart is %h, after the first reset %h", tx_reset_index, phy_tx_data,
-                          tx_first_words[tx_reset_index]));
-        end
+        expected_word = epoch_fec ? tx_reset_words[tx_reset_index] : tx_reset_words_fec_off[tx_reset_index];
+        check(phy_tx_data === expected_word,
+              $sformatf("transmit word %0d after the restart (FEC %0d) is %h, the model gives %h", tx_reset_index,
+                        epoch_fec, phy_tx_data, expected_word));
         tx_reset_index++;
       end
       for (int lane = 0; lane < 2; lane++) begin
@@ -769,10 +769,7 @@ module port_restart_tb;
   //--------------------------------------------------------------------------
   // Model case replay: tp_rx against the events from the first start block
   //--------------------------------------------------------------------------
-  // One pair at a time, between verdicts. The model leaves an uncorrectable
-  // codeword as received, while the decoder has already corrected at the
-  // roots it found when the pass ends with too few, so the data words of a
-  // pair the model judges bad are not compared.
+  // One pair at a time, between verdicts
   task automatic case_pair(input bit good);
     logic [71:0] expected;
     int first;
@@ -801,11 +798,9 @@ module port_restart_tb;
                                                case_block_count, count));
     for (int i = 0; i < count && i < case_block_count; i++) begin
       expected = case_events[first + i];
-      if (expected[67:64] != {2'b00, case_block[i][65:64]} || (model_good && expected[63:0] != case_block[i][63:0])) begin
+      if (expected[67:64] != {2'b00, case_block[i][65:64]} || expected[63:0] != case_block[i][63:0]) begin
         check(0, $sformatf("case event %0d: block kind %0d data %h, the model gives %h", first + i, case_block[i][65:64],
                            case_block[i][63:0], expected));
-      end else if (expected[63:0] != case_block[i][63:0]) begin
-        case_bad_data++;
       end
     end
     case_block_count = 0;
@@ -1704,8 +1699,7 @@ module port_restart_tb;
     end else begin
       fatal($sformatf("unknown test %s", test_name));
     end
-    $display("%s: %0d loopback pairs checked (%0d good, %0d bad), %0d data words of bad case pairs differ from the model",
-             test_name, pairs_checked, good_pairs, bad_pairs, case_bad_data);
+    $display("%s: %0d loopback pairs checked (%0d good, %0d bad)", test_name, pairs_checked, good_pairs, bad_pairs);
     $display("%s: %0d transmit restarts, %0d checks, %0d errors", test_name, tx_starts, checks, errors);
     if (errors == 0 && checks > 0) begin
       $display("PASS port_restart_tb %s", test_name);

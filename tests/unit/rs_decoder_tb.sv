@@ -6,7 +6,7 @@ module rs_decoder_tb;
 
   localparam int GROUPS = (CW_SYMBOLS + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int MAX_CODEWORDS = 1024;
-  localparam int RECORD_BYTES = 4 + 2 * CW_SYMBOLS;
+  localparam int RECORD_BYTES = 3 + 2 * CW_SYMBOLS;
 
   logic                       clk;
   logic                       rst;
@@ -56,11 +56,11 @@ module rs_decoder_tb;
   endfunction
 
   function automatic logic [7:0] received(int codeword, int position);
-    return vectors[2 + codeword * RECORD_BYTES + 4 + position];
+    return vectors[2 + codeword * RECORD_BYTES + 3 + position];
   endfunction
 
   function automatic logic [7:0] expected(int codeword, int position);
-    return vectors[2 + codeword * RECORD_BYTES + 4 + CW_SYMBOLS + position];
+    return vectors[2 + codeword * RECORD_BYTES + 3 + CW_SYMBOLS + position];
   endfunction
 
   // Run state
@@ -131,7 +131,7 @@ module rs_decoder_tb;
           fail($sformatf("codeword %0d group %0d reported as %0d", k, g, corr_out_group));
         end
         for (int i = 0; i < GROUP_SIZE; i++) begin
-          if (g * GROUP_SIZE + i < CW_SYMBOLS && field(k, 3) != 0) begin
+          if (g * GROUP_SIZE + i < CW_SYMBOLS) begin
             checked_symbols++;
             if (corr_out[i] !== expected(k, g * GROUP_SIZE + i)) begin
               fail($sformatf("codeword %0d symbol %0d: %02x, expected %02x", k, g * GROUP_SIZE + i,

@@ -125,14 +125,22 @@ def solve(matrix, vector):
     return [rows[r][size] for r in range(size)]
 
 
-def known_uncorrectable(word):
-    """Syndromes that the key equation already rejects: such a codeword passes unchanged."""
+def flagged_output(word):
+    """A flagged word as the interface document gives it: as received, unless the
+    two-error locator has exactly one root among positions 0 to 197, whose symbol
+    then takes its error value."""
     s, det, n1, n2 = peterson_terms(word)
-    if not any(s):
-        return False
-    if det:
-        return n1 == 0 or n2 == 0
-    return not (n1 == 0 and s[0] and s[1])
+    if not det or not n1 or not n2:
+        return list(word)
+    sigma1 = div(n1, det)
+    sigma2 = div(n2, det)
+    roots = [p for p in range(SYMBOLS)
+             if mul(locator(p), locator(p)) ^ mul(sigma1, locator(p)) ^ sigma2 == 0]
+    fixed = list(word)
+    if len(roots) == 1:
+        x = locator(roots[0])
+        fixed[roots[0]] ^= div(s[1] ^ mul(s[0], sigma1 ^ x), sigma1)
+    return fixed
 
 
 def outside_pair(rng, codeword):
@@ -234,13 +242,13 @@ def decoder_cases(rng, count):
             word = corrupt(rng, codeword, errors)
         if fec:
             good, expected, corrected = bounded_decode(word)
-            check_data = good or known_uncorrectable(word)
+            if not good:
+                expected = flagged_output(word)
         else:
             good = not any(syndromes(word))
             expected = list(word)
             corrected = 0
-            check_data = True
-        cases.append((fec, not good, corrected, check_data, word, expected))
+        cases.append((fec, not good, corrected, word, expected))
     return cases
 
 
@@ -253,12 +261,12 @@ def main():
     args = parser.parse_args()
     rng = random.Random(args.seed)
 
-    # Decoder file: count (two bytes), then per codeword four flag bytes, received, expected
+    # Decoder file: count (two bytes), then per codeword three flag bytes, received, expected
     cases = decoder_cases(rng, args.codewords)
     with open(args.decoder, "w") as out:
         out.write("%02x\n%02x\n" % (len(cases) & 0xFF, len(cases) >> 8))
-        for fec, bad, corrected, check_data, word, expected in cases:
-            for flag in (fec, bad, corrected, check_data):
+        for fec, bad, corrected, word, expected in cases:
+            for flag in (fec, bad, corrected):
                 out.write("%02x\n" % int(flag))
             for symbol in word + expected:
                 out.write("%02x\n" % symbol)
@@ -275,7 +283,7 @@ def main():
                 out.write("%02x\n" % symbol)
 
     summary = {}
-    for fec, bad, corrected, check_data, word, expected in cases:
+    for fec, bad, corrected, word, expected in cases:
         key = ("fec" if fec else "off", "bad" if bad else "good", corrected)
         summary[key] = summary.get(key, 0) + 1
     for key in sorted(summary):
