@@ -44,3 +44,33 @@ clean-10,pcs_top,6_final.odb,a791cdaf5422bafb8d9d5054192e6641216e339755642b95a13
 clean-10,pcs_top,6_final.gds,7e1b65d150386c14fa2524ff84758286883814a12c727697f15b1c04a8b3b8b6,make signoff
 clean-10,pcs_top,1_2_yosys.v,2efeb19fa2f79a54eca196ab9ad602f74e4430ddf3e25900ae5f5adbc2dd02aa,make signoff
 clean-10,pcs_top,6_final.v,7bee6b5c0c618b0ff0d48a39ee46daa9c1e1e029cca65a559bf333b605d95035,make signoff
+clean-12,pcs_port,6_final.odb,8914e2766d004ac2f9c84b7dcae546a3e53c6605ef4bb8a5b23a4856babda3e3,make signoff
+clean-12,pcs_port,6_final.gds,9509dff41ca395d21e0808fc3334c6b67842a46e5c7d40d09ff445f533fa226e,make signoff
+clean-12,pcs_port,1_2_yosys.v,54a58a3a377a919008e2e518b0aef1878f476116ace9dd3b89af07aacd0655db,make signoff
+clean-12,pcs_port,6_final.v,c50415dc46aac6d6e13b8cfb5baa0c8e1edc72c31fdc21edfd2a29de3078f9ab,make signoff
+clean-12,pcs_port,pcs_port.lef,d2408ae20ed95fc46d897ddfa0826c145ae7c29a854e8f91da4eaf88bd9f9694,make signoff
+clean-12,pcs_port,pcs_port_slow.lib,aa4d1dbedcda90df8bfd71d9b4784eeda52eee47c31797f8dead4a94697be69a,make signoff
+clean-12,pcs_port,pcs_port_typical.lib,587f9e26d18c644b1540f4e69afc65312fd58327f992d5da4cd04d83ef3b05d5,make signoff
+clean-12,pcs_port,pcs_port_fast.lib,e1fb2e3be7b327467dc4db98ed3e855cec7e96be0c587e0197fa435b0f19a7c9,make signoff
+clean-12,pcs_port,pcs_port_slow_insertion.tcl,1ae5bd20ff7b9fdab60d2488d1e614ef0e2ab08b83627ffb022d03315804748d,make signoff
+clean-12,pcs_port,pcs_port_typical_insertion.tcl,5c3620c9378fbefc2ea47825c41a35a78fbacd36e11b04204e16015fad94e994,make signoff
+clean-12,pcs_port,pcs_port_fast_insertion.tcl,d2c8a8be757e845ea633351c81e044d9c94aac456d29be12430d91995ac1363d,make signoff
+clean-12,pcs_top,6_final.odb,a791cdaf5422bafb8d9d5054192e6641216e339755642b95a1393f03bf17c6b5,make signoff
+clean-12,pcs_top,6_final.gds,1d994296b868d2478db63d4656037f8c122ef0ae3837d060cd6aff609fa3b958,make signoff
+clean-12,pcs_top,1_2_yosys.v,1f25e83c38c32634f3e766a1985b853dc13eba5e3607c6c7bdf1d854435ac3f6,make signoff
+clean-12,pcs_top,6_final.v,7bee6b5c0c618b0ff0d48a39ee46daa9c1e1e029cca65a559bf333b605d95035,make signoff
+clean-12,pcs_port_eco,6_final.odb,81d42482d2de3e53922fb54c0a50193dee35bbc09d5f6a46dda5d72f6f563101,make signoff
+clean-12,pcs_port_eco,6_final.gds,f15649001482f0dd37f1dfd58a925ad45bb4d00ec6ba2355f748fa38a8a4ab4e,make signoff
+clean-12,pcs_port_eco,1_2_yosys.v,85066a1186abf28e71e3d593c54ddd69667d2c48e6913580edf84d23f97e39fe,make signoff
+clean-12,pcs_port_eco,6_final.v,e59238dd199be48b5171222ee2ed41e6f6465ae28958f03b0ab687becb40ef74,make signoff
+clean-12,pcs_port_eco,pcs_port.lef,d2408ae20ed95fc46d897ddfa0826c145ae7c29a854e8f91da4eaf88bd9f9694,make signoff
+clean-12,pcs_port_eco,pcs_port_slow.lib,95da04d40fb55f26e413d16e465e936136037f15619e1adbbd06f2b48d9cf051,make signoff
+clean-12,pcs_port_eco,pcs_port_typical.lib,c02a96b263e5953762b4ae52fec64eeaadb9f6c922a1be4dde2134672e80d814,make signoff
+clean-12,pcs_port_eco,pcs_port_fast.lib,76d121b7a3d3e7ab802851c8bdb6fe88549b0da41e76f962bd9b3a2729425e9b,make signoff
+clean-12,pcs_port_eco,pcs_port_slow_insertion.tcl,54300671fd0b5f1d791bf54250ea27142ba0a7cca86b7c8b2773aec99300da66,make signoff
+clean-12,pcs_port_eco,pcs_port_typical_insertion.tcl,93fb4c08505e229f430ac22ceb591a271a1391762cf5c55fc9a01292c9ab6549,make signoff
+clean-12,pcs_port_eco,pcs_port_fast_insertion.tcl,d2c8a8be757e845ea633351c81e044d9c94aac456d29be12430d91995ac1363d,make signoff
+clean-12,pcs_top_eco,6_final.odb,a791cdaf5422bafb8d9d5054192e6641216e339755642b95a1393f03bf17c6b5,make signoff
+clean-12,pcs_top_eco,6_final.gds,50f298dc7eefdea5273d2202ce5b760eec769ab7ea67d38f234c20c4df8cdcc0,make signoff
+clean-12,pcs_top_eco,1_2_yosys.v,1f25e83c38c32634f3e766a1985b853dc13eba5e3607c6c7bdf1d854435ac3f6,make signoff
+clean-12,pcs_top_eco,6_final.v,7bee6b5c0c618b0ff0d48a39ee46daa9c1e1e029cca65a559bf333b605d95035,make signoff

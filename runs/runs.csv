@@ -71,3 +71,7 @@ release-port-10,pcs_port,signoff run --release on clean-10's partition database 
 release-top-10,pcs_top,signoff run --release on clean-10's top database (61a9105); SIGNOFF PASS (29 checks); release 1.2,110.1,0,6.8,0,0,3546.5,27542,62.74,signoff_run.rst
 dev-eco-1,pcs_port_eco,ECO of revision 0x7B04 on clean-10's partition with the synthesis buffers left out of the cones (103 cells); signoff run: 41 pins over the slew limit on two new nets of up to 16 loads,45.7,0,8.0,0,0,,,,eco_counters_hold.rst
 dev-eco-2,pcs_port_eco,ECO of revision 0x7B04 on clean-10's partition with the synthesis buffers kept (134 cells); signoff run: every physical and logic check passes (frozen; equiv; timing; LVS; IR) before the bench patches,45.7,0,8.0,0,0,4985.2,36836,51.86,eco_counters_hold.rst
+clean-12,pcs_port,make signoff from a clean clone of b0d918a; one uninterrupted run (140 min 51 s on ten threads); release 1.2 rebuilt with clean-10's digests; SIGNOFF PASS (27 checks); power 21.83 mW,50.6,0,8.0,0,0,4978.8,36766,51.80,signoff_run.rst
+clean-12,pcs_top,make signoff from a clean clone of b0d918a; release 1.2 rebuilt with clean-10's digests; SIGNOFF PASS (28 checks); power 113.58 mW; flat timing PASS (hold +4.8 ps FF),110.1,0,6.8,0,0,3546.5,27542,62.74,signoff_run.rst
+clean-12,pcs_port_eco,make signoff from a clean clone of b0d918a; ECO of revision 0x7B04 on the rebuilt release 1.2 partition (134 cells added; 64 removed; 327 nets rerouted); SIGNOFF PASS (28 checks); power 21.87 mW; release 1.3,45.7,0,8.0,0,0,4985.2,36836,51.86,eco_counters_hold.rst
+clean-12,pcs_top_eco,make signoff from a clean clone of b0d918a; release 1.2's top with the ECO partition (nothing added; moved or rerouted); SIGNOFF PASS (29 checks); power 113.75 mW; flat timing PASS (hold +4.7 ps FF); release 1.3,110.1,0,6.8,0,0,3546.5,27542,62.74,eco_counters_hold.rst
