@@ -209,3 +209,106 @@ bench (``pcs_top_tb``).
        (``clean-3``) checks its reset synchronizer, and at the top the
        crossing into each partition's reset pin is taken by an ``other``
        entry with its written reason, so crossings pass at the top.
+
+Revision 0x7B04
+---------------
+
+The work order for revision ``0x7B04`` (``CONTROL.counters_hold``, made as an
+ECO on release 1.2's routed partition) was read for faults against the
+requirements before it was issued. E1 to E5 are its serious findings and e1
+to e4 minor ones, each folded into the order. Runs are named as in
+``runs/runs.csv``, and ``runs/eco_counters_hold.rst`` records the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A rebuild of release 1.2 on another machine gives clean-10's digests
+       for the databases, final netlists and views, but not for the GDS
+       (date records) or the synthesis netlists (source paths in
+       attributes), so an ECO could not show that it starts from the
+       released design.
+     - serious
+     - The GDS is compared with its BGNLIB and BGNSTR dates zeroed and the
+       synthesis netlists without their source attributes, and the ECO starts
+       from the database that the same run rebuilt.
+     - ``make release-digests`` (a step of ``make signoff``) against
+       clean-10's records in ``runs/digests.csv`` and
+       ``runs/release_digests.csv``, and ``make release-digests-bad``, which
+       must name a GDS changed outside its dates and a netlist with one gate
+       changed. The ECO configuration's ``[frozen]`` start is that run's
+       database.
+   * - E2
+     - Copying the hold into each ``event_counter`` would bring the cones of
+       all 112 counter bits into the patch, past the 200 cells allowed.
+     - serious
+     - The events are gated at the 13 event capture registers of
+       ``port_regs``, so only those, the new register and ``rsp_rdata[3:0]``
+       change.
+     - ``eco/cone_patch.py`` report (18 registers, 133 cone cells) and the
+       ``cells_added`` goal of ``signoff/pcs_port_eco.toml`` (at most 154).
+   * - E3
+     - The route of ``flow/scripts/eco_slew.tcl`` destroys every unfixed
+       wire on DRT-1231, which reroutes the whole partition.
+     - serious
+     - The ECO has its own route (``eco/pcs_port_eco.tcl``): on DRT-1231
+       only the wiring of the named pin's net is taken out.
+     - ``nets_rerouted`` goal of ``signoff/pcs_port_eco.toml`` (at most
+       600) in every ``make signoff`` run.
+   * - E4
+     - For five of the seven counters the hold's first and last cycle
+       cannot be seen at the pins, so a bench cannot check the boundary.
+     - serious
+     - The interface document defines the boundary at the register block's
+       event inputs and gives it at the pins for ``ERROR_BLOCKS``, as a
+       number of cycles after the request of the write of ``CONTROL``.
+     - Partition bench ``+test=counters_hold``: errored blocks in the cycle
+       before, at and after both boundaries, and the other six counters over
+       the whole hold.
+   * - E5
+     - The top's tree is balanced to the partition's insertion delay and
+       its hold at FF is +6.8 ps, so a partition whose views move could not
+       be fixed at the top under the top's target of no change.
+     - serious
+     - The partition's ECO must keep the insertion delay in its views within
+       1 ps and its boundary arcs within 2 ps of release 1.2's at each
+       corner. A change still needed at the top becomes a scripted top ECO
+       with its own goals.
+     - ``make eco-views`` and ``make eco-views-bad``, the sign-off of
+       ``signoff/pcs_top_eco.toml`` and the flat timing with the ECO
+       partition (``make eco-flat-timing``).
+   * - e1
+     - A write of ``CONTROL`` also sets ``port_enable`` and ``fec_enable``,
+       so setting the hold with ``0x0008`` disables the port.
+     - minor
+     - The interface document gives the read-modify-write procedure.
+     - Partition bench ``+test=counters_hold``: writes of ``CONTROL`` that
+       change ``fec_enable`` and ``port_enable`` with the hold on.
+   * - e2
+     - A fabric reset does not reach the partitions, so a hold could be
+       thought cleared by it.
+     - minor
+     - The interface document states that only ``pcs_rst_n`` clears the
+       hold.
+     - Partition bench ``+test=counters_hold`` (port reset while held), top
+       bench ``+test=pcs_reset``, ``fab_reset`` and ``both_resets`` (every
+       port held through the reset rounds, ``CONTROL`` read after them).
+   * - e3
+     - The top's own counters (``0x10`` to ``0x14``) keep counting during a
+       hold, so a bad pair shows in ``RX_DROPPED`` but not in
+       ``CW_UNCORRECTABLE``.
+     - minor
+     - The interface document says so, with that example.
+     - Top bench ``+test=bad_pairs`` with ports 1 and 3 held.
+   * - e4
+     - ``ID`` must tell the revisions apart.
+     - minor
+     - ``ID`` reads ``0x7B04`` in the new revision.
+     - ``ID`` reads in the partition bench (``+test=registers``, ``resets``)
+       and in the top bench (``+test=config``, ``response_bound``).

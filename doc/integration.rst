@@ -31,6 +31,15 @@ its M6 and M7 use from ``clean-3``. The open items are listed at the end.
 Hand-off set
 ------------
 
+The hand-off is revision ``0x7B04`` of the partition (release 1.3), whose
+only change is ``CONTROL.counters_hold`` (*Interface of gemsbok-pcs*,
+Counter hold). It is an ECO on release 1.2's routed partition, so pins,
+outline, abstract and the top's own database are those of release 1.2, and
+the partition's views differ from release 1.2's by under 0.5 ps in insertion
+delay and by at most 2.93 ps in any boundary arc (``runs/eco_counters_hold.rst``).
+``make handoff`` collects revision ``0x7B04``, and ``make handoff REVISION=1.2``
+collects release 1.2 into ``build/handoff_1.2``.
+
 ``make handoff`` (``scripts/handoff.sh``) collects the views into
 ``build/handoff`` from the routed databases of both levels and writes
 ``build/handoff/MANIFEST``, which names each file's source database, its

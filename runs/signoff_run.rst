@@ -827,3 +827,80 @@ figures) and 7737f5d (the top) had also passed, with 28 and 29 checks.
 ``.ci/run`` on a clean clone of commit 912ab68 with an empty HOME, from 21:20:
 ``CI: 16 passed, 0 failed`` in 12.0 minutes. The one later commit, 585f711,
 changes only ``runs/hold_margin.rst``.
+
+
+Clean make signoff, run clean-12 (release 1.3)
+==============================================
+
+``make signoff RUN=clean-12 NUM_CORES=10`` ran on a clean clone of commit
+b0d918a with an empty ``build/``, from 01:51:34 to 04:12:25 (140 min 51 s),
+as one uninterrupted run. It rebuilds release 1.2 at both levels, makes
+revision ``0x7B04`` by the ECO on the rebuilt partition, signs off all four
+configurations and runs the project's checks on both revisions. CI ran on a
+clone of the same commit at the same time, at a lower priority.
+
+.. code-block:: text
+
+   PASS port_build (2095 s)
+   PASS eco_port (577 s)
+   FAIL eco_views (0 s), last lines of build/signoff_logs/eco_views.log:
+   PASS eco_views_bad (1 s)
+   PASS signoff_pcs_port (1067 s)
+   PASS layout_port (40 s)
+   PASS scan_port (46 s)
+   PASS scan_port_bad (47 s)
+   PASS reset_x (33 s)
+   PASS reset_x_bad (6 s)
+   PASS partition_lef (10 s)
+   PASS partition_lef_bad (28 s)
+   PASS signoff_pcs_port_eco (1776 s)
+   PASS layout_port_eco (35 s)
+   PASS scan_port_eco (44 s)
+   PASS partition_lef_eco (10 s)
+   PASS reset_x_eco (31 s)
+   PASS reset_x_gates_eco (71 s)
+   PASS top_build (2598 s)
+   PASS release_digests (9 s)
+   PASS release_digests_bad (23 s)
+   PASS eco_top (17 s)
+   PASS signoff_pcs_top (2449 s)
+   PASS signoff_pcs_top_eco (2661 s)
+   PASS layout_top_eco (19 s)
+   PASS reset_x_gates (50 s)
+   PASS layout_top (20 s)
+   PASS layout_bad (111 s)
+   PASS scan_top_eco (228 s)
+   PASS scan_top (234 s)
+   PASS flat_timing_eco (372 s)
+   PASS flat_timing (357 s)
+   PASS flat_timing_bad (258 s)
+   PASS gds_bad (3 s)
+   PASS worst_paths_bad (0 s)
+   PASS power_breakdown_bad (1 s)
+   PASS integration_tables_bad (5 s)
+   PASS record_rows (0 s)
+   SIGNOFF SCRIPTS: 37 passed, 1 failed
+   failed steps: eco_views
+
+   SIGNOFF PASS pcs_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pcs_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS pcs_port_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pcs_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The lock check has no ``../shared`` beside the clone and is not applicable
+there; it passes in the release runs below. The run took 39 minutes longer
+than clean-10: the ECO level's sign-off runs beside the release 1.2 ones,
+and the two top sign-off runs side by side took 41 and 44 minutes against
+16 for one alone.
+
+Release 1.2 as rebuilt has clean-10's digests for both levels' databases,
+final netlists and the partition's LEF, Liberty and insertion files, and for
+the GDS and synthesis netlists once their dates and source attributes are
+removed (``release_digests``: 15 files). Its figures are clean-10's.
+
+The one failing step is ``eco_views``: the setup arc of ``scan_in[7]`` in
+the ECO partition's slow view is 2.93 ps later than release 1.2's, against
+a bound of 2 ps (``runs/eco_counters_hold.rst``, ``signoff/pending``). The
+ECO itself, its figures and timing are in ``runs/eco_counters_hold.rst``.
+The worst paths of all four levels and of both flat runs are in
+``runs/paths/clean-12/``.

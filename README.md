@@ -17,6 +17,60 @@ buffers and framing above it, is in `runs/pcs_top_route.png`.
 
 ## Status
 
+**Release 1.3 is commit b0d918a, run clean-12: revision `0x7B04` of the
+partition.** It adds `CONTROL.counters_hold` (bit 3) and reads `0x7B04` from
+`ID`, and changes nothing else (*Interface of gemsbok-pcs*, Counter hold).
+The change is a functional ECO on release 1.2's routed partition, which the
+same run rebuilds first: the RTL, bench and model changes are the patches in
+`eco/`, and the top's own netlist and database are release 1.2's. The clean
+`make signoff RUN=clean-12` of b0d918a ran as one uninterrupted run on ten
+threads (140 min 51 s; `runs/signoff_run.rst`) and gives:
+
+- SIGNOFF PASS on all four configurations: `pcs_port` and `pcs_top`
+  (release 1.2 rebuilt, 27 and 28 checks) and `pcs_port_eco` and
+  `pcs_top_eco` (28 and 29 checks, `[frozen]` included);
+- release 1.2's databases, final netlists and views with clean-10's
+  digests, and its GDS and synthesis netlists too once the dates and source
+  paths are removed (`make release-digests`);
+- 37 of the 38 of the project's steps passing; the one failure is listed below.
+
+| ECO target (`pcs_port_eco`) | Goal | clean-12 |
+|---|---|---|
+| cells added | at most 154 (134 of the patch, 20 for hold buffers) | 134 |
+| cells moved | 0 | 0 |
+| cells removed | the old cones' dead gates, each listed | 64 |
+| nets rerouted | at most 600 | 327 |
+| insertion delay in the views | within 1 ps of release 1.2's | +0.10 ps SS, +0.10 TT, 0.00 FF |
+| clock tree arcs in the views | within 1 ps | at most 0.48 ps |
+| other boundary arcs in the views | within 2 ps | **+2.93 ps SS** (`scan_in[7]` setup), +1.59 TT, +1.10 FF |
+| `pcs_top_eco`: cells added, moved, nets rerouted | 0 | 0, 0, 0 |
+
+| Timing | release 1.2 (clean-12) | revision 0x7B04 (clean-12) |
+|---|---|---|
+| `pcs_port` setup SS / hold FF | +50.6 / +8.0 ps | +45.7 / +8.0 ps |
+| `pcs_top` setup SS / hold FF | +110.1 / +6.8 ps | +110.1 / +6.8 ps |
+| flat setup SS / hold FF | +104.1 / +4.8 ps | +103.8 / +4.7 ps |
+| power, `pcs_port` / die (estimates) | 21.83 / 113.58 mW | 21.87 / 113.75 mW |
+
+The one ECO target missed is the 2 ps bound on the boundary arcs, by
+0.93 ps on the setup arc of `scan_in[7]` at SS, and it stands in
+`signoff/pending`. The partition's SDC counts every port budget from the
+register whose clock arrival is nearest the mean, and thousands of registers
+lie within a femtosecond of it. The ECO moves the mean by 0.09 ps (one more
+sink, and two leaf clock nets routed again), the pick falls on another
+register, and the two picks' late clock paths differ by 4.85 ps. The data
+path and capture clock of `scan_in[7]` are unchanged, and the top signs off
+with the new views (`runs/eco_counters_hold.rst`). `make eco-views` fails on
+this line in every run, as it should.
+
+`signoff run --release` passes on both ECO configurations (__REL__). `make
+handoff` collects revision `0x7B04` (`make handoff REVISION=1.2` collects
+release 1.2) and `make handoff-bad` refuses its broken copies as it should.
+The ECO is recorded in `runs/eco_counters_hold.rst`, and the review rows of
+its work order (E1 to E5, e1 to e4) are in `doc/design_review.rst`.
+
+### Release 1.2
+
 **Release 1.2 is commit ba7c053, run clean-10.** The clean `make signoff
 RUN=clean-10` of ba7c053 ran as one uninterrupted run on ten threads (101 min
 47 s; `runs/signoff_run.rst`). It gives **SIGNOFF PASS at `pcs_port` (27
@@ -27,7 +81,8 @@ its build, and its refusal case, `make handoff-bad`, fails as it should.
 `signoff run --release` on clean-10's databases, in a clone of the records
 commit 61a9105, gives SIGNOFF PASS at `pcs_port` (28 checks) and at `pcs_top`
 (29 checks). The commits after ba7c053 add records and documents only and
-change no design, flow or constraint file. `signoff/pending` is empty.
+change no design, flow or constraint file. `signoff/pending` was empty for
+release 1.2.
 
 Release 1.2 recovers power on the workload run (`runs/power_recovery.rst`):
 `pcs_port` draws **21.83 mW** (goal at most 23.5 mW; release 1.1: 26.81 mW)
@@ -95,8 +150,22 @@ figures are the same in both runs.
 Figures that rest on the register files' typical-only views or on the
 partition's timing views are estimates.
 
-Nothing of the specification is open in `signoff/pending`. Thin places and
-known limits:
+`signoff/pending` holds one row, `eco_views`, the boundary arc of release
+1.3 above. Thin places and known limits:
+
+- Release 1.3: the ECO's new paths were read only through the sign-off's
+  worst paths, which lie elsewhere; its hold repair found none under 5 ps on
+  estimated wiring, so no hold buffer was added.
+- Release 1.3: the router moved the wiring of 26 nets that the ECO did not
+  touch, one leaf clock net among them, to clear its own violations around
+  the new cells. All count in `nets_rerouted` (327).
+- Release 1.3: the changed registers are named by pattern in `eco/eco.mk`,
+  and the cones are copied from the new synthesis whole, since Yosys
+  renames most gates of `port_regs` when one line changes.
+- Release 1.3: the top's `[frozen]` start is release 1.2's `6_final.def`,
+  written in the same session as its database, because the ECO top's
+  database is a byte copy of release 1.2's and `signoff` refuses a start
+  that is the final layout itself.
 
 - Flat hold at FF is +4.8 ps, on a path inside the partitions
   (`u_rx_bond/hold_data[40]`), at least 3.2 ps below its figure in the
@@ -120,9 +189,13 @@ known limits:
 - 45 of the partition's 598 and 15 of the top's 369 trunk pins take their stack away from the router's preferred access
   point.
 - The restart unit tests leave ten gate and reset faults unseen at the pins
-  (`runs/mutants.rst`), and two of the model's files disagree with the RTL:
-  the FEC request bit of the transmit training blocks, and the data of a
-  codeword whose error-locating pass finds too few roots.
+  (`runs/mutants.rst`).
+- The model disagreed with the RTL in two places until release 1.3: the FEC
+  request bit of the transmit training blocks, and the data of a codeword
+  whose error-locating pass finds one root. The interface document now states
+  each once (the bit in every training block; the data of a bad codeword as
+  the decoder leaves it), the model follows it, and the unit benches'
+  workarounds are gone.
 
 The records of the closure are `runs/port_closure.rst`, `runs/top_power_grid.rst`,
 `runs/top_closure.rst`, `runs/trunk_routing_range.rst`, `runs/trunk_stacks.rst` and
@@ -135,8 +208,11 @@ views under the run's name in `runs/digests.csv`, and `make handoff` refuses
 a build whose files differ from them. It then writes the five worst
 endpoints and the worst path in full, setup at SS and hold at FF in both
 modes, of each level and of the flat timing to `runs/paths/NAME/`
-(`summary.txt` lists the worst slack of each). Run clean-10's excerpts are in
-`runs/paths/clean-10/`, and those of clean-9 and clean-6 beside them.
+(`summary.txt` lists the worst slack of each). Run clean-12's excerpts, with
+the ECO levels and the flat run with the ECO partition, are in
+`runs/paths/clean-12/`, and those of clean-10, clean-9 and clean-6 beside
+them. Release 1.2's worst paths in clean-12 are clean-10's, which the table
+gives; revision `0x7B04`'s are in the release 1.3 table above.
 
 | Timing, clean-10 | func setup, SS (ps) | hold, FF (ps) | shift setup, SS (ps) |
 |---|---|---|---|
@@ -182,6 +258,7 @@ hold of +8.0 ps.
 | `flow` | ORFS configurations and the project's floorplan, pin, macro, power-grid, padding, scan, clock-tree, ECO and abstract scripts |
 | `scripts` | CI and `make signoff` drivers, and the project's own checks: layout rules, scan shift, four-state reset, flat timing, floorplan |
 | `signoff` | sign-off configurations, the locked limits and the open items (`pending`) |
+| `eco` | revision `0x7B04`: the RTL, bench, model and unit-test patches, its design files, the cone patch and ECO scripts, and the view comparison |
 | `doc` | specification, interface, integration notes, and the design review table |
 | `runs` | the table of runs, their records and layout pictures |
 
@@ -193,12 +270,15 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model tests, the unit benches, the four-state reset simulation
 (and its failing case), the mutant equivalence proofs (`make prove-mutants`),
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+`signoff run --only lock,design,bench,coverage,mutants` at both levels,
+`signoff run --only lock,design,bench` on both ECO configurations (coverage
+and mutants of revision `0x7B04` run in `make signoff` only, since with them
+CI took 22.5 minutes on a loaded machine), the
 flow of `pcs_port` through global placement with its constraint and floorplan
 checks, and `signoff run --early` at both levels. Independent groups run side
 by side. It ends with a line `CI: N passed, N failed` and keeps its logs in
-`build/ci/`. On a clean clone of commit 866cc06 with an empty HOME it gave 16
-passed, 0 failed, in 14.2 minutes on this machine.
+`build/ci/`. On a clean clone of commit b0d918a with an empty HOME it gave 19
+passed, 0 failed, in 14.0 minutes on this machine, beside run clean-12.
 
 `make signoff RUN=NAME` rebuilds both levels from the committed files to
 GDS, ECOs included, runs `signoff run --record` on each level (the
@@ -210,12 +290,24 @@ the bad input it must fail on: the layout rules and figures (`check-layout`,
 `reset-x-bad`, `reset-x-gates`), flat timing (`flat-timing`,
 `flat-timing-bad`), the top's GDS (`check-gds-bad`), and the bad inputs of
 the worst-path excerpts, the power breakdown and the integration tables.
+Since release 1.3 it also makes revision `0x7B04`: `make eco` patches a
+copy of the sources (`make eco-src`, into `build/eco/src`), synthesises the
+patched partition as the flow's variant `eco`, runs the ECO on release 1.2's
+routed partition (`eco/pcs_port_eco.tcl`), writes the ECO partition's views
+and the top's GDS with it, and compares the views with release 1.2's
+(`make eco-views`, `make eco-views-bad`). `make signoff` signs off
+`signoff/pcs_port_eco.toml` and `signoff/pcs_top_eco.toml` beside the release
+1.2 configurations, runs the layout, scan, partition LEF, four-state reset
+and flat timing checks on the ECO levels too, and compares release 1.2 with
+clean-10's digests (`make release-digests`, `make release-digests-bad`).
+`make eco` alone works on an existing release 1.2 build.
 Its steps and logs are in `build/signoff_logs/`. It then records the digests
 of the run's databases and views under NAME in `runs/digests.csv` and writes
-the worst paths to `runs/paths/NAME/`. `make handoff` collects the views for
-chip integration into `build/handoff` (`doc/integration.rst`), and refuses a
-build whose files differ from the digests of its runs (`make handoff-bad`
-shows the refusal). `make power-breakdown` tables the power of a run by group
+the worst paths to `runs/paths/NAME/`. `make handoff` collects the views of
+revision `0x7B04` for chip integration into `build/handoff`
+(`doc/integration.rst`), `make handoff REVISION=1.2` those of release 1.2
+into `build/handoff_1.2`, and both refuse a build whose files differ from the
+digests of their runs (`make handoff-bad` shows the refusal for each). `make power-breakdown` tables the power of a run by group
 and unit (`runs/power_recovery.rst`), and `make integration-tables RUN=NAME`
 writes the run-dependent tables of the integration note and the
 specification from that run's build.
