@@ -705,7 +705,9 @@ port.
 For example, a read of ``ID`` on port 0 with tag ``0x0042`` is the single
 word ``0x2000000000004268`` (HEC ``0x68``), written with ``fab0_tx_start``
 and ``fab0_tx_end`` both 1, and its response on ``fab0_rx`` is
-``0x4000007B03004289``. A write of ``0x0001`` to ``CONTROL``
+``0x4000007B03004289`` from a release 1.2 partition (revision ``0x7B04``
+answers ``0x7B04`` in the data field, with its own HEC). A write of
+``0x0001`` to ``CONTROL``
 (FEC off, port enabled) with tag ``0x0043`` is ``0x30000100010043B5``. The
 header layout, the HEC and the register map are in the interface document
 (pcs_top, Transmit and Receive, and pcs_port, Registers), which also bounds

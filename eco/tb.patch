@@ -101,14 +101,14 @@
          fail("read of ID 4 cycles after the reset pin rose was not answered with the ID");
        end
      end
-@@ -1765,6 +1775,356 @@
+@@ -1765,6 +1775,362 @@
    endtask
  
    //--------------------------------------------------------------------------
 +  // Counter hold (CONTROL bit 3)
 +  //--------------------------------------------------------------------------
-+  // An errored block on tp_rx is taken under the hold setting of a CONTROL
-+  // write from this many cycles after the write's request at the pins on
++  // Cycles from a CONTROL write's request at the pins to the first errored
++  // block on tp_rx that its hold setting applies to
 +  localparam int HOLD_BOUNDARY = 2;
 +
 +  // Codeword pairs repeat their timing on the line every five pairs
@@ -147,7 +147,9 @@
 +    return count;
 +  endfunction
 +
-+  // Corrected, uncorrectable and marker errors in four consecutive pairs
++  // Corrected, uncorrectable and marker errors in five consecutive pairs. In
++  // the last both lanes correct two symbols, which the counters take in one
++  // cycle as steps of 2 and 4.
 +  task automatic decoder_events();
 +    int positions[$];
 +    int values[$];
@@ -162,7 +164,11 @@
 +    positions = '{192};
 +    values = '{8'h01};
 +    void'(inject(1, (seq + 3) % 65536, positions, values));
-+    wait_pairs(8);
++    for (int lane = 0; lane < 2; lane++) begin
++      random_pattern(2, 0, 180, positions, values);
++      void'(inject(lane, (seq + 4) % 65536, positions, values));
++    end
++    wait_pairs(9);
 +    step(100);
 +  endtask
 +
@@ -458,7 +464,7 @@
    // Main
    //--------------------------------------------------------------------------
    initial begin
-@@ -1831,6 +2191,7 @@
+@@ -1831,6 +2197,7 @@
        "resets": test_resets();
        "lane_outage": test_lane_outage();
        "fec_training": test_fec_training();
@@ -486,56 +492,81 @@
        CONTROL: cfg_read(port, addr, 1'b1, control_value[port]);
        TRAIN_TIMEOUT: cfg_read(port, addr, 1'b1, timeout_value[port]);
        default: cfg_read(port, addr, 1'b0, 16'h0000);
-@@ -1489,7 +1489,18 @@
+@@ -1480,6 +1480,18 @@
+     end
+   endtask
+ 
++  // CONTROL of every port written and read back
++  task automatic set_control(logic [15:0] control);
++    logic [15:0] value;
++    for (int port = 0; port < PORTS; port++) begin
++      cfg_write(port, CONTROL, control);
++      cfg_read_value(port, CONTROL, value);
++      if (value != control) begin
++        fail($sformatf("port %0d: CONTROL reads %h after a write of %h", port, value, control));
++      end
++    end
++  endtask
++
+   task automatic test_bad_pairs();
+     int positions[$];
+     int values[$];
+@@ -1489,6 +1501,7 @@
      int bad_events[PORTS];
      logic [15:0] fec_base[PORTS][5];
      logic [15:0] fec_now[PORTS][5];
-+    logic [15:0] value;
++    int expect_held[PORTS][4];
      bring_up("bad pairs");
-+
-+    // Ports 1 and 3 hold their counters: their bad pairs are still counted in
-+    // RX_DROPPED, which the top keeps, but not in CW_UNCORRECTABLE
-+    for (int port = 1; port < PORTS; port += 2) begin
-+      cfg_write(port, CONTROL, 16'h000B);
-+      cfg_read_value(port, CONTROL, value);
-+      if (value != 16'h000B) begin
-+        fail($sformatf("port %0d: CONTROL reads %h after the hold was set", port, value));
-+      end
-+    end
      read_registers(8'h04, fec_base);
      gen_bad_length = 4;
-     for (int port = 0; port < PORTS; port++) begin
-@@ -1576,13 +1587,26 @@
-     read_registers(8'h04, fec_now);
-     for (int port = 0; port < PORTS; port++) begin
-       string names[4] = '{"CW_CORRECTED", "CW_UNCORRECTABLE", "SYMBOLS_CORRECTED", "MARKER_MISMATCH"};
-+      bit held;
-+      held = port % 2 == 1;
-+      if (held && expect_fec_counts[port][1] == 0) begin
-+        fail($sformatf("bench error: no uncorrectable codeword on port %0d while its counters were held", port));
-+      end
-       for (int i = 0; i < 4; i++) begin
--        if (16'(fec_now[port][i] - fec_base[port][i]) != 16'(expect_fec_counts[port][i])) begin
--          fail($sformatf("port %0d: %s moved by %0d, expected %0d", port, names[i],
--                         16'(fec_now[port][i] - fec_base[port][i]), expect_fec_counts[port][i]));
-+        if (16'(fec_now[port][i] - fec_base[port][i]) != (held ? 16'h0000 : 16'(expect_fec_counts[port][i]))) begin
-+          fail($sformatf("port %0d: %s moved by %0d, expected %0d%s", port, names[i],
-+                         16'(fec_now[port][i] - fec_base[port][i]), held ? 0 : expect_fec_counts[port][i],
-+                         held ? " with the counters held" : ""));
+@@ -1583,6 +1596,46 @@
          end
        end
      end
-+    for (int port = 1; port < PORTS; port += 2) begin
-+      cfg_write(port, CONTROL, 16'h0003);
-+      cfg_read_value(port, CONTROL, value);
-+      if (value != 16'h0003) begin
-+        fail($sformatf("port %0d: CONTROL reads %h after the hold was cleared", port, value));
++
++    // Two more bad pairs on every port with the counters held. They are still
++    // counted in RX_DROPPED, which the top keeps, but not in CW_UNCORRECTABLE.
++    set_control(16'h000B);
++    read_registers(8'h04, fec_base);
++    expect_held = expect_fec_counts;
++    for (int port = 0; port < PORTS; port++) begin
++      cfg_read_value(port, RX_DROPPED, dropped[port]);
++    end
++    set_traffic(1, 100);
++    wait_ns(1000.0);
++    for (int k = 0; k < 2 * PORTS; k++) begin
++      int port;
++      int lane;
++      port = k % PORTS;
++      lane = (k / PORTS) % 2;
++      uncorrectable_pattern(3, positions, values);
++      void'(inject(port, lane, (tx_monitor[port].lanes[lane].next_seq + 2) % 65536, positions, values));
++      wait_ns(400.0);
++    end
++    wait_ns(1000.0);
++    drain_and_check("bad pairs with the counters held");
++    read_registers(8'h04, fec_now);
++    for (int port = 0; port < PORTS; port++) begin
++      logic [15:0] value;
++      if (expect_fec_counts[port][1] == expect_held[port][1]) begin
++        fail($sformatf("bench error: no uncorrectable codeword on port %0d while its counters were held", port));
++      end
++      for (int i = 0; i < 5; i++) begin
++        if (fec_now[port][i] != fec_base[port][i]) begin
++          fail($sformatf("port %0d: register %h went from %0d to %0d with the counters held", port, 8'h04 + i,
++                         fec_base[port][i], fec_now[port][i]));
++        end
++      end
++      cfg_read_value(port, RX_DROPPED, value);
++      if (value == dropped[port]) begin
++        fail($sformatf("port %0d: RX_DROPPED did not count a bad pair with the counters held", port));
 +      end
 +    end
++    set_control(16'h0003);
    endtask
  
    task automatic test_link_drop();
-@@ -1659,6 +1683,16 @@
+@@ -1659,6 +1712,16 @@
      end
      wait_ns(2000.0);
  
@@ -552,20 +583,13 @@
      // port 1 disabled
      cfg_write(1, CONTROL, 16'h0000);
      disturb(1);
-@@ -1772,10 +1806,23 @@
+@@ -1772,10 +1835,16 @@
        cfg_allowance[port] = 260.0 * pcs_period_ns;
        rx_ready_rate[port] = 90;
      end
 +
 +    // A pcs_clk reset clears every hold, and a fab_clk reset alone keeps it
-+    for (int port = 0; port < PORTS; port++) begin
-+      logic [15:0] value;
-+      cfg_write(port, CONTROL, 16'h000B);
-+      cfg_read_value(port, CONTROL, value);
-+      if (value != 16'h000B) begin
-+        fail($sformatf("port %0d: CONTROL reads %h after the hold was set", port, value));
-+      end
-+    end
++    set_control(16'h000B);
      cfg_bound_on = 1'b0;
      set_traffic(1, 100);
      wait_ns(1000.0);
@@ -576,7 +600,7 @@
      drain_and_check("resets");
    endtask
  
-@@ -2221,7 +2268,7 @@
+@@ -2221,7 +2290,7 @@
              realtime start;
              pkt = new_config(port, 1'b0, ID, 16'h0000);
              pkt.check_data = 1'b1;

@@ -162,6 +162,24 @@ partition's timing views are estimates.
 - Release 1.3: the changed registers are named by pattern in `eco/eco.mk`,
   and the cones are copied from the new synthesis whole, since Yosys
   renames most gates of `port_regs` when one line changes.
+- Release 1.3: the partition bench and the top bench of revision `0x7B04`
+  were strengthened after clean-12 (commit after b0d918a, `eco/tb.patch`): a
+  codeword pair with two corrected symbols on both lanes, which catches two
+  hand mutants of the capture gating that the first bench missed, and the
+  top's held bad pairs moved to a phase of their own after the release 1.2
+  test, which catches the top's mutant 24 again (27 of 30 against 26 of 30
+  in clean-12's sign-off of `pcs_top_eco`). With the new bench, `signoff run
+  --only design,bench,coverage,mutants` passes on both ECO configurations;
+  no clean `make signoff` has run with it, and the design files are
+  unchanged.
+- Release 1.3: the interface document states that every training block
+  carries the FEC request bit, but the top bench checks the bit only in
+  training blocks of code 3 and the partition bench not at all. The hold's
+  boundary is tested at the pins only for `ERROR_BLOCKS`; for the other six
+  counters it is tested at the register block's event inputs in the unit
+  bench (`port_units_tb`), on the RTL and with one seed. The partition bench
+  models a fabric reset as a 300-cycle pause of its traffic; the top bench's
+  `fab_reset` run checks the real one.
 - Release 1.3: the top's `[frozen]` start is release 1.2's `6_final.def`,
   written in the same session as its database, because the ECO top's
   database is a byte copy of release 1.2's and `signoff` refuses a start
