@@ -239,3 +239,29 @@ only the first block after lock, which is always sent as errored), of the lane
 gate (``port_enable`` resets to 1 on the first reset edge), and a verdict bank
 gated without reset (the unknown value is ORed away in ``rx_bond``). None of
 these was proved.
+
+Revision 0x7B04
+---------------
+
+The ECO configurations draw their own mutants from the patched RTL. In run
+clean-12 (bench of commit b0d918a) ``pcs_port_eco`` caught 29 of 30 in the
+general draw and 19 of 20 in the control draw, and ``pcs_top_eco`` 26 of 30
+and 19 of 20. The top's 26 was one short of release 1.2's 27, because that
+bench held two ports through the whole ``bad_pairs`` test, which hid
+mutant 24. The bench of the next commit holds them in a phase of its own
+after the release 1.2 test, and with it ``signoff run --only
+design,bench,coverage,mutants`` gives 27 of 30 and 19 of 20 at the top, with
+release 1.2's survivors. At the partition the survivors are the
+descrambler's reset bit and the ``link_training`` timeout, which
+``tests/formal/prove_mutants.py`` proves equivalent on unchanged source.
+
+Of the mutants that fell on the changed lines, the command drew three that
+were caught (port 104 and 110, top 97) and one that it proved equivalent
+(top 29, on the ``ID`` decode). Nineteen more were made by hand on
+``port_regs`` in a scratch copy (reset value and reset lost, wrong write
+bit, hold stuck at 0 and at 1, each of the seven gates ignored, single bits
+of the gates, read-back bits 2 and 3, ``ID`` bits, a write outside
+``write_control``). All nineteen are caught by the bench of the later commit;
+the first bench missed two (bit 2 of the symbols-corrected step and bit 1 of
+the codewords-corrected step) until a pair with two corrected symbols on
+both lanes was added.
