@@ -75,3 +75,5 @@ clean-12,pcs_port,make signoff from a clean clone of b0d918a; one uninterrupted 
 clean-12,pcs_top,make signoff from a clean clone of b0d918a; release 1.2 rebuilt with clean-10's digests; SIGNOFF PASS (28 checks); power 113.58 mW; flat timing PASS (hold +4.8 ps FF),110.1,0,6.8,0,0,3546.5,27542,62.74,signoff_run.rst
 clean-12,pcs_port_eco,make signoff from a clean clone of b0d918a; ECO of revision 0x7B04 on the rebuilt release 1.2 partition (134 cells added; 64 removed; 327 nets rerouted); SIGNOFF PASS (28 checks); power 21.87 mW; release 1.3,45.7,0,8.0,0,0,4985.2,36836,51.86,eco_counters_hold.rst
 clean-12,pcs_top_eco,make signoff from a clean clone of b0d918a; release 1.2's top with the ECO partition (nothing added; moved or rerouted); SIGNOFF PASS (29 checks); power 113.75 mW; flat timing PASS (hold +4.7 ps FF); release 1.3,110.1,0,6.8,0,0,3546.5,27542,62.74,eco_counters_hold.rst
+release-port-eco-12,pcs_port_eco,signoff run --release on clean-12's ECO partition (b8d377e); SIGNOFF PASS (30 checks); release 1.3,45.7,0,8.0,0,0,4985.2,36836,51.86,signoff_run.rst
+release-top-eco-12,pcs_top_eco,signoff run --release on clean-12's ECO top (b8d377e); SIGNOFF PASS (31 checks); release 1.3,110.1,0,6.8,0,0,3546.5,27542,62.74,signoff_run.rst

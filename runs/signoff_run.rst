@@ -904,3 +904,21 @@ a bound of 2 ps (``runs/eco_counters_hold.rst``, ``signoff/pending``). The
 ECO itself, its figures and timing are in ``runs/eco_counters_hold.rst``.
 The worst paths of all four levels and of both flat runs are in
 ``runs/paths/clean-12/``.
+
+Release runs and hand-off of release 1.3
+----------------------------------------
+
+``signoff run --release`` ran on clean-12's databases in a clone of the
+records commit b8d377e, placed beside the locked files so that the lock
+check runs, with ``build/`` linked to clean-12's build:
+
+.. code-block:: text
+
+   SIGNOFF PASS pcs_port_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pcs_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+In the same clone ``make handoff`` (revision ``0x7B04``) and ``make handoff
+REVISION=1.2`` both end in ``HANDOFF PASS`` (21 files each, every digest
+equal to clean-12's), and ``make handoff-bad`` refuses each broken copy as
+it should. CI on a clean clone of commit cfab20a, beside the two release
+runs, gave 19 passed, 0 failed in 17.7 minutes.

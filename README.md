@@ -63,7 +63,7 @@ path and capture clock of `scan_in[7]` are unchanged, and the top signs off
 with the new views (`runs/eco_counters_hold.rst`). `make eco-views` fails on
 this line in every run, as it should.
 
-`signoff run --release` passes on both ECO configurations (__REL__). `make
+`signoff run --release` passes on both ECO configurations (SIGNOFF PASS with 30 checks at `pcs_port_eco` and 31 at `pcs_top_eco`, on clean-12's databases in a clone of the records commit b8d377e beside the locked files). `make
 handoff` collects revision `0x7B04` (`make handoff REVISION=1.2` collects
 release 1.2) and `make handoff-bad` refuses its broken copies as it should.
 The ECO is recorded in `runs/eco_counters_hold.rst`, and the review rows of
@@ -295,8 +295,10 @@ CI took 22.5 minutes on a loaded machine), the
 flow of `pcs_port` through global placement with its constraint and floorplan
 checks, and `signoff run --early` at both levels. Independent groups run side
 by side. It ends with a line `CI: N passed, N failed` and keeps its logs in
-`build/ci/`. On a clean clone of commit b0d918a with an empty HOME it gave 19
-passed, 0 failed, in 14.0 minutes on this machine, beside run clean-12.
+`build/ci/`. On a clean clone of commit cfab20a with an empty HOME it gave 19
+passed, 0 failed, in 17.7 minutes on this machine, beside the two release
+sign-off runs of release 1.3; on commit b0d918a, beside run clean-12, it
+took 14.0 minutes.
 
 `make signoff RUN=NAME` rebuilds both levels from the committed files to
 GDS, ECOs included, runs `signoff run --record` on each level (the
