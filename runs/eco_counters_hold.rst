@@ -243,7 +243,7 @@ SDC counts each port budget from ``at_mean_arrival``, the register whose
 clock arrival is nearest the mean. With the slow libraries, each
 database's SPEF and the SDC read as the views are written (``TIMING_VIEW``
 set), the mean is 381.039 ps before the ECO and 381.125 ps after it, and in
-both the five nearest registers lie within 0.01 fs of the mean, so the pick
+both the five nearest registers lie within 5 fs (0.005 ps) of the mean, so the pick
 is a matter of rounding: it moved from
 ``g_lane[0].u_tx_lane/u_fec_insert/window[19]`` to
 ``u_tx_stripe/entry_kind[7][0]``. In a session with the drivers set, as

@@ -32,7 +32,7 @@ threads (140 min 51 s; `runs/signoff_run.rst`) and gives:
 - release 1.2's databases, final netlists and views with clean-10's
   digests, and its GDS and synthesis netlists too once the dates and source
   paths are removed (`make release-digests`);
-- 37 of the 38 of the project's steps passing; the one failure is listed below.
+- 37 of the project's 38 steps passing; the one failure is listed below.
 
 | ECO target (`pcs_port_eco`) | Goal | clean-12 |
 |---|---|---|
@@ -55,8 +55,8 @@ threads (140 min 51 s; `runs/signoff_run.rst`) and gives:
 The one ECO target missed is the 2 ps bound on the boundary arcs, by
 0.93 ps on the setup arc of `scan_in[7]` at SS, and it stands in
 `signoff/pending`. The partition's SDC counts every port budget from the
-register whose clock arrival is nearest the mean, and thousands of registers
-lie within a femtosecond of it. The ECO moves the mean by 0.09 ps (one more
+register whose clock arrival is nearest the mean, and the five nearest
+registers lie within 5 fs (0.005 ps) of it. The ECO moves the mean by 0.09 ps (one more
 sink, and two leaf clock nets routed again), the pick falls on another
 register, and the two picks' late clock paths differ by 4.85 ps. The data
 path and capture clock of `scan_in[7]` are unchanged, and the top signs off
