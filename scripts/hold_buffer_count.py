@@ -7,6 +7,7 @@ import sys
 import openroad
 
 HOLD = re.compile(r"(^|/)hold\d+$")
+PLAIN_BUFFER = re.compile(r"^BUFx")
 
 
 def main():
@@ -27,7 +28,9 @@ def main():
         print("FAIL {} holds no block".format(args.odb))
         return 1
 
-    # Each chain of hold buffers is followed to the pins it ends on.
+    # Each chain of hold buffers is followed to the pins it ends on. Plain buffers
+    # that repair put after a hold buffer (wire3066 at the top) are followed too,
+    # or their scan inputs would count as other.
     holds = {inst.getName(): inst for inst in block.getInsts() if HOLD.search(inst.getName())}
     scan = 0
     data = 0
@@ -46,11 +49,13 @@ def main():
                     net = iterm.getNet()
             if net is None:
                 continue
+            if any(bterm.getIoType() == "OUTPUT" for bterm in net.getBTerms()):
+                ends.add("output port")
             for iterm in net.getITerms():
                 if iterm.isOutputSignal():
                     continue
                 load = iterm.getInst()
-                if load.getName() in holds:
+                if load.getName() in holds or PLAIN_BUFFER.match(load.getMaster().getName()):
                     pending.append(load)
                 else:
                     ends.add(iterm.getMTerm().getName())
