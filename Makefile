@@ -37,7 +37,6 @@ signoff:
 	@[ -n "$(RUN)" ] || { echo "make signoff needs RUN=NAME, the run's name in runs/runs.csv"; exit 2; }
 	bash scripts/signoff.sh; status=$$?; \
 	  WORK=$(WORK) bash scripts/handoff.sh --record $(RUN) || status=1; \
-	  python3 scripts/release_digests.py record --run $(RUN) --work $(WORK) --note "make signoff" || status=1; \
 	  $(WORST_PATHS) || status=1; \
 	  exit $$status
 
@@ -314,103 +313,60 @@ check-layout-bad:
 	! $(LAYOUT_CHECK) --odb build/cases/layout_top_reservation.odb --level pcs_top > build/cases/layout_top_reservation.log
 	grep -E "^m6_reservation .* FAIL" build/cases/layout_top_reservation.log
 
-# Hand-off views of both levels with their checks and a manifest: revision 0x7B04 (the
-# ECO, flow variant eco) in build/handoff, and with REVISION=1.2 release 1.2 (variant
-# base) in build/handoff_1.2. It refuses a build whose files differ from the digests of
-# their runs in runs/digests.csv, and fails while a manufacturability rule counts a
-# violation, after writing what it can.
+# Hand-off views of both levels with their checks and a manifest, in build/handoff (OUT
+# names another folder). It refuses a build whose files differ from the digests of their
+# runs in runs/digests.csv, and fails while a manufacturability rule counts a violation,
+# after writing what it can.
 PYTHON_EXE ?= python3
-REVISION ?= 0x7B04
 handoff:
-	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) WORK=$(WORK) THREADS=4 REVISION=$(REVISION) \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) WORK=$(WORK) THREADS=4 \
 	  bash scripts/handoff.sh
 
 # It must refuse a copy of the build with one byte of the partition's database changed,
 # naming that file alone, a digest table whose run has a wrong digest and no others, and
-# a table with a malformed line. Release 1.2's copy is judged against the run of its
-# last make signoff. Revision 0x7B04's is judged against the digests of the untouched
-# build, recorded by --record into a scratch table, which tests the record too.
+# a table with a malformed line. The changed copy is judged against the run of the last
+# make signoff, and again against the digests of the untouched build, recorded by
+# --record into a scratch table, which tests the record too.
 .PHONY: handoff-bad worst-paths worst-paths-bad
-HANDOFF_CASES = build/cases/handoff
+HANDOFF_CASES ?= build/cases/handoff
+HANDOFF_COPY = $(HANDOFF_CASES)/work/results/asap7
 handoff-bad:
 	rm -rf $(HANDOFF_CASES)
-	for variant in base eco; do \
-	  mkdir -p $(HANDOFF_CASES)/work/results/asap7/pcs_port/$$variant $(HANDOFF_CASES)/work/results/asap7/pcs_top || exit 1; \
-	  ln -s $(realpath $(WORK))/results/asap7/pcs_top/$$variant $(HANDOFF_CASES)/work/results/asap7/pcs_top/$$variant || exit 1; \
-	  for file in $(WORK)/results/asap7/pcs_port/$$variant/*; do \
-	    ln -s "$$(realpath "$$file")" $(HANDOFF_CASES)/work/results/asap7/pcs_port/$$variant/ || exit 1; done; \
-	  rm $(HANDOFF_CASES)/work/results/asap7/pcs_port/$$variant/6_final.odb; \
-	  cp $(WORK)/results/asap7/pcs_port/$$variant/6_final.odb $(HANDOFF_CASES)/work/results/asap7/pcs_port/$$variant/6_final.odb; \
-	  python3 -c 'import sys; data = open(sys.argv[1], "r+b"); data.seek(4096); byte = data.read(1); \
-	    data.seek(4096); data.write(bytes([byte[0] ^ 1]))' $(HANDOFF_CASES)/work/results/asap7/pcs_port/$$variant/6_final.odb || exit 1; \
-	done
-	REVISION=1.2 WORK=$(HANDOFF_CASES)/work OUT=$(HANDOFF_CASES)/byte bash scripts/handoff.sh > $(HANDOFF_CASES)/byte.log; test $$? -eq 1
+	mkdir -p $(HANDOFF_COPY)/pcs_port/base $(HANDOFF_COPY)/pcs_top
+	ln -s $(realpath $(WORK))/results/asap7/pcs_top/base $(HANDOFF_COPY)/pcs_top/base
+	for file in $(WORK)/results/asap7/pcs_port/base/*; do \
+	  ln -s "$$(realpath "$$file")" $(HANDOFF_COPY)/pcs_port/base/ || exit 1; done
+	rm $(HANDOFF_COPY)/pcs_port/base/6_final.odb
+	cp $(WORK)/results/asap7/pcs_port/base/6_final.odb $(HANDOFF_COPY)/pcs_port/base/6_final.odb
+	python3 -c 'import sys; data = open(sys.argv[1], "r+b"); data.seek(4096); byte = data.read(1); \
+	  data.seek(4096); data.write(bytes([byte[0] ^ 1]))' $(HANDOFF_COPY)/pcs_port/base/6_final.odb
+	WORK=$(HANDOFF_CASES)/work OUT=$(HANDOFF_CASES)/byte bash scripts/handoff.sh > $(HANDOFF_CASES)/byte.log; test $$? -eq 1
 	grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run \S+'s, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
 	  $(HANDOFF_CASES)/byte.log
 	test "$$(grep -c "^FAIL digest" $(HANDOFF_CASES)/byte.log)" -eq 1
 	grep "^HANDOFF REFUSED" $(HANDOFF_CASES)/byte.log
 	WORK=$(WORK) DIGESTS=$(HANDOFF_CASES)/digests.csv bash scripts/handoff.sh --record untouched "make handoff-bad" \
 	  > $(HANDOFF_CASES)/record.log
-	WORK=$(HANDOFF_CASES)/work DIGESTS=$(HANDOFF_CASES)/digests.csv PORT_RUN=untouched TOP_RUN=untouched OUT=$(HANDOFF_CASES)/eco_byte \
-	  bash scripts/handoff.sh > $(HANDOFF_CASES)/eco_byte.log; test $$? -eq 1
-	grep -E "^FAIL digest pcs_port_eco 6_final.odb: .* differs from run untouched's, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
-	  $(HANDOFF_CASES)/eco_byte.log
-	test "$$(grep -c "^FAIL digest" $(HANDOFF_CASES)/eco_byte.log)" -eq 1
-	grep "^HANDOFF REFUSED" $(HANDOFF_CASES)/eco_byte.log
-	REVISION=1.2 DIGESTS=tests/cases/handoff_digests.csv PORT_RUN=wrong-entry TOP_RUN=wrong-entry OUT=$(HANDOFF_CASES)/wrong \
+	WORK=$(HANDOFF_CASES)/work DIGESTS=$(HANDOFF_CASES)/digests.csv PORT_RUN=untouched TOP_RUN=untouched \
+	  OUT=$(HANDOFF_CASES)/recorded_byte bash scripts/handoff.sh > $(HANDOFF_CASES)/recorded_byte.log; test $$? -eq 1
+	grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run untouched's, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
+	  $(HANDOFF_CASES)/recorded_byte.log
+	test "$$(grep -c "^FAIL digest" $(HANDOFF_CASES)/recorded_byte.log)" -eq 1
+	grep "^HANDOFF REFUSED" $(HANDOFF_CASES)/recorded_byte.log
+	DIGESTS=tests/cases/handoff_digests.csv PORT_RUN=wrong-entry TOP_RUN=wrong-entry OUT=$(HANDOFF_CASES)/wrong \
 	  bash scripts/handoff.sh > $(HANDOFF_CASES)/wrong.log; test $$? -eq 1
 	grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run wrong-entry's, recorded 0{64}, build [0-9a-f]{64}$$" \
 	  $(HANDOFF_CASES)/wrong.log
 	grep "^FAIL digest pcs_top 6_final.odb: run 'wrong-entry' has no digest of it" $(HANDOFF_CASES)/wrong.log
 	! grep "^same " $(HANDOFF_CASES)/wrong.log
-	DIGESTS=tests/cases/handoff_digests.csv PORT_RUN=wrong-entry TOP_RUN=wrong-entry OUT=$(HANDOFF_CASES)/wrong_eco \
-	  bash scripts/handoff.sh > $(HANDOFF_CASES)/wrong_eco.log; test $$? -eq 1
-	grep "^FAIL digest pcs_port_eco 6_final.odb: run 'wrong-entry' has no digest of it" $(HANDOFF_CASES)/wrong_eco.log
-	! grep "^same " $(HANDOFF_CASES)/wrong_eco.log
 	DIGESTS=tests/cases/handoff_digests_unparsed.csv OUT=$(HANDOFF_CASES)/unparsed \
 	  bash scripts/handoff.sh > $(HANDOFF_CASES)/unparsed.log; test $$? -eq 1
 	grep "^FAIL digests: unparsed line 3 of tests/cases/handoff_digests_unparsed.csv" $(HANDOFF_CASES)/unparsed.log
 
-# Release 1.2's files in the build against the digests of the run that released it:
-# databases, final netlists and views as they are, the GDS with the dates of its
-# BGNLIB and BGNSTR records zeroed, and the synthesis netlists without their source
-# attributes. Dates and source paths differ between machines and clone folders.
-.PHONY: release-digests release-digests-record release-digests-bad
-RELEASE_RUN ?= clean-10
-release-digests:
-	python3 scripts/release_digests.py compare --run $(RELEASE_RUN) --work $(WORK)
-
-# Normalized digests of a run's build into runs/release_digests.csv, for example
-# make release-digests-record RELEASE_RUN=clean-10 WORK=/var/cache/gemsbok-clean10/build/orfs
-release-digests-record:
-	python3 scripts/release_digests.py record --run $(RELEASE_RUN) --work $(WORK) \
-	  --note "scripts/release_digests.py record from the run's build folder"
-
-# It must name a GDS with one byte changed outside its date records and a synthesis
-# netlist with one gate changed (pcs_port), and nothing else. It must pass a GDS with
-# new dates and a netlist from another clone folder (pcs_top).
-DIGEST_CASES = build/cases/release_digests
-release-digests-bad:
-	rm -rf $(DIGEST_CASES)
-	mkdir -p $(DIGEST_CASES)
-	python3 tests/cases/bad_release_digests.py --work $(WORK) --out $(DIGEST_CASES)/work > $(DIGEST_CASES)/plant.log
-	python3 scripts/release_digests.py record --plain --run untouched --work $(WORK) \
-	  --table $(DIGEST_CASES)/digests.csv > $(DIGEST_CASES)/record.log
-	python3 scripts/release_digests.py compare --run untouched --work $(DIGEST_CASES)/work \
-	  --table $(DIGEST_CASES)/digests.csv --digests $(DIGEST_CASES)/digests.csv > $(DIGEST_CASES)/bad.log; test $$? -eq 1
-	grep -E "^FAIL digest pcs_port 6_final.gds:dates_zeroed: .* differs from run untouched's, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
-	  $(DIGEST_CASES)/bad.log
-	grep -E "^FAIL digest pcs_port 1_2_yosys.v:sources_removed: .* differs from run untouched's, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
-	  $(DIGEST_CASES)/bad.log
-	test "$$(grep -c "^FAIL" $(DIGEST_CASES)/bad.log)" -eq 2
-	grep -E "^same pcs_top 6_final.gds:dates_zeroed [0-9a-f]{64} run untouched \(plain digest differs\)$$" $(DIGEST_CASES)/bad.log
-	grep -E "^same pcs_top 1_2_yosys.v:sources_removed [0-9a-f]{64} run untouched \(plain digest differs\)$$" $(DIGEST_CASES)/bad.log
-	grep "^RELEASE DIGESTS FAIL: 2 of 15 files differ" $(DIGEST_CASES)/bad.log
-
 # Worst setup (SS) and hold (FF) endpoints and path of each level and of the flat
 # timing in each mode, excerpted from the reports of make signoff
 WORST_PATHS = python3 scripts/worst_paths.py --run $(RUN) --signoff build/signoff --flat $(FLAT_OUT)/pcs_top/pcs_top \
-  --eco-flat $(FLAT_OUT)/pcs_top_eco/pcs_top --out runs/paths/$(RUN)
+  --out runs/paths/$(RUN)
 worst-paths:
 	@[ -n "$(RUN)" ] || { echo "make worst-paths needs RUN=NAME, the run's name in runs/runs.csv"; exit 2; }
 	$(WORST_PATHS)
@@ -576,5 +532,62 @@ integration-tables-bad:
 	cmp doc/integration.rst $(TABLES_CASES)/integration.rst
 	cmp doc/specification.rst $(TABLES_CASES)/specification.rst
 
-# Revision 0x7B04, the ECO of release 1.3
-include eco/eco.mk
+# Hold buffers of the routed levels by class, each class total held to the count
+# of scripts/hold_buffer_count.py
+HOLD_OUT ?= build/hold
+HOLD_COUNT = $(OPENROAD) -python -exit -no_init -no_splash -threads 1 scripts/hold_buffer_count.py
+HOLD_CLASSES = $(OPENROAD) -python -exit -no_init -no_splash -threads 1 scripts/hold_classes.py
+.PHONY: hold-classes hold-classes-bad port-reference port-reference-bad
+hold-classes:
+	mkdir -p $(HOLD_OUT)
+	$(HOLD_COUNT) --odb $(PORT_RESULTS)/6_final.odb --level pcs_port > $(HOLD_OUT)/pcs_port_count.txt
+	$(HOLD_CLASSES) $(PORT_RESULTS)/6_final.odb --count $(HOLD_OUT)/pcs_port_count.txt > $(HOLD_OUT)/pcs_port.txt
+	$(HOLD_COUNT) --odb $(TOP_RESULTS)/6_final.odb --level pcs_top > $(HOLD_OUT)/pcs_top_count.txt
+	$(HOLD_CLASSES) $(TOP_RESULTS)/6_final.odb --count $(HOLD_OUT)/pcs_top_count.txt > $(HOLD_OUT)/pcs_top.txt
+	cat $(HOLD_OUT)/pcs_port.txt $(HOLD_OUT)/pcs_top.txt
+
+# It must fail on a hold buffer that drives nothing, one on an undriven net, a
+# count that differs from the classes' total and a count line cut short, and must
+# pass a hold buffer fed from a tie cell as other.
+HOLD_CASES ?= build/cases/hold_classes
+hold-classes-bad:
+	mkdir -p $(HOLD_CASES)
+	$(OPENROAD) -python -exit -no_init -no_splash -threads 1 tests/cases/bad_hold_buffers.py --odb $(PORT_RESULTS)/6_final.odb \
+	  --broken $(HOLD_CASES)/broken.odb --unplaced $(HOLD_CASES)/unplaced.odb
+	! $(HOLD_CLASSES) $(HOLD_CASES)/broken.odb > $(HOLD_CASES)/broken.log
+	grep -E "^FAIL .*/hold[0-9]+ drives nothing$$" $(HOLD_CASES)/broken.log
+	grep -E "^FAIL net hold_case_undriven before .*/hold[0-9]+ has 0 drivers$$" $(HOLD_CASES)/broken.log
+	test "$$(grep -c "^FAIL" $(HOLD_CASES)/broken.log)" -eq 2
+	$(HOLD_COUNT) --odb $(PORT_RESULTS)/6_final.odb --level pcs_port > $(HOLD_CASES)/count.txt
+	awk '/^HOLD_BUFFERS/ { $$4 = $$4 + 1 } { print }' $(HOLD_CASES)/count.txt > $(HOLD_CASES)/count_plus_one.txt
+	! $(HOLD_CLASSES) $(PORT_RESULTS)/6_final.odb --count $(HOLD_CASES)/count_plus_one.txt > $(HOLD_CASES)/plus_one.log
+	grep "^FAIL classes hold [0-9]* hold buffers, .*count_plus_one.txt counts [0-9]*$$" $(HOLD_CASES)/plus_one.log
+	! $(HOLD_CLASSES) $(PORT_RESULTS)/6_final.odb --count tests/cases/hold_count_truncated.txt > $(HOLD_CASES)/truncated.log
+	grep "^FAIL tests/cases/hold_count_truncated.txt line 2 unparsed" $(HOLD_CASES)/truncated.log
+	$(HOLD_CLASSES) $(HOLD_CASES)/unplaced.odb > $(HOLD_CASES)/unplaced.log
+	grep -E "^other .*/hold[0-9]+: tie -> " $(HOLD_CASES)/unplaced.log
+	grep -E "^HOLD_CLASSES pcs_port total [0-9]+ other [0-9]+ PASS" $(HOLD_CASES)/unplaced.log
+
+# The partition's port budget reference against the registers' mean arrivals,
+# in a session of each corner, as sign-off and the views read the SDC, and in
+# one with both, as the flow does (scripts/port_reference.tcl)
+PORT_REFERENCE = PROJECT_ROOT=$(CURDIR) FLOW_DIR=$(CURDIR)/flow FLOW_HOME=$(FLOW_HOME) ODB=$(PORT_RESULTS)/6_final.odb \
+  SPEF_SLOW=$(PORT_RESULTS)/6_final.spef SPEF_FAST=$(PORT_RESULTS)/6_final.spef TOLERANCE_PS=0.5 \
+  MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+REFERENCE_OUT ?= build/port_reference
+port-reference:
+	mkdir -p $(REFERENCE_OUT)
+	for corners in slow fast "slow fast"; do \
+	  $(PORT_REFERENCE) CORNERS="$$corners" SDC=constraints/pcs_port_func.sdc \
+	    $(OPENROAD) -exit -no_init scripts/port_reference.tcl > "$(REFERENCE_OUT)/$$corners.log" 2>&1 || exit 1; \
+	  grep "^REFERENCE" "$(REFERENCE_OUT)/$$corners.log"; \
+	done
+
+# It must fail on PHY inputs that count from the latest register.
+port-reference-bad:
+	mkdir -p $(REFERENCE_OUT)
+	! $(PORT_REFERENCE) CORNERS="slow fast" SDC=tests/cases/port_reference_late.sdc \
+	  $(OPENROAD) -exit -no_init scripts/port_reference.tcl > $(REFERENCE_OUT)/late.log 2>&1
+	grep -E "^REFERENCE slow\+fast corner slow input,max: .*\(FAIL\)$$" $(REFERENCE_OUT)/late.log
+
+include tests/fec_request/fec_request.mk

@@ -1,4 +1,5 @@
 # Functional ECO of revision 0x7B04 on release 1.2's routed partition
+# It ran through the make targets of release 1.3 (commit b0d918a), which set its environment
 source $::env(FLOW_DIR)/scripts/eco_libs.tcl
 source $::env(FLOW_DIR)/scripts/route_drc.tcl
 source $::env(FLOW_DIR)/scripts/trunk_lay.tcl

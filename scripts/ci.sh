@@ -45,12 +45,6 @@ run_reset_x() { step reset_x make reset-x; }
 run_reset_x_bad() { step reset_x_bad make reset-x-bad; }
 run_signoff_port_bench() { step signoff_port_bench signoff run signoff/pcs_port.toml --only lock,design,bench,coverage,mutants --out build/ci/so_port; }
 run_signoff_top_bench() { step signoff_top_bench signoff run signoff/pcs_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so_top; }
-run_eco_src() { step eco_src make eco-src; }
-# Revision 0x7B04 runs its benches only. With bench, coverage and mutants run a
-# second time for both levels, CI took 22.5 minutes on a shared machine, past its
-# 20-minute aim. A whole sign-off run of each ECO configuration includes them.
-run_signoff_port_eco_bench() { step signoff_port_eco_bench signoff run signoff/pcs_port_eco.toml --only lock,design,bench --out build/ci/so_port_eco; }
-run_signoff_top_eco_bench() { step signoff_top_eco_bench signoff run signoff/pcs_top_eco.toml --only lock,design,bench --out build/ci/so_top_eco; }
 run_proofs() { step proofs make prove-mutants; }
 run_flow() { step flow make ci-flow; }
 run_early_port() { step early_port make ci-early-port; }
@@ -58,7 +52,7 @@ run_early_port() { step early_port make ci-early-port; }
 # clock tree database rather than a routed one.
 run_early_top() { step early_top make ci-early-top PORT_ABSTRACT_SOURCE=4_cts; }
 
-order="tools model cases unit_rs unit_lane unit_port unit_restart unit_top reset_x reset_x_bad proofs signoff_port_bench signoff_top_bench eco_src signoff_port_eco_bench signoff_top_eco_bench flow early_port early_top"
+order="tools model cases unit_rs unit_lane unit_port unit_restart unit_top reset_x reset_x_bad proofs signoff_port_bench signoff_top_bench flow early_port early_top"
 
 group tools model cases
 if [ -z "$stopped" ]; then
@@ -66,16 +60,6 @@ if [ -z "$stopped" ]; then
   (group signoff_port_bench) &
   (group signoff_top_bench) &
   (group flow early_port early_top) &
-
-  # Revision 0x7B04 on the patched copy of the sources, which both runs read
-  (
-    group eco_src
-    if [ -z "$stopped" ]; then
-      (group signoff_port_eco_bench) &
-      (group signoff_top_eco_bench) &
-      wait
-    fi
-  ) &
   wait
 fi
 

@@ -10,19 +10,12 @@ THREADS=${THREADS:-4}
 WORK=$(realpath -s --relative-to=. "${WORK:-build/orfs}")
 RCX_RULES=${RCX_RULES:-$FLOW_HOME/platforms/asap7/rcx_patterns.rules}
 CORNERS="slow typical fast"
+OUT=${OUT:-build/handoff}
+PORT_RESULTS=$WORK/results/asap7/pcs_port/base
+TOP_RESULTS=$WORK/results/asap7/pcs_top/base
 
-# Revisions of the partition
-# Release 1.3 (0x7B04) is the ECO on release 1.2's routed partition, in the flow
-# variant eco. Its digests and sign-off runs go by the levels pcs_port_eco and
-# pcs_top_eco, those of release 1.2 by pcs_port and pcs_top.
-REVISION=${REVISION:-0x7B04}
-case $REVISION in
-  0x7B04) VARIANT=eco SUFFIX=_eco OUT=${OUT:-build/handoff} ;;
-  1.2) VARIANT=base SUFFIX= OUT=${OUT:-build/handoff_1.2} ;;
-  *) echo "FAIL handoff: unknown revision '$REVISION' (0x7B04 or 1.2)"; exit 2 ;;
-esac
-PORT_RESULTS=$WORK/results/asap7/pcs_port/$VARIANT
-TOP_RESULTS=$WORK/results/asap7/pcs_top/$VARIANT
+# The sign-off reports lie beside the flow's folder of the same build.
+SIGNOFF=${SIGNOFF:-$(dirname "$WORK")/signoff}
 
 DIGESTS=${DIGESTS:-runs/digests.csv}
 
@@ -35,13 +28,8 @@ import csv, hashlib, os, re, sys, tomllib
 mode, table, work = sys.argv[1:4]
 header = ["run", "level", "file", "sha256", "recorded"]
 
-# Digest level: design, flow variant and sign-off configuration
-levels = {
-    "pcs_port": ("pcs_port", "base", "signoff/pcs_port.toml"),
-    "pcs_top": ("pcs_top", "base", "signoff/pcs_top.toml"),
-    "pcs_port_eco": ("pcs_port", "eco", "signoff/pcs_port_eco.toml"),
-    "pcs_top_eco": ("pcs_top", "eco", "signoff/pcs_top_eco.toml"),
-}
+# Digest level and its sign-off configuration
+levels = {"pcs_port": "signoff/pcs_port.toml", "pcs_top": "signoff/pcs_top.toml"}
 
 def stop(message):
     print(f"FAIL digests: {message}")
@@ -50,21 +38,18 @@ def stop(message):
 # Files of each level
 # Those that the sign-off configurations name under [files], the partition's views
 # that the top reads, and the netlists and clock arrivals that go out beside them.
-# A file goes by its name alone. An ECO level may read a file of release 1.2, such
-# as the top's synthesis netlist, which the ECO does not build again.
+# A file goes by its name alone.
 names = {level: {} for level in levels}
 def add(level, path):
-    design, variant = levels[level][:2]
     folder = os.path.dirname(os.path.normpath(path))
-    allowed = {f"build/orfs/results/asap7/{design}/{name}" for name in (variant, "base")}
-    if folder not in allowed:
-        stop(f"{path} lies outside {' and '.join(sorted(allowed))}")
+    if folder != f"build/orfs/results/asap7/{level}/base":
+        stop(f"{path} lies outside build/orfs/results/asap7/{level}/base")
     name = os.path.basename(path)
     place = os.path.relpath(path, "build/orfs")
     if names[level].setdefault(name, place) != place:
         stop(f"two files named {name} for {level}: {names[level][name]} and {place}")
 
-for level, (design, variant, config) in levels.items():
+for level, config in levels.items():
     with open(config, "rb") as source:
         settings = tomllib.load(source)
     files = settings.get("files", {})
@@ -72,18 +57,17 @@ for level, (design, variant, config) in levels.items():
         if key not in files:
             stop(f"no {key} under [files] in {config}")
         add(level, files[key])
-    add(level, f"build/orfs/results/asap7/{design}/{variant}/6_final.v")
-    if design != "pcs_top":
+    add(level, f"build/orfs/results/asap7/{level}/base/6_final.v")
+    if level != "pcs_top":
         continue
     partition = [macro for macro in settings.get("macro", []) if macro.get("name") == "pcs_port"]
     if len(partition) != 1 or "lef" not in partition[0] or not partition[0].get("lib"):
         stop(f"no pcs_port macro with a LEF and Liberty views in {config}")
-    port_level = level.replace("pcs_top", "pcs_port")
     for path in [partition[0]["lef"], partition[0].get("gds", "")] + list(partition[0]["lib"].values()):
         if path:
-            add(port_level, path)
+            add("pcs_port", path)
     for corner in ("slow", "typical", "fast"):
-        add(port_level, f"build/orfs/results/asap7/pcs_port/{variant}/pcs_port_{corner}_insertion.tcl")
+        add("pcs_port", f"build/orfs/results/asap7/pcs_port/base/pcs_port_{corner}_insertion.tcl")
 
 def digest(path):
     if not os.path.isfile(path):
@@ -101,8 +85,9 @@ def read_table():
         rows = list(csv.reader(source))
     if not rows or rows[0] != header:
         stop(f"{table} does not begin with the header {','.join(header)}")
+    # Rows of a level that is no longer built stay in the table as records.
     for number, row in enumerate(rows[1:], start=2):
-        if len(row) != 5 or row[1] not in levels or not re.fullmatch(r"[0-9a-f]{64}", row[3]):
+        if len(row) != 5 or not re.fullmatch(r"\w+", row[1]) or not re.fullmatch(r"[0-9a-f]{64}", row[3]):
             stop(f"unparsed line {number} of {table}: {','.join(row)}")
     return rows[1:]
 
@@ -166,31 +151,28 @@ fail() {
 }
 
 # The run of each level is, unless given, the last row of runs/runs.csv for it
-# (pcs_port_eco and pcs_top_eco for revision 0x7B04) that records a whole
-# `make signoff`, since the views are taken from the databases that such a run
-# builds (trial rows have no database here).
+# that records a whole `make signoff`, since the views are taken from the
+# databases that such a run builds (trial rows have no database here).
 last_run() {
   awk -F, -v level="$1" '$2 == level && $3 ~ /^make signoff/ { run = $1 } END { print run }' runs/runs.csv
 }
-PORT_LEVEL=pcs_port$SUFFIX
-TOP_LEVEL=pcs_top$SUFFIX
-PORT_RUN=${PORT_RUN:-$(last_run "$PORT_LEVEL")}
-TOP_RUN=${TOP_RUN:-$(last_run "$TOP_LEVEL")}
+PORT_RUN=${PORT_RUN:-$(last_run pcs_port)}
+TOP_RUN=${TOP_RUN:-$(last_run pcs_top)}
 declare -A RUN=([pcs_port]=$PORT_RUN [pcs_top]=$TOP_RUN)
 declare -A RESULTS=([pcs_port]=$PORT_RESULTS [pcs_top]=$TOP_RESULTS)
 
 rm -rf "$OUT"
 mkdir -p "$OUT/pcs_port" "$OUT/pcs_top" "$OUT/logs"
 commit=$(git rev-parse HEAD 2>/dev/null) || { commit=unknown; fail commit "git rev-parse HEAD failed"; }
-echo "Hand-off of revision $REVISION, commit $commit: $PORT_LEVEL run ${PORT_RUN:-none}, $TOP_LEVEL run ${TOP_RUN:-none}"
-[ -n "$PORT_RUN" ] && [ -n "$TOP_RUN" ] || fail runs "no make signoff run of $PORT_LEVEL or $TOP_LEVEL in runs/runs.csv"
+echo "Hand-off of commit $commit: pcs_port run ${PORT_RUN:-none}, pcs_top run ${TOP_RUN:-none}"
+[ -n "$PORT_RUN" ] && [ -n "$TOP_RUN" ] || fail runs "no make signoff run of pcs_port or pcs_top in runs/runs.csv"
 
 # The build must hold the databases of the runs that the manifest names.
-digest_lines=$(digests check "$DIGESTS" "$WORK" "$PORT_LEVEL" "$PORT_RUN" "$TOP_LEVEL" "$TOP_RUN")
+digest_lines=$(digests check "$DIGESTS" "$WORK" pcs_port "$PORT_RUN" pcs_top "$TOP_RUN")
 digest_status=$?
 echo "$digest_lines"
 if [ $digest_status -ne 0 ]; then
-  echo "HANDOFF REFUSED: the build does not hold the databases of $PORT_LEVEL run ${PORT_RUN:-none} and $TOP_LEVEL run ${TOP_RUN:-none} as $DIGESTS records them"
+  echo "HANDOFF REFUSED: the build does not hold the databases of pcs_port run ${PORT_RUN:-none} and pcs_top run ${TOP_RUN:-none} as $DIGESTS records them"
   exit 1
 fi
 
@@ -230,7 +212,7 @@ for view in "$PORT_RESULTS"/pcs_port.lef "$PORT_RESULTS"/pcs_port_*.lib; do
     fail stale_views "$view is older than $port_odb (make port-abstract)"
   fi
 done
-if [ "$VARIANT" = base ] && [ -f "$TOP_RESULTS/1_synth.odb" ] && [ "$PORT_RESULTS/pcs_port.lef" -nt "$TOP_RESULTS/1_synth.odb" ]; then
+if [ -f "$TOP_RESULTS/1_synth.odb" ] && [ "$PORT_RESULTS/pcs_port.lef" -nt "$TOP_RESULTS/1_synth.odb" ]; then
   echo "NOTE: the partition's views are newer than the top's synthesis, so the top was built on an earlier copy of them"
   view_note="the partition views are newer than the top's synthesis (1_synth.odb), which read an earlier copy of them"
 fi
@@ -303,11 +285,8 @@ for level in pcs_port pcs_top; do
   log=$OUT/logs/${level}_check_layout.log
   extra=()
   [ "$level" = pcs_top ] && extra=(--partition-lib "$PORT_RESULTS/pcs_port_slow.lib")
-  # The ECO top's database is release 1.2's, so its parasitics are too.
-  spef=${RESULTS[$level]}/6_final.spef
-  [ "$level" = pcs_top ] && [ "$VARIANT" = eco ] && spef=$WORK/results/asap7/pcs_top/base/6_final.spef
   "$OPENROAD" -python -exit -no_init -no_splash -threads "$THREADS" scripts/check_layout.py --odb "$odb" \
-    --level "$level" --spef "$spef" "${extra[@]}" > "$log" 2>&1
+    --level "$level" --spef "${RESULTS[$level]}/6_final.spef" "${extra[@]}" > "$log" 2>&1
   echo "check_layout.py $level exited with $?"
   report=$OUT/$level/${level}_rules.rpt
   {
@@ -348,21 +327,28 @@ done
 
 # Sign-off runs
 # The databases and views handed off must be those that the last sign-off run of each
-# level judged, as its report lists them with their hashes.
-signoff_lines=$(python3 - "$PORT_LEVEL" "$PORT_RESULTS/6_final.odb" "$TOP_LEVEL" "$TOP_RESULTS/6_final.odb" <<'PYTHON'
+# level judged, as its report lists them with their hashes. The report names them under
+# build/orfs of the project it ran in, which is WORK here.
+signoff_lines=$(python3 - "$SIGNOFF" "$WORK" pcs_port "$PORT_RESULTS/6_final.odb" pcs_top "$TOP_RESULTS/6_final.odb" <<'PYTHON'
 import hashlib, json, os, sys
-for level, database in zip(sys.argv[1::2], sys.argv[2::2]):
-    path = os.path.join("build/signoff", level, "report.json")
+signoff, work = sys.argv[1:3]
+def in_build(name):
+    if os.path.normpath(name).startswith("build/orfs/"):
+        return os.path.normpath(os.path.join(work, os.path.relpath(name, "build/orfs")))
+    return os.path.normpath(name)
+for level, database in zip(sys.argv[3::2], sys.argv[4::2]):
+    path = os.path.join(signoff, level, "report.json")
     if not os.path.exists(path):
         print(f"FAIL {level}: no sign-off report {path}")
         continue
     report = json.load(open(path))
     inputs = report.get("inputs", {})
     judged = [name for name in inputs if "/results/" in name]
-    if os.path.relpath(database) not in map(os.path.normpath, judged):
+    if os.path.normpath(database) not in map(in_build, judged):
         print(f"FAIL {level}: {database} is not among the inputs of {path}")
     for name in sorted(judged):
-        digest = hashlib.sha256(open(name, "rb").read()).hexdigest() if os.path.exists(name) else "missing"
+        local = in_build(name)
+        digest = hashlib.sha256(open(local, "rb").read()).hexdigest() if os.path.exists(local) else "missing"
         state = "same" if digest == inputs[name] else "DIFFERS"
         status = "FAIL" if state != "same" and name.endswith(".odb") else "signoff"
         print(f"{status} {level} {report.get('verdict')} {name} {state}")
@@ -374,17 +360,16 @@ grep -q "^FAIL" <<< "$signoff_lines" && fail signoff "a database handed off is n
 # Manifest
 {
   echo "# gemsbok-pcs hand-off, written by scripts/handoff.sh"
-  echo "revision $REVISION"
   echo "commit $commit"
   echo "written $(date -u +%Y-%m-%dT%H:%M:%SZ)"
-  echo "run $PORT_LEVEL $PORT_RUN"
-  echo "run $TOP_LEVEL $TOP_RUN"
+  echo "run pcs_port $PORT_RUN"
+  echo "run pcs_top $TOP_RUN"
   [ -n "${view_note:-}" ] && echo "note $view_note"
   echo
   echo "# Files of the build against the digests of their runs in $DIGESTS"
   sed 's/^/  /' <<< "$digest_lines"
   echo
-  echo "# Inputs of the last sign-off run of each level (build/signoff/$PORT_LEVEL and $TOP_LEVEL/report.json): verdict, file, hash as now"
+  echo "# Inputs of the last sign-off run of each level ($SIGNOFF/pcs_port and pcs_top/report.json): verdict, file, hash as now"
   sed 's/^/  /' <<< "$signoff_lines"
   echo
   printf "%-40s %-64s %-14s %-52s %s\n" file sha256 run source note

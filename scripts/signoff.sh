@@ -1,11 +1,9 @@
 #!/bin/bash
 # Rebuilds both levels from the committed files to GDS, then runs the sign-off
 # command on each level, recording its figures in runs/signoff.csv, and the
-# project's own checks. Release 1.2 is built first; revision 0x7B04 of the
-# partition is then made from its routed database by the ECO (eco/eco.mk),
-# and both ECO levels are signed off and checked as well. The partition's sign-off
-# and checks run beside the top's build. Ends with one summary line; each
-# step's log is kept under build/signoff_logs/.
+# project's own checks. The partition's sign-off and checks run beside the
+# top's build. Ends with one summary line; each step's log is kept under
+# build/signoff_logs/.
 cd "$(dirname "$0")/.." || exit 2
 export TMPDIR=/tmp
 log=build/signoff_logs
@@ -40,39 +38,11 @@ step port_build make views port-abstract
   step partition_lef make check-partition-lef
   step partition_lef_bad make check-partition-lef-bad
 } &
-# The ECO of revision 0x7B04 on the partition just built, with its sign-off
-# and checks, also beside the top's build
-{
-  step eco_port make eco-port-views
-  step eco_views make eco-views
-  step eco_views_bad make eco-views-bad
-  step signoff_pcs_port_eco signoff run signoff/pcs_port_eco.toml --record -j 4
-  step layout_port_eco make eco-check-layout-port
-  step scan_port_eco make eco-port-scan
-  step partition_lef_eco make eco-partition-lef
-  step reset_x_eco make eco-reset-x
-  step reset_x_gates_eco make eco-reset-x-gates
-} &
 step top_build make top-sources
 wait
 
-# Release 1.2 as rebuilt against the run that released it (clean-10): databases,
-# final netlists and views by plain digest, the GDS without its dates and the
-# synthesis netlists without their source paths
-step release_digests make release-digests
-step release_digests_bad make release-digests-bad
-
-# The top's sign-off reads the partition's. The ECO top is release 1.2's
-# database with the ECO partition's views and GDS.
-step eco_top make eco-top
-step signoff_pcs_top signoff run signoff/pcs_top.toml --record -j 6 &
-step signoff_pcs_top_eco signoff run signoff/pcs_top_eco.toml --record -j 6
-wait
-{
-  step layout_top_eco make eco-check-layout-top
-  step scan_top_eco make eco-top-scan
-  step flat_timing_eco make eco-flat-timing
-} &
+# The top's sign-off reads the partition's.
+step signoff_pcs_top signoff run signoff/pcs_top.toml --record -j 6
 step reset_x_gates make reset-x-gates
 step layout_top make check-layout-top
 step layout_bad make check-layout-bad
@@ -83,15 +53,13 @@ step gds_bad make check-gds-bad
 step worst_paths_bad make worst-paths-bad
 step power_breakdown_bad make power-breakdown-bad
 step integration_tables_bad make integration-tables-bad
-wait
 
-# Each configuration's recorded figures equal its report's, since two sign-off
-# runs with --record finish side by side.
+# Each configuration's figures in runs/signoff.csv equal its report's
 step record_rows python3 -c '
 import csv, json, sys
 rows = {(row["name"], row["figure"]): row["value"] for row in csv.DictReader(open("runs/signoff.csv"))}
 bad = 0
-for name in ("pcs_port", "pcs_top", "pcs_port_eco", "pcs_top_eco"):
+for name in ("pcs_port", "pcs_top"):
     figures = json.load(open(f"build/signoff/{name}/report.json"))["figures"]
     for figure in ("power_mw", "setup_slack_ns", "hold_slack_ns"):
         recorded = rows.get((name, figure))

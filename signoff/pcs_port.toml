@@ -67,3 +67,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# FEC request bit of the training blocks in every code, sent and received (tests/fec_request)
+[[extra_bench]]
+top = "pcs_port_fec_request_tb"
+files = ["tb/pcs_tb_pkg.sv", "tests/fec_request/pcs_port_fec_request_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
