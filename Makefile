@@ -591,3 +591,49 @@ port-reference-bad:
 	grep -E "^REFERENCE slow\+fast corner slow input,max: .*\(FAIL\)$$" $(REFERENCE_OUT)/late.log
 
 include tests/fec_request/fec_request.mk
+
+# Clock-tree and hold targets that the sign-off command does not measure: the
+# partition's insertion delay, skew and spread of its gated branches at SS, the
+# hold buffers of both levels and flat hold at FF (scripts/clock_targets.py).
+# It reads the flat timing reports of make flat-timing.
+CLOCK_OUT ?= build/clock_targets
+CLOCK_FLAT = $(FLAT_OUT)/pcs_top/pcs_top/func/fast/result.txt
+CLOCK_TARGETS = FLOW_HOME=$(FLOW_HOME) python3 scripts/clock_targets.py --openroad $(OPENROAD) --threads 2
+.PHONY: clock-targets clock-targets-bad
+clock-targets:
+	$(CLOCK_TARGETS) --run --port-results $(PORT_RESULTS) --top-results $(TOP_RESULTS) \
+	  --reports $(CLOCK_OUT) --flat $(CLOCK_FLAT)
+
+# Copies of the reports of make clock-targets must pass with every figure at its
+# target, and fail on a skew of 45.1 ps, on a layout report and a hold count cut
+# short and on a missing flat timing report. The measurement must fail on a
+# results folder without databases.
+CLOCK_CASES ?= build/cases/clock_targets
+clock-targets-bad:
+	python3 tests/cases/clock_target_cases.py --reports $(CLOCK_OUT) --flat $(CLOCK_FLAT) --out $(CLOCK_CASES)
+	$(CLOCK_TARGETS) --reports $(CLOCK_CASES)/at_target --flat $(CLOCK_CASES)/at_target/flat/result.txt \
+	  > $(CLOCK_CASES)/at_target.log
+	grep "^CLOCK TARGETS PASS: 6 figures$$" $(CLOCK_CASES)/at_target.log
+	! $(CLOCK_TARGETS) --reports $(CLOCK_CASES)/skew --flat $(CLOCK_CASES)/skew/flat/result.txt > $(CLOCK_CASES)/skew.log
+	grep -E "^clock_skew_pcs_port +45\.1ps +<=45ps  FAIL " $(CLOCK_CASES)/skew.log
+	grep "^CLOCK TARGETS FAIL: 1 of 6 figures not met, 0 problems$$" $(CLOCK_CASES)/skew.log
+	! $(CLOCK_TARGETS) --reports $(CLOCK_CASES)/truncated --flat $(CLOCK_CASES)/truncated/flat/result.txt \
+	  > $(CLOCK_CASES)/truncated.log
+	grep "^FAIL .*/truncated/pcs_port_layout.rpt: ends before its LAYOUT CHECK line$$" $(CLOCK_CASES)/truncated.log
+	grep "^FAIL .*/truncated/pcs_port_layout.rpt: no insertion_delay_pcs_clk line$$" $(CLOCK_CASES)/truncated.log
+	grep "^FAIL .*/truncated/pcs_port_layout.rpt: no clock_skew_pcs_clk line$$" $(CLOCK_CASES)/truncated.log
+	grep "^CLOCK TARGETS FAIL: 2 of 6 figures not met, 3 problems$$" $(CLOCK_CASES)/truncated.log
+	! $(CLOCK_TARGETS) --reports $(CLOCK_CASES)/hold_cut --flat $(CLOCK_CASES)/hold_cut/flat/result.txt \
+	  > $(CLOCK_CASES)/hold_cut.log
+	grep "^FAIL .*/hold_cut/pcs_port_holds.txt line 2 unparsed: HOLD_BUFFERS pcs_port total 2$$" $(CLOCK_CASES)/hold_cut.log
+	grep "^CLOCK TARGETS FAIL: 1 of 6 figures not met, 1 problem$$" $(CLOCK_CASES)/hold_cut.log
+	! $(CLOCK_TARGETS) --reports $(CLOCK_CASES)/no_flat --flat $(CLOCK_CASES)/no_flat/flat/result.txt \
+	  > $(CLOCK_CASES)/no_flat.log
+	grep "^FAIL missing report .*/no_flat/flat/result.txt$$" $(CLOCK_CASES)/no_flat.log
+	grep "^CLOCK TARGETS FAIL: 1 of 6 figures not met, 1 problem$$" $(CLOCK_CASES)/no_flat.log
+	mkdir -p $(CLOCK_CASES)/no_build/results
+	! $(CLOCK_TARGETS) --run --port-results $(CLOCK_CASES)/no_build/results --top-results $(CLOCK_CASES)/no_build/results \
+	  --reports $(CLOCK_CASES)/no_build --flat $(CLOCK_CASES)/at_target/flat/result.txt > $(CLOCK_CASES)/no_build.log
+	for tool in check_layout branch_arrival "hold_buffer_count pcs_port" "hold_buffer_count pcs_top"; do \
+	  grep "^FAIL $$tool exited with [1-9]" $(CLOCK_CASES)/no_build.log || exit 1; done
+	grep "^CLOCK TARGETS FAIL: 5 of 6 figures not met, " $(CLOCK_CASES)/no_build.log

@@ -312,3 +312,99 @@ to e4 minor ones, each folded into the order. Runs are named as in
      - ``ID`` reads ``0x7B04`` in the new revision.
      - ``ID`` reads in the partition bench (``+test=registers``, ``resets``)
        and in the top bench (``+test=config``, ``response_bound``).
+
+Release 1.4
+-----------
+
+The work order for release 1.4 (revision ``0x7B04`` built again from its RTL
+as the next base, with spare cells, revision straps and rebalanced clock
+trees) was read for faults against the requirements before it was issued. B1
+to B4 are its serious findings and b1 to b5 minor ones, each folded into the
+order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Spare flops with SI and SE tied are on no chain, so ``port-scan``,
+       ``top-scan`` and the floorplan check's scan items fail.
+     - serious
+     - Spare flops are stitched into the chains with SE on ``scan_en`` and
+       D tied, before the chains are made (``flow/scripts/post_global_place.tcl``).
+     - ``make port-scan`` and ``make top-scan`` (every chain shifted, spare
+       flops included), ``scripts/check_floorplan.py`` in CI and
+       ``make check-spares-port`` / ``check-spares-top`` (each spare flop on
+       a chain, SE on ``scan_en``, CLK on a clock net).
+   * - B2
+     - A port budget reference taken as one number (``mean_clock_arrival``)
+       is right at one corner only. The flow reads the SDC with both corners
+       loaded, where a figure taken at SS is about 154 ps off at FF, which
+       hides the port inputs' hold from repair.
+     - serious
+     - Each budget counts from the registers' mean late or early arrival,
+       through a named register and its distance from the mean
+       (``constraints/port_reference.tcl``, the specification's Port
+       budgets). With one corner loaded it is exact, and with both it is
+       exact where the check binds.
+     - ``make port-reference`` (slow, fast, and both corners loaded, each
+       check within 0.5 ps of the mean where it binds) and
+       ``make port-reference-bad``, and the one-sink comparison in
+       ``runs/port_reference.rst``.
+   * - B3
+     - Hold-buffer targets were set without the classes, and chain order
+       reaches only the buffers on scan inputs (116 of the partition's
+       2,484 before its hold ECO).
+     - serious
+     - Targets are read from the class table with a lever named for each
+       class, and the flat hold margin at FF is kept.
+     - ``make hold-classes`` (every buffer in one class) and
+       ``make clock-targets`` (hold-buffer counts and flat hold against
+       their targets), ``runs/clock_balance.rst``.
+   * - B4
+     - Release 1.3's ECO path adds, removes and legalizes cells and places
+       fill again, so it can't make a metal-only change.
+     - serious
+     - A strap-flip trial on a scratch copy of the routed partition passes
+       ``[frozen]`` with ``base_layers`` and ``placement`` kept. The mapping
+       of a change onto spares is left to the next change.
+     - ``make metal-trial`` and ``runs/metal_trial.rst``.
+   * - b1
+     - Groups placed only over the partitions' rows would leave the top's
+       south strip of PHY buffers out of reach.
+     - minor
+     - The top's grid covers its own logic, the south strip included.
+     - ``make check-spares-top`` (largest distance from a cell to a group).
+   * - b2
+     - Removing an interior group leaves every cell within reach of
+       another, so such a bad input can pass.
+     - minor
+     - The bad input removes a corner group.
+     - ``make check-spares-bad``.
+   * - b3
+     - A group with fewer than four flops can't hold a 4-bit counter.
+     - minor
+     - Each group holds four scan flops and the gates for a 4-bit counter
+       with enable and clear.
+     - ``make check-spares-port`` / ``check-spares-top`` (each group's
+       contents).
+   * - b4
+     - A bench that signoff counts only for coverage and mutants would not
+       stop a release when it fails.
+     - minor
+     - The FEC request bench is also a project step, on the RTL and on the
+       partition's final netlist.
+     - ``make fec-request-bench``, ``fec-request-bench-gates`` and
+       ``fec-request-bench-bad``.
+   * - b5
+     - A simulation build that reads the RTL without the tie cells' models
+       fails to elaborate, or reads ``ID`` as unknown.
+     - minor
+     - Every build that reads the RTL takes the tie cells' models.
+     - ``make reset-x``, the unit tests, ``make fec-request-bench`` and the
+       bench's ``+test=registers``.
