@@ -297,9 +297,9 @@ receives and returns its credit, so the top's count stays exact.
 Registers
 ~~~~~~~~~
 
-Two revisions of the partition exist. Release 1.2 is revision ``0x7B03``.
-Revision ``0x7B04`` (release 1.3) adds ``CONTROL.counters_hold`` and changes
-nothing else. ``ID`` tells them apart.
+The partition is revision ``0x7B04``, and ``ID`` reads ``0x7B04``. Release
+1.2 was revision ``0x7B03``. It differs only in ``ID`` and in bit 3 of
+``CONTROL``, which reads 0 there and ignores writes.
 
 One request may be outstanding. Counters are 16 bits and stop at ``0xFFFF``.
 A write to a counter sets it. An event in the same cycle as the write is
@@ -316,16 +316,15 @@ counted on top of the written value, unless the counters are held.
    * - ``0x00``
      - ``ID``
      - RO
-     - ``0x7B03`` or ``0x7B04``
-     - revision of the partition
+     - ``0x7B04``
+     - bits 15:8 ``0x7B``, bits 7:0 the revision straps (see `Revision
+       straps`_)
    * - ``0x01``
      - ``CONTROL``
      - RW
      - ``0x0003``
      - bit 0 ``port_enable``, bit 1 ``fec_enable``, bit 2 ``restart``
        (write 1 to restart training; reads 0), bit 3 ``counters_hold``
-       (revision ``0x7B04``; in revision ``0x7B03`` it reads 0 and a write
-       of it is ignored)
    * - ``0x02``
      - ``STATUS``
      - RO
@@ -379,7 +378,7 @@ Addresses ``0x0B`` to ``0xFF`` read as zero and ignore writes.
 Counter hold
 ~~~~~~~~~~~~
 
-In revision ``0x7B04``, while ``CONTROL.counters_hold`` is 1 none of the seven
+While ``CONTROL.counters_hold`` is 1 none of the seven
 counters (``0x04`` to ``0x0A``) counts an event. Events in those cycles are
 lost, not counted later. A write still sets a held counter, and an event in
 the same cycle is not added to it. The hold lets firmware read a consistent
@@ -411,6 +410,36 @@ the hold. A reset of the top's ``fab_clk`` domain alone does not reach the
 partitions, so a hold stays on through it. The top's own counters (``0x10``
 to ``0x14``) are never held. For example, a bad pair during a hold is counted
 in ``RX_DROPPED`` but not in ``CW_UNCORRECTABLE``.
+
+Revision straps
+~~~~~~~~~~~~~~~
+
+The low byte of ``ID`` comes from eight revision straps, one per bit, so that
+a change made in metal alone can give the partition a new revision number.
+Each strap is a pair of tie cells, one tie-high and one tie-low. The bit's net
+is connected to the cell that gives its value, and the other cell's output is
+left open. A metal-only change sets a bit by moving its net from one cell of
+the pair to the other. The high byte, ``0x7B``, is fixed and can only change
+with new cells.
+
+.. list-table:: Straps in revision ``0x7B04``
+   :header-rows: 1
+
+   * - ``ID`` bits
+     - Value
+     - Net on
+   * - 7 to 3
+     - 0
+     - tie-low cell
+   * - 2
+     - 1
+     - tie-high cell
+   * - 1 and 0
+     - 0
+     - tie-low cell
+
+For example, a metal-only revision ``0x7B05`` moves the net of bit 0 to its
+tie-high cell and leaves the other seven bits as they are.
 
 pcs_top
 -------

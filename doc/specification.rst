@@ -48,7 +48,7 @@ how it is floorplanned and clocked, and where its sizes and margins come from.
      - training state machine, timeout and restart
    * - ``port_regs``
      - port
-     - register bus, control, status and counters
+     - register bus, control, status, counters and the revision straps
    * - receive framing
      - top, per port
      - packet delineation, header check, commit against the pair verdicts
@@ -631,6 +631,35 @@ that also ends codeword lock counts once in ``LOCK_LOSS``.
 A ``CONTROL`` write takes effect when its response is registered.
 ``port_enable`` applies at once (see `Clock gating`_), and ``fec_enable``
 at a pair boundary (see `FEC setting`_).
+
+The design is revision ``0x7B04``. ``ID`` reads ``PORT_ID_VALUE`` of
+``pcs_pkg``, whose high byte is a constant of the read multiplexer. Its low
+byte comes from ``revision_strap``, in which each bit has one
+``TIEHIx1_ASAP7_75t_R`` and one ``TIELOx1_ASAP7_75t_R`` of the kit. The bit's
+net runs from the cell that gives its value to the read multiplexer, and the
+other cell's output is open. The multiplexer takes the eight nets as signals,
+so synthesis can't fold the value into its gates, and a later revision can
+move a net to the other cell of its pair in metal alone. Both cells carry
+``keep``, which stops synthesis from removing the unloaded one. The cells are
+named by bit N (0 to 7):
+
+.. list-table:: Revision strap cells of ``pcs_port``
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Output
+   * - ``u_port_regs/u_revision_strap/gen_bit[N].gen_pair.tie_high``
+     - ``TIEHIx1_ASAP7_75t_R``
+     - ``H``, on ``u_port_regs/revision[N]`` for bit 2, open for the others
+   * - ``u_port_regs/u_revision_strap/gen_bit[N].gen_pair.tie_low``
+     - ``TIELOx1_ASAP7_75t_R``
+     - ``L``, on ``u_port_regs/revision[N]`` for bits 0, 1 and 3 to 7, open for
+       bit 2
+
+The flow must keep all sixteen cells under these names. Note that the
+floorplan's tie fanout repair would otherwise replace each loaded cell by a
+new one beside its load.
 
 Transport framing at the top
 ----------------------------

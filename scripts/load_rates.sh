@@ -6,13 +6,14 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${1:-/tmp/gemsbok-load-rates}
 table=${2:-$build/load_rates.txt}
 mkdir -p "$build" || exit 2
+kit_ties=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-WIDTH \
   --top-module pcs_port_tb --Mdir "$build/obj" -o sim \
   "$root/tb/pcs_tb_pkg.sv" \
   "$root/rtl/common/pcs_pkg.sv" "$root/tests/unit/ICGx1_ASAP7_75t_R.sv" "$root"/rtl/common/clock_gate.sv \
   "$root"/rtl/common/reset_sync.sv "$root"/rtl/common/sync_2ff.sv "$root"/rtl/common/sram_2p_64x64.sv \
-  "$root"/rtl/sim/fakeregfile_64x64.v "$root"/rtl/port/*.sv \
+  "$root"/rtl/sim/fakeregfile_64x64.v "$root"/rtl/port/*.sv "$kit_ties" \
   "$root/scripts/load_monitor.sv" "$root/tb/pcs_port_tb.sv" > "$build/build.log" 2>&1 \
   || { echo "FAIL build, see $build/build.log"; exit 1; }
 

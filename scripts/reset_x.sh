@@ -21,7 +21,7 @@ for tool in iverilog vvp timeout; do
   command -v $tool > /dev/null || { echo "ERROR missing tool $tool"; exit 2; }
 done
 for file in "$root/tb/reset_x_port_tb.sv" "$root/tb/reset_x_top_tb.sv" \
-    "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"; do
+    "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"; do
   [ -f "$file" ] || { echo "ERROR missing $file"; exit 2; }
 done
 
@@ -61,9 +61,11 @@ build() {
   fi
 }
 
+# The kit's clock gate, and its tie cells for the revision straps
 kit_seq=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
-build port reset_x_port_tb "${port_files[@]}" "$kit_seq" "$root/tb/reset_x_port_tb.sv"
-build top reset_x_top_tb "${top_files[@]}" "$kit_seq" "$root/tb/reset_x_top_tb.sv"
+kit_simple=$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+build port reset_x_port_tb "${port_files[@]}" "$kit_seq" "$kit_simple" "$root/tb/reset_x_port_tb.sv"
+build top reset_x_top_tb "${top_files[@]}" "$kit_seq" "$kit_simple" "$root/tb/reset_x_top_tb.sv"
 
 # The synthesized partition, with every threshold flavour mapped to the RVT
 # models of the kit because only those are shipped as Verilog

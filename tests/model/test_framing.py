@@ -165,7 +165,7 @@ class ConfigurationTest(unittest.TestCase):
 
     def test_reads(self):
         path = framing.TxPath()
-        cases = [(0x00, 0x7B03, 0), (0x01, 0x0003, 0), (0x03, 0x0040, 0), (0x0B, 0, 0),
+        cases = [(0x00, 0x7B04, 0), (0x01, 0x0003, 0), (0x03, 0x0040, 0), (0x0B, 0, 0),
                  (0x15, 0, 0), (0x1F, 0, 0), (0x20, 0, 1), (0xFF, 0, 1)]
         for tag, (address, data, error) in enumerate(cases):
             response = self.request(path, framing.PKT_CFG_READ, address, tag=tag)
@@ -184,7 +184,38 @@ class ConfigurationTest(unittest.TestCase):
         self.assertEqual(path.responses, [])
         reads = [framing.Header.parse(self.request(path, framing.PKT_CFG_READ, a)).data
                  for a in (0x03, 0x00, 0x01, 0x12, 0x20)]
-        self.assertEqual(reads, [0x1234, 0x7B03, 0x0003, 0x0009, 0])
+        self.assertEqual(reads, [0x1234, 0x7B04, 0x0003, 0x0009, 0])
+
+    def test_counters_hold(self):
+        registers = framing.Registers()
+        path = framing.TxPath(registers)
+
+        def read(address):
+            return framing.Header.parse(self.request(path, framing.PKT_CFG_READ, address)).data
+
+        self.request(path, framing.PKT_CFG_WRITE, 0x01, 0x000B)
+        self.assertEqual(read(0x01), 0x000B)
+        for name in list(framing.PORT_COUNTERS.values()) + list(framing.TOP_COUNTERS.values()):
+            registers.count(name, 2)
+        self.assertEqual([read(a) for a in framing.PORT_COUNTERS], [0] * 7)
+        self.assertEqual([read(a) for a in framing.TOP_COUNTERS], [2] * 5)
+
+        # a write still sets a held counter, and the hold survives a change of the enables
+        self.request(path, framing.PKT_CFG_WRITE, 0x05, 0x0100)
+        registers.count("cw_uncorrectable")
+        self.assertEqual(read(0x05), 0x0100)
+        self.request(path, framing.PKT_CFG_WRITE, 0x01, 0x0008)
+        self.assertEqual(read(0x01), 0x0008)
+        registers.count("cw_uncorrectable")
+        self.assertEqual(read(0x05), 0x0100)
+
+        # cleared, counting resumes and still stops at 0xFFFF
+        self.request(path, framing.PKT_CFG_WRITE, 0x01, 0x0003)
+        registers.count("cw_uncorrectable")
+        self.assertEqual(read(0x05), 0x0101)
+        self.request(path, framing.PKT_CFG_WRITE, 0x09, 0xFFFE)
+        registers.count("error_blocks", 3)
+        self.assertEqual(read(0x09), 0xFFFF)
 
     def test_link_packets_discarded_while_inactive(self):
         path = framing.TxPath()
@@ -200,4 +231,4 @@ class ConfigurationTest(unittest.TestCase):
         header = framing.make_header(framing.PKT_CFG_READ, 2, 0x00, 0, 0x77) ^ 0x01
         path.packet([header, 1, 2], link_active=True)
         self.assertEqual(path.line_blocks, [])
-        self.assertEqual(framing.Header.parse(path.responses[0]).data, 0x7B03)
+        self.assertEqual(framing.Header.parse(path.responses[0]).data, 0x7B04)

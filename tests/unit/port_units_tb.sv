@@ -113,10 +113,36 @@ module port_units_tb;
     reg_access(1, address, wdata, value);
   endtask
 
+  // One event on every counter input, from this cycle on or off
+  task automatic hold_events(input bit on);
+    ev_cw_corrected = 2'(on);
+    ev_cw_uncorrectable = 2'(on);
+    ev_symbols = 3'(on);
+    ev_marker = 2'(on);
+    ev_lock_loss = 2'(on);
+    ev_error_block = on;
+    ev_train_restart = on;
+  endtask
+
+  // A CONTROL write whose request cycle carries an event on every input,
+  // followed by events in the next cycle
+  task automatic hold_request(input logic [15:0] control);
+    hold_events(1);
+    reg_req_valid = 1;
+    reg_req_write = 1;
+    reg_req_addr = REG_CONTROL;
+    reg_req_wdata = control;
+    step();
+    reg_req_valid = 0;
+    reg_req_write = 0;
+    step();
+    hold_events(0);
+  endtask
+
   task automatic test_port_regs();
     logic [15:0] value;
     $display("port_regs");
-    reg_expect(REG_ID, 16'h7B03);
+    reg_expect(REG_ID, 16'h7B04);
     reg_expect(REG_CONTROL, 16'h0003);
     reg_expect(REG_STATUS, 16'h0000);
     reg_expect(REG_TRAIN_TIMEOUT, 16'h0040);
@@ -146,7 +172,7 @@ module port_units_tb;
     check(reg_train_timeout === 16'h1234, "timeout output");
     reg_write(REG_TRAIN_TIMEOUT, 16'h0040);
     reg_write(REG_ID, 16'hFFFF);
-    reg_expect(REG_ID, 16'h7B03);
+    reg_expect(REG_ID, 16'h7B04);
     reg_write(8'h0C, 16'hFFFF);
     reg_expect(8'h0C, 16'h0000);
 
@@ -218,13 +244,62 @@ module port_units_tb;
     reg_write(REG_CW_CORRECTED, 16'h0000);
     reg_expect(REG_CW_CORRECTED, 16'h0000);
 
+    // Counter hold. A CONTROL write takes effect at the end of its request
+    // cycle, so events at the inputs in that cycle still count and those of
+    // the next cycle are dropped, on all seven counters alike.
+    for (int address = REG_CW_CORRECTED; address <= REG_TRAIN_RESTARTS; address++) begin
+      reg_write(8'(address), 16'h0000);
+    end
+    hold_request(16'h000B);
+    step(4);
+    hold_events(0);
+    step(2);
+    for (int address = REG_CW_CORRECTED; address <= REG_TRAIN_RESTARTS; address++) begin
+      reg_expect(8'(address), 16'h0001);
+    end
+    reg_expect(REG_CONTROL, 16'h000B);
+    check(reg_port_enable && reg_fec_enable, "enables kept with the hold set");
+
+    // a write sets a held counter, and an event beside it is not added
+    hold_events(1);
+    reg_write(REG_ERROR_BLOCKS, 16'h0100);
+    step(3);
+    hold_events(0);
+    step(2);
+    reg_expect(REG_ERROR_BLOCKS, 16'h0100);
+    reg_expect(REG_CW_CORRECTED, 16'h0001);
+
+    // cleared: events in the request cycle are dropped, the next ones count
+    hold_request(16'h0003);
+    hold_events(0);
+    step(2);
+    reg_expect(REG_CONTROL, 16'h0003);
+    reg_expect(REG_CW_CORRECTED, 16'h0002);
+    reg_expect(REG_CW_UNCORRECTABLE, 16'h0002);
+    reg_expect(REG_SYMBOLS_CORRECTED, 16'h0002);
+    reg_expect(REG_MARKER_MISMATCH, 16'h0002);
+    reg_expect(REG_LOCK_LOSS, 16'h0002);
+    reg_expect(REG_ERROR_BLOCKS, 16'h0101);
+    reg_expect(REG_TRAIN_RESTARTS, 16'h0002);
+
+    // a reset clears the hold
+    reg_write(REG_CONTROL, 16'h000B);
+    rst = 1;
+    step(5);
+    rst = 0;
+    step(2);
+    reg_expect(REG_CONTROL, 16'h0003);
+    for (int address = REG_CW_CORRECTED; address <= REG_TRAIN_RESTARTS; address++) begin
+      reg_write(8'(address), 16'h0000);
+    end
+
     // back-to-back requests, one outstanding at a time
     reg_req_valid = 1;
     reg_req_write = 0;
     reg_req_addr = REG_ID;
     step();
     reg_req_addr = REG_TRAIN_TIMEOUT;
-    check(reg_rsp_valid && reg_rsp_rdata == 16'h7B03, "first of back-to-back reads");
+    check(reg_rsp_valid && reg_rsp_rdata == 16'h7B04, "first of back-to-back reads");
     step();
     reg_req_valid = 0;
     check(reg_rsp_valid && reg_rsp_rdata == 16'h0040, "second of back-to-back reads");

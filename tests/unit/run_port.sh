@@ -1,9 +1,12 @@
 #!/bin/bash
 # Port-level tests: the unit testbench (Verilator) and the pcs_port loopback
 # at seven lane skews (Icarus, four-state, with the kit's clock gate model).
+# Both builds take the revision straps' tie cells from the kit's models.
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-/tmp/gemsbok-port-units}
-kit_cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+kit_cells=$kit_models/asap7sc7p5t_SEQ_RVT_TT_220101.v
+kit_ties=$kit_models/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 mkdir -p "$build"
 failed=0
 
@@ -13,6 +16,8 @@ if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     "$root/rtl/common/pcs_pkg.sv" \
     "$root/rtl/port/event_counter.sv" \
     "$root/rtl/port/port_regs.sv" \
+    "$root/rtl/port/revision_strap.sv" \
+    "$kit_ties" \
     "$root/rtl/port/link_training.sv" \
     "$root/rtl/port/tx_stripe.sv" \
     "$root/rtl/port/rx_bond.sv" \
@@ -30,7 +35,7 @@ fi
 # to 32 cycles, at which one lane gains codeword lock a codeword or more ahead
 # of the other and its first codewords are never paired
 if iverilog -g2012 -o "$build/loopback.vvp" -s port_loopback_tb \
-    "$root"/rtl/common/*.sv "$root"/rtl/sim/*.v "$root"/rtl/port/*.sv "$kit_cells" \
+    "$root"/rtl/common/*.sv "$root"/rtl/sim/*.v "$root"/rtl/port/*.sv "$kit_cells" "$kit_ties" \
     "$root/tests/unit/port_loopback_tb.sv" > "$build/loopback_build.log" 2>&1; then
   for delays in "3 10" "10 3" "3 35" "35 3" "3 31" "33 1" "20 44"; do
     set -- $delays
