@@ -52,10 +52,11 @@ place: port-place top-place
 port-synth:
 	$(call orfs,pcs_port) synth
 
-# Routed cell area over the scan netlist's, measured on the last routed run
-# (run full2, gated RTL: cells and taps 4985.1 um2 routed against 4886.7 um2
-# synthesized, and about 20 um2 more for the trunk buffers that stay BUFx24)
-PORT_ROUTED_GROWTH = 1.024
+# Routed cell area over the scan netlist's, measured on a routed run with this
+# release's clock tree (development run e4, on release 1.2's netlist: cells
+# and taps 4946.7 um2 routed against 4886.7 um2 synthesized). The tree's own
+# chains and fewer hold buffers took it from release 1.2's 1.024.
+PORT_ROUTED_GROWTH = 1.012
 
 $(WORK)/pcs_port_core.mk: $(PORT_RESULTS)/1_synth.odb flow/scripts/size_core.tcl
 	RESULTS_DIR=$(PORT_RESULTS) CORE_SIZE_FILE=$@ UTILIZATION=0.52 ASPECT=0.5 ROUTED_GROWTH=$(PORT_ROUTED_GROWTH) \
