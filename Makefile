@@ -638,3 +638,5 @@ clock-targets-bad:
 	for tool in check_layout branch_arrival "hold_buffer_count pcs_port" "hold_buffer_count pcs_top"; do \
 	  grep "^FAIL $$tool exited with [1-9]" $(CLOCK_CASES)/no_build.log || exit 1; done
 	grep "^CLOCK TARGETS FAIL: 5 of 6 figures not met, " $(CLOCK_CASES)/no_build.log
+include flow/spares.mk
+include eco/metal_trial.mk

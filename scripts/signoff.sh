@@ -23,8 +23,10 @@ step() {
   fi
 }
 
-# The partition to its views
+# The partition to its views, beside the benches that read the RTL alone
+step fec_request make fec-request-bench &
 step port_build make views port-abstract
+wait
 
 # The partition's sign-off and the checks that need no flow stage, beside the
 # top's build
@@ -33,6 +35,16 @@ step port_build make views port-abstract
   step layout_port make check-layout-port
   step scan_port make port-scan
   step scan_port_bad make port-scan-bad
+  step spares_port make check-spares-port
+  step spares_bad make check-spares-bad
+  step metal_trial make metal-trial
+  step metal_trial_bad make metal-trial-bad
+} &
+{
+  step fec_request_gates make fec-request-bench-gates
+  step fec_request_bad make fec-request-bench-bad
+  step port_reference make port-reference
+  step port_reference_bad make port-reference-bad
   step reset_x make reset-x
   step reset_x_bad make reset-x-bad
   step partition_lef make check-partition-lef
@@ -41,18 +53,29 @@ step port_build make views port-abstract
 step top_build make top-sources
 wait
 
-# The top's sign-off reads the partition's.
-step signoff_pcs_top signoff run signoff/pcs_top.toml --record -j 6
-step reset_x_gates make reset-x-gates
-step layout_top make check-layout-top
-step layout_bad make check-layout-bad
-step scan_top make top-scan
+# The top's sign-off reads the partition's, and the cases of the worst paths
+# and the integration tables read the top's.
+{
+  step signoff_pcs_top signoff run signoff/pcs_top.toml --record -j 6
+  step worst_paths_bad make worst-paths-bad
+  step integration_tables_bad make integration-tables-bad
+} &
+{
+  step reset_x_gates make reset-x-gates
+  step layout_top make check-layout-top
+  step layout_bad make check-layout-bad
+  step scan_top make top-scan
+  step spares_top make check-spares-top
+  step hold_classes make hold-classes
+  step hold_classes_bad make hold-classes-bad
+} &
 step flat_timing make flat-timing
 step flat_timing_bad make flat-timing-bad
+step clock_targets make clock-targets
+step clock_targets_bad make clock-targets-bad
 step gds_bad make check-gds-bad
-step worst_paths_bad make worst-paths-bad
 step power_breakdown_bad make power-breakdown-bad
-step integration_tables_bad make integration-tables-bad
+wait
 
 # Each configuration's figures in runs/signoff.csv equal its report's
 step record_rows python3 -c '
