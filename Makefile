@@ -58,7 +58,7 @@ port-synth:
 # chains and fewer hold buffers took it from release 1.2's 1.024.
 PORT_ROUTED_GROWTH = 1.012
 
-$(WORK)/pcs_port_core.mk: $(PORT_RESULTS)/1_synth.odb flow/scripts/size_core.tcl
+$(WORK)/pcs_port_core.mk: $(PORT_RESULTS)/1_synth.odb flow/scripts/size_core.tcl flow/scripts/spare_cells.tcl
 	RESULTS_DIR=$(PORT_RESULTS) CORE_SIZE_FILE=$@ UTILIZATION=0.52 ASPECT=0.5 ROUTED_GROWTH=$(PORT_ROUTED_GROWTH) \
 	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/size_core.tcl
 
