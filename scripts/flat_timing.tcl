@@ -139,8 +139,23 @@ proc pin_net {pin} {
   return $net
 }
 
+proc net_has_load {net} {
+  set pins [$net pin_iterator]
+  set loaded 0
+  while {[$pins has_next]} {
+    if {[[$pins next] is_load]} {
+      set loaded 1
+      break
+    }
+  }
+  $pins finish
+  return $loaded
+}
+
 # Annotation
-# A driver whose pin has no net (a tree's dummy load) needs no parasitics.
+# A driver whose pin has no net (a tree's dummy load) needs no parasitics, and
+# neither does one whose net has no load (the open cell of a revision strap
+# drives a net of its own), as sign-off's parasitics check counts loaded nets.
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set unannotated 0
 set partial 0
@@ -156,7 +171,7 @@ foreach line [split [read $input] "\n"] {
     set found_partial $count
   } elseif {[regexp {^ (\S+)$} $line -> name] && $section eq "unannotated"} {
     set pin [sta::find_pin $name]
-    if {$pin ne "NULL" && [pin_net $pin] eq "NULL"} {
+    if {$pin ne "NULL" && ([pin_net $pin] eq "NULL" || ![net_has_load [pin_net $pin]])} {
       incr floating
     } else {
       incr unannotated
