@@ -31,14 +31,15 @@ its M6 and M7 use from ``clean-3``. The open items are listed at the end.
 Hand-off set
 ------------
 
-The hand-off is revision ``0x7B04`` of the partition (release 1.3), whose
-only change is ``CONTROL.counters_hold`` (*Interface of gemsbok-pcs*,
-Counter hold). It is an ECO on release 1.2's routed partition, so pins,
-outline, abstract and the top's own database are those of release 1.2, and
-the partition's views differ from release 1.2's by under 0.5 ps in insertion
-delay and by at most 2.93 ps in any boundary arc (``runs/eco_counters_hold.rst``).
-``make handoff`` collects revision ``0x7B04``, and ``make handoff REVISION=1.2``
-collects release 1.2 into ``build/handoff_1.2``.
+The hand-off is release 1.4: revision ``0x7B04`` of the partition
+(``CONTROL.counters_hold``, *Interface of gemsbok-pcs*, Counter hold) built
+from its RTL at both levels, with spare groups at both levels and revision
+straps for ``ID[7:0]`` in the partition (*Interface of gemsbok-pcs*, Revision
+straps). Later revisions can be made in the metal layers alone on this base:
+a strap's net moves to the other cell of its pair, and a small logic change
+is wired from the spare gates and flops of the nearest group. The partition's
+outline grew with its spares (``runs/spares_straps.rst``), so its pins, LEF
+and views are new in this release.
 
 ``make handoff`` (``scripts/handoff.sh``) collects the views into
 ``build/handoff`` from the routed databases of both levels and writes
@@ -705,8 +706,8 @@ port.
 For example, a read of ``ID`` on port 0 with tag ``0x0042`` is the single
 word ``0x2000000000004268`` (HEC ``0x68``), written with ``fab0_tx_start``
 and ``fab0_tx_end`` both 1, and its response on ``fab0_rx`` is
-``0x4000007B03004289`` from a release 1.2 partition (revision ``0x7B04``
-answers ``0x7B04`` in the data field, with its own HEC). A write of
+``0x4000007B0400429F`` (``ID`` = ``0x7B04`` in the data field; a release 1.2
+partition answered ``0x4000007B03004289``). A write of
 ``0x0001`` to ``CONTROL``
 (FEC off, port enabled) with tag ``0x0043`` is ``0x30000100010043B5``. The
 header layout, the HEC and the register map are in the interface document

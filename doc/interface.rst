@@ -417,9 +417,10 @@ Revision straps
 The low byte of ``ID`` comes from eight revision straps, one per bit, so that
 a change made in metal alone can give the partition a new revision number.
 Each strap is a pair of tie cells, one tie-high and one tie-low. The bit's net
-is connected to the cell that gives its value, and the other cell's output is
-left open. A metal-only change sets a bit by moving its net from one cell of
-the pair to the other. The high byte, ``0x7B``, is fixed and can only change
+is connected to the cell that gives its value, and the other cell drives a
+net of its own with no load. The two cells abut in one row. A metal-only
+change sets a bit by moving its net from one cell of the pair to the other,
+and the unloaded net the other way. The high byte, ``0x7B``, is fixed and can only change
 with new cells.
 
 .. list-table:: Straps in revision ``0x7B04``

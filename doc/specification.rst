@@ -636,8 +636,10 @@ The design is revision ``0x7B04``. ``ID`` reads ``PORT_ID_VALUE`` of
 ``pcs_pkg``, whose high byte is a constant of the read multiplexer. Its low
 byte comes from ``revision_strap``, in which each bit has one
 ``TIEHIx1_ASAP7_75t_R`` and one ``TIELOx1_ASAP7_75t_R`` of the kit. The bit's
-net runs from the cell that gives its value to the read multiplexer, and the
-other cell's output is open. The multiplexer takes the eight nets as signals,
+net runs from the cell that gives its value to the read multiplexer. In the
+RTL the other cell's output is open, and after synthesis the flow puts it on
+a net of its own (``u_port_regs/revision_open[N]``), so that a metal-only
+change swaps two nets within the pair. The multiplexer takes the eight nets as signals,
 so synthesis can't fold the value into its gates, and a later revision can
 move a net to the other cell of its pair in metal alone. Both cells carry
 ``keep``, which stops synthesis from removing the unloaded one. The cells are
@@ -651,15 +653,17 @@ named by bit N (0 to 7):
      - Output
    * - ``u_port_regs/u_revision_strap/gen_bit[N].gen_pair.tie_high``
      - ``TIEHIx1_ASAP7_75t_R``
-     - ``H``, on ``u_port_regs/revision[N]`` for bit 2, open for the others
+     - ``H``, on ``u_port_regs/revision[N]`` for bit 2, on ``revision_open[N]``
+       for the others
    * - ``u_port_regs/u_revision_strap/gen_bit[N].gen_pair.tie_low``
      - ``TIELOx1_ASAP7_75t_R``
-     - ``L``, on ``u_port_regs/revision[N]`` for bits 0, 1 and 3 to 7, open for
-       bit 2
+     - ``L``, on ``u_port_regs/revision[N]`` for bits 0, 1 and 3 to 7, on
+       ``revision_open[2]`` for bit 2
 
 The flow must keep all sixteen cells under these names. Note that the
 floorplan's tie fanout repair would otherwise replace each loaded cell by a
-new one beside its load.
+new one beside its load, so the cells and nets are dont_touch from the end of
+synthesis.
 
 Transport framing at the top
 ----------------------------
@@ -970,6 +974,28 @@ corner against the 60 ps limit. Release 1.1 built its tree from ``BUFx24``
 alone, which drew a quarter of the partition's power
 (``runs/power_recovery.rst``).
 
+The clock gates are placed with their sinks. Before the tree each gate moves
+to the middle of the registers and gates it clocks and takes the drive of its
+load in LVT, ``ICGx4`` for the two lane gates and ``ICGx3`` for the register
+gates (``flow/scripts/clock_gates.tcl``). The RTL's ``ICGx1`` gave 110 ps edges
+and 68 ps of delay at the lane gates. The tree builder balances the gated
+branches only coarsely, with delay buffers on nets that several branches
+share, so after the tree the partition takes them out and gives each branch a
+chain of its own right after its gate or the clock port, up to the latest
+branch's mean arrival at the slow corner (``flow/scripts/branch_balance.tcl``).
+The chains are ``BUFx24`` for the trunk's via stacks, and their stages, the
+branch's gate and its first buffers then move between the SLVT, LVT and RVT
+flavours of one outline, a few picoseconds a step, until each branch is
+within 2 ps of the target. At the top, the delay chain that puts the top's
+registers level with the partitions' is tuned by the same steps
+(``flow/scripts/post_cts.tcl``). After the tree each scan chain takes the
+flops of one leaf together, starting on the leaf nearest its scan input and
+ending on the one nearest its scan output, so that a shift path crosses
+between leaves once per leaf (``flow/scripts/scan_reorder.tcl``). The top's
+spare flops in the south strip, which have no design register within 30 µm,
+are hung on a leaf buffer of their own for each group beside the nearest
+leaf, so that no trunk crosses the partitions.
+
 Trunk nets are laid before the detailed router runs, at both levels. After the
 clock tree, a cell with a trunk pin under the power grid (an M5 strap, or the
 grid's via stack from M2 to M5) moves along its row, or to a row beside it,
@@ -1105,14 +1131,43 @@ of the period, 533 ps, in each direction.
 The minimum outside delays are zero, which is safe because the top's buffer
 and wire only add delay, and hold is met at the fast corner on that basis.
 
-The constraints state every port delay against the mean clock arrival at
-the partition's registers. Before clock tree synthesis the clock is ideal and
-these budgets apply as they are. Afterwards the arrival is the partition's
-measured insertion delay at each corner. With 296.1 ps at the slow corner
-(run ``clean-3``), for example, a PHY input arrives 430 ps after the register
-clock, which is 726.1 ps after the clock at the partition's pin.
-Without this, a PHY output path could pass the partition with 530 ps while the
-top left it about 320 ps (design review, R8).
+The constraints count every port delay from the mean clock arrival at the
+partition's registers, taken at each corner over every register that
+``pcs_clk`` clocks, the register files aside. A delay counts from the mean of
+the arrivals that its check uses there. The maximum input delay and the
+minimum output delay count from the mean late arrival, since the data leaves
+the outside register on a late edge for the setup check here and for the
+hold check outside. The minimum input delay and the maximum output delay count
+from the mean early arrival. Before clock tree synthesis the clock is ideal
+and the budgets apply as they are.
+
+The timer takes one delay for all corners and counts it from a pin, so
+``constraints/port_reference.tcl`` names a register as the reference and adds
+that register's distance from the mean to each delay. It picks the register
+nearest both means at every loaded corner, among those whose late arrival is
+no later and whose early arrival is no earlier than the mean, so that no
+maximum delay falls below its budget and no minimum delay rises above its
+own. The maximum delays take the distance at the slowest corner loaded, and
+the minimum delays at the fastest. With one corner loaded, as in sign-off and
+in the partition's timing views, every delay then counts exactly from the
+mean. With both loaded, as in the flow's timing repair, each check is exact
+at the corner where it binds and within a fraction of a picosecond at the
+other (``runs/port_reference.rst``). A change to one leaf clock net moves the
+reference only as far as it moves the mean.
+
+Release 1.3 counted every delay from the register nearest the mean of the
+midpoints of early and late arrival. The five nearest registers of release
+1.2's layout lay within 5 fs of that mean, but their late arrivals differed by
+4.85 ps, so any change to the tree could move the budgets by picoseconds. A
+single number from ``mean_clock_arrival`` would be worse, because at the slow
+corner it is about 154 ps off the fast corner's mean and would hide the
+inputs' hold from repair in the flow's two-corner session.
+
+With an insertion delay of 338.8 ps late at the slow corner (development run
+``e4``), for example, a PHY input arrives 430 ps after the mean late register
+clock, which is 768.8 ps after the clock at the partition's pin. Without
+counting from the tree, a PHY output path could pass the partition with 530 ps
+while the top left it about 320 ps (design review, R8).
 
 Power grid and IR drop
 ----------------------

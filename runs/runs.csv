@@ -77,3 +77,13 @@ clean-12,pcs_port_eco,make signoff from a clean clone of b0d918a; ECO of revisio
 clean-12,pcs_top_eco,make signoff from a clean clone of b0d918a; release 1.2's top with the ECO partition (nothing added; moved or rerouted); SIGNOFF PASS (29 checks); power 113.75 mW; flat timing PASS (hold +4.7 ps FF); release 1.3,110.1,0,6.8,0,0,3546.5,27542,62.74,eco_counters_hold.rst
 release-port-eco-12,pcs_port_eco,signoff run --release on clean-12's ECO partition (b8d377e); SIGNOFF PASS (30 checks); release 1.3,45.7,0,8.0,0,0,4985.2,36836,51.86,signoff_run.rst
 release-top-eco-12,pcs_top_eco,signoff run --release on clean-12's ECO top (b8d377e); SIGNOFF PASS (31 checks); release 1.3,110.1,0,6.8,0,0,3546.5,27542,62.74,signoff_run.rst
+cts-base,pcs_port,clock tree on release 1.2's placed netlist with release 1.2's flow and the new port reference (placement parasitics; insertion 422.0 ps; skew 76.8 ps; branches within 60.2 ps),-0.4,,5.0,,,,,,clock_balance.rst
+cts-e1,pcs_port,clock tree with the clock gates in LVT (ICGx4 lane; ICGx3 register) in the middle of their sinks (insertion 357.0 ps; skew 69.8 ps; branches within 59.9 ps),11.7,,5.1,,,,,,clock_balance.rst
+cts-e2,pcs_port,as cts-e1 with -balance_levels (figures identical to cts-e1),11.7,,5.1,,,,,,clock_balance.rst
+cts-e3,pcs_port,as cts-e1 with macro clustering of 12 within 150 um (the tree builder stopped on signal 6 in sink clustering),,,,,,,,,clock_balance.rst
+cts-bal,pcs_port,cts-e1 with the tree builder's delay buffers replaced by a BUFx24 chain for each gated branch tuned by Vt (insertion 331.9 ps; skew 32.5 ps; branches within 15.8 ps),,,13.7,,,,,,clock_balance.rst
+e4,pcs_port,release 1.2's placed netlist to the hold ECO with this release's clock tree (insertion 315.3 ps; skew 33.1 ps; branches within 14.7 ps; 1645 hold buffers; signoff timing setup +110.9 / hold +8.4 ps),110.9,0,8.4,,,4912.7,,51.17,clock_balance.rst
+dev14,pcs_port,development make signoff of the working tree before the spares' top fixes: partition to views and every partition step passed (insertion 315.9 ps; skew 36.9 ps; spares 1.72% within 21.2 um; metal trial passed); the partition's sign-off step found a folder of an aborted start and was run by hand (timing checks passed),,,,,0,5005.3,,51.89,clock_balance.rst
+dev14,pcs_top,top of dev14: the tree ran branches across the partitions to the strip's spare flops and the trunk pass was stopped at 41.8 GB; with the strip's flops hung on leaf buffers (70 trunk nets) it routed with 0 violations; a chain's old end through the strip left a buffer 45.6 um from every spare group,,,,,0,,,,spares_straps.rst
+clean-13,pcs_port,make signoff from a clean clone of 41d0bdf (release 1.4); SIGNOFF PASS (34 checks); power 21.72 mW; insertion 315.9 ps; skew 36.5 ps; 1695 hold buffers; spares 1.72%,78.8,0,5.4,0,0,5006.5,36545,51.90,signoff_run.rst
+clean-13,pcs_top,make signoff from a clean clone of 41d0bdf (release 1.4); signoff routing FAIL (3 Lef58EolKeepOut markers on M5 of clknet_4_7__leaf_pcs_clk); slack and equivalence passed; 3314 hold buffers; spares 7.63%; flat timing FAIL on 32 unannotated unloaded strap nets (passes with 2f016b8: hold +5.4 ps FF),155.7,0,8.7,0,3,3781.9,28628,63.02,signoff_run.rst

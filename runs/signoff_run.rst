@@ -922,3 +922,55 @@ REVISION=1.2`` both end in ``HANDOFF PASS`` (21 files each, every digest
 equal to clean-12's), and ``make handoff-bad`` refuses each broken copy as
 it should. CI on a clean clone of commit cfab20a, beside the two release
 runs, gave 19 passed, 0 failed in 17.7 minutes.
+
+Clean make signoff, run clean-13
+================================
+
+``make signoff RUN=clean-13 NUM_CORES=12`` ran on a clean clone of commit
+41d0bdf (release 1.4), as one uninterrupted run from 11:37. Two earlier
+starts were stopped by hand before they finished: one of 2288fa6, once a
+development run showed the top's trunk pass growing past 40 GB on the
+strip's spare flops (fixed in 7b59f1c), and one of 7b59f1c, whose partition
+sign-off found a report folder that the first start's processes had left in
+the build, and whose chains could end through the south strip (fixed in
+41d0bdf). The script that starts a clean run now refuses to start while any
+process still uses its folder.
+
+The partition built to its views in 35.8 minutes and the top in 50.1.
+
+.. code-block:: text
+
+   PASS signoff_pcs_port (2081 s)       SIGNOFF PASS pcs_port: 34 passed
+   PASS top_build (3004 s)
+   FAIL flat_timing (380 s)
+   PASS clock_targets (83 s)            CLOCK TARGETS PASS: 6 figures
+   FAIL  routing      5 of 6 items passed, 1624 s           (signoff run of pcs_top)
+           fail rules/Lef58EolKeepOut/M5: 3 in .../signoff/pcs_top/routing/violations.txt:
+           clknet_4_7__leaf_pcs_clk at 208.272 111.516 um, at 208.284 ..., at 208.296 ...
+
+The top's sign-off failed one item, ``routing``: three end-of-line markers on
+M5 of the trunk net ``clknet_4_7__leaf_pcs_clk`` at (208.27, 111.52) µm,
+among the transmit and receive buffers of port 1. Its slack, equivalence,
+crossings, clocks, constraint, LVS, bench and coverage checks had passed
+(func setup +155.7 ps at SS, hold +8.7 ps at FF) when this record was
+written; power, IR drop, DRC, mutants and the gate-level runs were still
+running. The run had not finished its last steps when this was recorded, so
+the digests and worst paths of clean-13 were not recorded. Every project
+step that had finished passed but ``flat_timing``, each bad case among them. Flat
+timing met every figure (func setup +77.1 ps at SS, hold +5.4 ps at FF,
+shift +558.7 / +717.1 ps, every register clocked) but failed its
+annotation item:
+
+.. code-block:: text
+
+   FAIL pcs_top func slow: 32 unannotated and 0 partially annotated drivers
+   SUMMARY pcs_top  func  fast setup WNS   370.2 ps ... hold WNS     5.4 ps ... unannotated 32
+
+The 32 drivers are the open cells of the four partitions' revision straps,
+each on a net of its own with no load and so no wire in the SPEF. Commit
+2f016b8 asks no parasitics of an unloaded driver, as sign-off's parasitics
+check counts loaded nets only. With it, ``scripts/flat_timing.sh`` on
+clean-13's build gives FLAT TIMING PASS with the same figures and 0
+unannotated drivers, and ``make flat-timing-bad`` still fails its four
+broken inputs (run on development run dev14's build). No clean run has used
+2f016b8, so ``flat_timing`` stands in ``signoff/pending``.

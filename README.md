@@ -10,64 +10,145 @@ packets.
 
 ![pcs_port after routing](runs/pcs_port_route.png)
 
-The picture shows the routed partition of run clean-10, its cells coloured by
-unit, with each lane's register file at its outer edge. The top of the same
-run, with the four partitions along the south edge and each port's packet
-buffers and framing above it, is in `runs/pcs_top_route.png`.
+The picture shows the routed partition of run clean-13, its cells coloured by
+unit, with each lane's register file at its outer edge, the 24 spare groups
+outlined in white and the eight revision straps in magenta near the register
+block. The top of the same run, with the four partitions along the south
+edge, each port's packet buffers and framing above it, and its 82 spare
+groups over its own rows and the south strip, is in `runs/pcs_top_route.png`.
 
 ## Status
 
-**Release 1.3 is commit b0d918a, run clean-12: revision `0x7B04` of the
-partition.** It adds `CONTROL.counters_hold` (bit 3) and reads `0x7B04` from
-`ID`, and changes nothing else (*Interface of gemsbok-pcs*, Counter hold).
-The change is a functional ECO on release 1.2's routed partition, which the
-same run rebuilds first: the RTL, bench and model changes are the patches in
-`eco/`, and the top's own netlist and database are release 1.2's. The clean
-`make signoff RUN=clean-12` of b0d918a ran as one uninterrupted run on ten
-threads (140 min 51 s; `runs/signoff_run.rst`) and gives:
+**Release 1.4 is commit 41d0bdf, run clean-13.** It is revision `0x7B04`
+of the partition (`CONTROL.counters_hold`, `ID` = `0x7B04`) built again from
+its RTL at both levels as the base for later metal-only changes, with spare
+groups at both levels, eight revision straps for `ID[7:0]` in the partition,
+rebalanced clock trees and port budgets counted from the registers' mean
+arrivals at each corner. The clean `make signoff RUN=clean-13` of 41d0bdf
+ran as one uninterrupted run on twelve threads (the partition to its views in 35.8 minutes, the top in 50.1; `runs/signoff_run.rst`)
+and gives:
 
-- SIGNOFF PASS on all four configurations: `pcs_port` and `pcs_top`
-  (release 1.2 rebuilt, 27 and 28 checks) and `pcs_port_eco` and
-  `pcs_top_eco` (28 and 29 checks, `[frozen]` included);
-- release 1.2's databases, final netlists and views with clean-10's
-  digests, and its GDS and synthesis netlists too once the dates and source
-  paths are removed (`make release-digests`);
-- 37 of the project's 38 steps passing; the one failure is listed below.
+- **SIGNOFF PASS at `pcs_port`** (34 checks, the FEC request bench among
+  its benches) and **SIGNOFF FAIL at `pcs_top`** on one item, three end-of-line markers on M5 of one clock trunk net (`routing`, below); its timing, equivalence, crossings, clocks, LVS, coverage and bench checks had passed when this was recorded, and its power, IR drop, DRC, mutants and gate-level checks were still running;
+- 35 of the project's steps passing that had finished, with every bad case
+  failing as it should. The failure is `flat_timing`: every timing figure passed (func
+  setup +77.1 ps at SS, hold +5.4 ps at FF), but the check asked for
+  parasitics on the 32 nets of the straps' open cells, which have no load and
+  no wire. Commit 2f016b8 exempts unloaded nets, as sign-off's own
+  parasitics check does, and flat timing then passes on clean-13's build;
+  no clean run has used that commit yet, so the release is not signed off
+  and the step stands in `signoff/pending`;
+- every clock and hold target met (`make clock-targets`, below).
 
-| ECO target (`pcs_port_eco`) | Goal | clean-12 |
-|---|---|---|
-| cells added | at most 154 (134 of the patch, 20 for hold buffers) | 134 |
-| cells moved | 0 | 0 |
-| cells removed | the old cones' dead gates, each listed | 64 |
-| nets rerouted | at most 600 | 327 |
-| insertion delay in the views | within 1 ps of release 1.2's | +0.10 ps SS, +0.10 TT, 0.00 FF |
-| clock tree arcs in the views | within 1 ps | at most 0.48 ps |
-| other boundary arcs in the views | within 2 ps | **+2.93 ps SS** (`scan_in[7]` setup), +1.59 TT, +1.10 FF |
-| `pcs_top_eco`: cells added, moved, nets rerouted | 0 | 0, 0, 0 |
+| Figure (release 1.3 clean-12, release 1.4 clean-13) | `pcs_port` 1.3 | `pcs_port` 1.4 | `pcs_top` 1.3 | `pcs_top` 1.4 |
+|---|---|---|---|---|
+| setup, func, SS | +45.7 ps | +78.8 ps | +110.1 ps | +155.7 ps |
+| hold, FF | +8.0 ps | +5.4 ps | +6.8 ps | +8.7 ps |
+| flat timing, func SS setup / FF hold | +103.8 / +4.7 ps | +77.1 / +5.4 ps (with 2f016b8) | (the same run) | (the same run) |
+| power on the workload run (estimate) | 21.87 mW | 21.72 mW | 113.75 mW (die) | not read (still running) |
+| static IR drop | 0.273% | 0.262% | 0.97% | not read (still running) |
+| cells after synthesis / placed | 35,674 / 36,836 | 35,705 / 36,545 | 21,494 / 27,542 | 27,926 placed (spares included; fill, taps, decap and ties not counted) |
+| spare cells (groups) | none | 624 (24), 1.72% of placed cells, every cell within 21.2 um | none | 2,132 (82), 7.63%, within 22.3 um |
+| utilization | 51.86% | 51.90% | 62.74% | 63.02% |
+| die | 147.312 x 75.060 um (11,057 um2) | 147.744 x 75.060 um (11,090 um2) | 609.120 x 133.920 um (81,573 um2) | 610.848 x 133.920 um (81,805 um2) |
+| insertion delay, SS (midpoint, `pcs_clk`) | 404.8 ps | 315.9 ps | | |
+| skew over all registers, SS | 70.4 ps | 36.5 ps | 39.7 ps `pcs_clk`, 40.8 ps `fab_clk` | 43.4 ps, 40.6 ps |
+| hold buffers (on scan inputs) | 2,575 (206) | 1,695 (73) | 4,584 (959) | 3,314 (144) |
 
-| Timing | release 1.2 (clean-12) | revision 0x7B04 (clean-12) |
-|---|---|---|
-| `pcs_port` setup SS / hold FF | +50.6 / +8.0 ps | +45.7 / +8.0 ps |
-| `pcs_top` setup SS / hold FF | +110.1 / +6.8 ps | +110.1 / +6.8 ps |
-| flat setup SS / hold FF | +104.1 / +4.8 ps | +103.8 / +4.7 ps |
-| power, `pcs_port` / die (estimates) | 21.83 / 113.58 mW | 21.87 / 113.75 mW |
+| Clock and hold target (`make clock-targets`, SS unless stated) | Target | Release 1.3 | Release 1.4 |
+|---|---|---|---|
+| insertion delay, partition | at most 330 ps | 404.8 ps | 315.9 ps |
+| skew over all registers, partition | at most 45 ps | 70.4 ps | 36.5 ps |
+| spread of the 25 gated branches' mean arrivals | at most 20 ps | 59.1 ps | 10.4 ps |
+| hold buffers, partition | at most 2,100 | 2,575 | 1,695 |
+| hold buffers, top | at most 4,000 | 4,584 | 3,314 |
+| flat hold at FF | at least +4.8 ps | +4.7 ps (release 1.2: +4.8) | +5.4 ps |
 
-The one ECO target missed is the 2 ps bound on the boundary arcs, by
-0.93 ps on the setup arc of `scan_in[7]` at SS, and it stands in
-`signoff/pending`. The partition's SDC counts every port budget from the
-register whose clock arrival is nearest the mean, and the five nearest
-registers lie within 5 fs (0.005 ps) of it. The ECO moves the mean by 0.09 ps (one more
-sink, and two leaf clock nets routed again), the pick falls on another
-register, and the two picks' late clock paths differ by 4.85 ps. The data
-path and capture clock of `scan_in[7]` are unchanged, and the top signs off
-with the new views (`runs/eco_counters_hold.rst`). `make eco-views` fails on
-this line in every run, as it should.
+Hold buffers by class (`make hold-classes`; release 1.3's partition and top
+hold the same buffers as release 1.2's):
 
-`signoff run --release` passes on both ECO configurations (SIGNOFF PASS with 30 checks at `pcs_port_eco` and 31 at `pcs_top_eco`, on clean-12's databases in a clone of the records commit b8d377e beside the locked files). `make
-handoff` collects revision `0x7B04` (`make handoff REVISION=1.2` collects
-release 1.2) and `make handoff-bad` refuses its broken copies as it should.
-The ECO is recorded in `runs/eco_counters_hold.rst`, and the review rows of
-its work order (E1 to E5, e1 to e4) are in `doc/design_review.rst`.
+| Class | Lever | 1.3 | 1.4 |
+|---|---|---|---|
+| partition: flip-flop or logic to logic or D | skew between launch and capture | 1,103 | 649 |
+| partition: port inputs to logic or D | arrival of the port registers against the mean | 842 | 661 |
+| partition: to a register file input | the register file's hold time | 423 | 307 |
+| partition: flip-flop or `scan_in` to SI | chain order within a leaf | 206 | 73 |
+| partition: other (`scan_en` to SE) | | 1 | 5 |
+| top: partition outputs to the top's flip-flops | the top's arrival against the partitions' | 1,130 | 820 |
+| top: flip-flop, logic or `scan_in` to SI | chain order within a leaf | 959 | 144 |
+| top: flip-flop or logic to logic or D | skew between launch and capture | 1,042 | 892 |
+| top: fabric inputs | the fabric budgets' 0 ps minimum | 952 | 1,004 |
+| top: to a register file input | the register file's hold time | 501 | 353 |
+| top: other (PHY and `scan_in` inputs into the partitions, `scan_en` to SE) | | 0 | 101 |
+
+The README of release 1.2 counted 2,575 partition hold buffers with 206 on
+scan inputs. That is the count of the final database; 2,484 with 116 is the
+routed database before the partition's hold ECO, which adds 91 buffers, 90
+of them on scan inputs.
+
+The spare groups hold four scan flops and the gates of a 4-bit counter with
+enable and clear each, on a grid within 25 um of every standard cell, and
+the straps are tie-high and tie-low pairs placed side by side
+(`runs/spares_straps.rst`, *Interface of gemsbok-pcs*, Revision straps). A
+trial on a copy of the routed partition moved bit 0's strap net to the other
+cell of its pair and routed that net alone: `signoff --only frozen` passed
+with `base_layers` and `placement` kept and no cell added, moved or removed,
+and the trial's netlist reads `0x7B05` (`make metal-trial`,
+`runs/metal_trial.rst`). The clock trees and hold buffers are recorded in
+`runs/clock_balance.rst`, the port budget reference in
+`runs/port_reference.rst`, and the review rows of this work order (B1 to B4,
+b1 to b5) in `doc/design_review.rst`.
+
+Release 1.4 is therefore not signed off. `signoff/pending` holds two rows:
+`flat_timing` (fixed in 2f016b8, not yet run clean) and the top's three M5
+end-of-line markers, which appeared with the top's new tree (70 trunk nets
+against 67, the spare flops and the chain order changed the leaf clusters)
+and were not repaired in this session. `signoff run --release` was not run,
+and `make handoff` was not run on clean-13's build.
+
+Thin places and known limits:
+
+- No logic change has been wired from a spare group yet. The groups are
+  placed, tied and stitched, and the metal-only trial moved a strap only;
+  mapping a change onto the spares is the next change's work.
+- The metal-only trial moved bit 0's strap on a copy of the partition. The
+  other seven bits were not tried, and the top has no metal-only trial.
+- Only the partition's SDC counts its budgets from the registers' mean late
+  and early arrivals. The top's SDC still counts from the register nearest
+  the mean midpoint (`at_mean_arrival`), which served release 1.2 and 1.3.
+- In the flow's sessions with both corners loaded, the partition's reference
+  is exact at the corner where each check binds and within 0.24 ps at the
+  other, on release 1.2's layout (`runs/port_reference.rst`).
+- The top's spare flops in the south strip are clocked through one leaf net
+  for each group, from a buffer beside the nearest leaf of the tree above
+  the partitions, 80 to 115 um away.
+- The chains' stages of the partition's branch balance are `BUFx24`, like
+  the trunk buffers, since a smaller buffer's two via stacks break the M4
+  end-of-line rule.
+- The FEC request bench reads the documents in three places where they are
+  not explicit: `STATUS` bit 10 keeps its value through a training restart,
+  a code 3 block updates it in every training state, and the latest block is
+  the later one in bonded order. The RTL agrees with all three.
+- The partition bench tests the counter hold's boundary at the pins only for
+  `ERROR_BLOCKS`, and models a fabric reset as a pause of its traffic. The
+  restart unit tests leave ten gate and reset faults unseen at the pins
+  (`runs/mutants.rst`).
+- Every `global_connect` warns (ODB-0383) that it skips the dont_touch spare
+  and strap cells; their supplies are connected once after they are placed.
+
+
+### Release 1.3
+
+Release 1.3 is commit b0d918a, run clean-12: revision `0x7B04` made as a
+functional ECO on release 1.2's routed partition, with SIGNOFF PASS on all
+four configurations (`pcs_port` 27 checks, `pcs_top` 28, `pcs_port_eco` 28,
+`pcs_top_eco` 29) and 37 of 38 project steps. It missed one ECO target: the
+setup arc of `scan_in[7]` in the partition's views moved by 2.93 ps at SS
+against a 2 ps bound, because the SDC's port budget reference moved from one
+register near the mean to another (`runs/eco_counters_hold.rst`). Release
+1.4's reference no longer depends on that pick (`runs/port_reference.rst`).
+Release 1.3 is rebuilt from its own commit, b0d918a; main's build no longer
+holds its ECO configurations or patches, and its ECO scripts stay in `eco/`.
 
 ### Release 1.2
 
@@ -150,71 +231,6 @@ figures are the same in both runs.
 Figures that rest on the register files' typical-only views or on the
 partition's timing views are estimates.
 
-`signoff/pending` holds one row, `eco_views`, the boundary arc of release
-1.3 above. Thin places and known limits:
-
-- Release 1.3: the ECO's new paths were read only through the sign-off's
-  worst paths, which lie elsewhere; its hold repair found none under 5 ps on
-  estimated wiring, so no hold buffer was added.
-- Release 1.3: the router moved the wiring of 26 nets that the ECO did not
-  touch, one leaf clock net among them, to clear its own violations around
-  the new cells. All count in `nets_rerouted` (327).
-- Release 1.3: the changed registers are named by pattern in `eco/eco.mk`,
-  and the cones are copied from the new synthesis whole, since Yosys
-  renames most gates of `port_regs` when one line changes.
-- Release 1.3: the partition bench and the top bench of revision `0x7B04`
-  were strengthened after clean-12 (commit after b0d918a, `eco/tb.patch`): a
-  codeword pair with two corrected symbols on both lanes, which catches two
-  hand mutants of the capture gating that the first bench missed, and the
-  top's held bad pairs moved to a phase of their own after the release 1.2
-  test, which catches the top's mutant 24 again (27 of 30 against 26 of 30
-  in clean-12's sign-off of `pcs_top_eco`). With the new bench, `signoff run
-  --only design,bench,coverage,mutants` passes on both ECO configurations;
-  no clean `make signoff` has run with it, and the design files are
-  unchanged.
-- Release 1.3: the interface document states that every training block
-  carries the FEC request bit, but the top bench checks the bit only in
-  training blocks of code 3 and the partition bench not at all. The hold's
-  boundary is tested at the pins only for `ERROR_BLOCKS`; for the other six
-  counters it is tested at the register block's event inputs in the unit
-  bench (`port_units_tb`), on the RTL and with one seed. The partition bench
-  models a fabric reset as a 300-cycle pause of its traffic; the top bench's
-  `fab_reset` run checks the real one.
-- Release 1.3: the top's `[frozen]` start is release 1.2's `6_final.def`,
-  written in the same session as its database, because the ECO top's
-  database is a byte copy of release 1.2's and `signoff` refuses a start
-  that is the final layout itself.
-
-- Flat hold at FF is +4.8 ps, on a path inside the partitions
-  (`u_rx_bond/hold_data[40]`), at least 3.2 ps below its figure in the
-  partition's own sign-off, whose worst is +8.0 ps. The partitions' registers run 11 to 15 ps ahead of the top's own
-  at both corners, because the top's delay chain moves in 24 ps steps and
-  stops at the first one past the partitions' mean; the scan inputs' 25 ps
-  allowance covers that for inputs into the top's registers, and the other
-  `pcs_clk` inputs end at the partitions' port registers.
-- The gated lanes cost clock margin. The partition's insertion delay rose
-  from 329.8 to 404.8 ps at SS and its skew from 49.1 to 70.4 ps, because the
-  tree builder balances the 25 gated branches only coarsely (their means lie
-  within 59.1 ps at SS). Setup fell from +68.3 to +50.6 ps at SS, and the
-  partition has 2,575 hold buffers against 2,172.
-- 96 trunk buffers of the partition stay `BUFx24` (1 mW or so of its
-  21.83 mW) because two via stacks on a `BUFx4` break the M4 end-of-line
-  rule.
-- The ECO's route can still stop on DRT-1231 at a pin that no new cell
-  touches, and then routes every net again. A trunk net that loses its
-  wiring in the ECO is laid again from the trunk pass; which step dropped
-  two of them in the development run was not found.
-- 45 of the partition's 598 and 15 of the top's 369 trunk pins take their stack away from the router's preferred access
-  point.
-- The restart unit tests leave ten gate and reset faults unseen at the pins
-  (`runs/mutants.rst`).
-- The model disagreed with the RTL in two places until release 1.3: the FEC
-  request bit of the transmit training blocks, and the data of a codeword
-  whose error-locating pass finds one root. The interface document now states
-  each once (the bit in every training block; the data of a bad codeword as
-  the decoder leaves it), the model follows it, and the unit benches'
-  workarounds are gone.
-
 The records of the closure are `runs/port_closure.rst`, `runs/top_power_grid.rst`,
 `runs/top_closure.rst`, `runs/trunk_routing_range.rst`, `runs/trunk_stacks.rst` and
 `runs/signoff_run.rst`.
@@ -271,12 +287,13 @@ hold of +8.0 ps.
 | `tb` | the self-checking benches of both levels |
 | `tests/formal` | equivalence proofs of the mutants that no test at the pins can show |
 | `tests/unit` | unit benches of the decoder, the lanes, the port units and the top's transport logic |
+| `tests/fec_request`, `tests/metal_trial` | the FEC request bench of the partition, and the ID read of the metal-only trial |
 | `model`, `tests/model`, `tests/cases` | the Python reference model, its tests, and the cases it generates |
 | `constraints` | SDC for each level and mode (`func`, `shift`) |
 | `flow` | ORFS configurations and the project's floorplan, pin, macro, power-grid, padding, scan, clock-tree, ECO and abstract scripts |
 | `scripts` | CI and `make signoff` drivers, and the project's own checks: layout rules, scan shift, four-state reset, flat timing, floorplan |
 | `signoff` | sign-off configurations, the locked limits and the open items (`pending`) |
-| `eco` | revision `0x7B04`: the RTL, bench, model and unit-test patches, its design files, the cone patch and ECO scripts, and the view comparison |
+| `eco` | the metal-only trial of the partition (`metal_trial.tcl`, `metal_trial.mk`), and release 1.3's functional-ECO scripts (cone copy, ECO route, view comparison), kept for later changes |
 | `doc` | specification, interface, integration notes, and the design review table |
 | `runs` | the table of runs, their records and layout pictures |
 
@@ -288,52 +305,48 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model tests, the unit benches, the four-state reset simulation
 (and its failing case), the mutant equivalence proofs (`make prove-mutants`),
-`signoff run --only lock,design,bench,coverage,mutants` at both levels,
-`signoff run --only lock,design,bench` on both ECO configurations (coverage
-and mutants of revision `0x7B04` run in `make signoff` only, since with them
-CI took 22.5 minutes on a loaded machine), the
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 flow of `pcs_port` through global placement with its constraint and floorplan
-checks, and `signoff run --early` at both levels. Independent groups run side
-by side. It ends with a line `CI: N passed, N failed` and keeps its logs in
-`build/ci/`. On a clean clone of commit cfab20a with an empty HOME it gave 19
-passed, 0 failed, in 17.7 minutes on this machine, beside the two release
-sign-off runs of release 1.3; on commit b0d918a, beside run clean-12, it
-took 14.0 minutes.
+checks (spare groups and revision straps included), and `signoff run --early`
+at both levels. Independent groups run side by side. It ends with a line
+`CI: N passed, N failed` and keeps its logs in `build/ci/`.
 
 `make signoff RUN=NAME` rebuilds both levels from the committed files to
-GDS, ECOs included, runs `signoff run --record` on each level (the
-partition's beside the top's build) and the project's own checks, each with
-the bad input it must fail on: the layout rules and figures (`check-layout`,
-`check-layout-bad`), the partition LEF (`check-partition-lef`,
-`check-partition-lef-bad`), the scan shift simulation (`port-scan`,
-`port-scan-bad`, `top-scan`), the four-state reset simulation (`reset-x`,
-`reset-x-bad`, `reset-x-gates`), flat timing (`flat-timing`,
-`flat-timing-bad`), the top's GDS (`check-gds-bad`), and the bad inputs of
-the worst-path excerpts, the power breakdown and the integration tables.
-Since release 1.3 it also makes revision `0x7B04`: `make eco` patches a
-copy of the sources (`make eco-src`, into `build/eco/src`), synthesises the
-patched partition as the flow's variant `eco`, runs the ECO on release 1.2's
-routed partition (`eco/pcs_port_eco.tcl`), writes the ECO partition's views
-and the top's GDS with it, and compares the views with release 1.2's
-(`make eco-views`, `make eco-views-bad`). `make signoff` signs off
-`signoff/pcs_port_eco.toml` and `signoff/pcs_top_eco.toml` beside the release
-1.2 configurations, runs the layout, scan, partition LEF, four-state reset
-and flat timing checks on the ECO levels too, and compares release 1.2 with
-clean-10's digests (`make release-digests`, `make release-digests-bad`).
-`make eco` alone works on an existing release 1.2 build.
+GDS, runs `signoff run --record` on each level (the partition's beside the
+top's build) and the project's own checks, each with the bad input it must
+fail on:
+
+| Check | Targets |
+|---|---|
+| layout rules and figures | `check-layout-port`, `check-layout-top`, `check-layout-bad` |
+| partition LEF | `check-partition-lef`, `check-partition-lef-bad` |
+| scan shift through every chain | `port-scan`, `port-scan-bad`, `top-scan` |
+| four-state reset | `reset-x`, `reset-x-bad`, `reset-x-gates` |
+| flat timing | `flat-timing`, `flat-timing-bad` |
+| spare groups and revision straps | `check-spares-port`, `check-spares-top`, `check-spares-bad` |
+| metal-only trial | `metal-trial`, `metal-trial-bad` |
+| FEC request bench | `fec-request-bench` (RTL), `fec-request-bench-gates` (final netlist), `fec-request-bench-bad` |
+| port budget reference | `port-reference`, `port-reference-bad` |
+| hold buffers by class | `hold-classes`, `hold-classes-bad` |
+| clock and hold targets | `clock-targets`, `clock-targets-bad` |
+| top GDS, worst paths, power breakdown, integration tables | `check-gds-bad`, `worst-paths-bad`, `power-breakdown-bad`, `integration-tables-bad` |
+
 Its steps and logs are in `build/signoff_logs/`. It then records the digests
 of the run's databases and views under NAME in `runs/digests.csv` and writes
 the worst paths to `runs/paths/NAME/`. `make handoff` collects the views of
-revision `0x7B04` for chip integration into `build/handoff`
-(`doc/integration.rst`), `make handoff REVISION=1.2` those of release 1.2
-into `build/handoff_1.2`, and both refuse a build whose files differ from the
-digests of their runs (`make handoff-bad` shows the refusal for each). `make power-breakdown` tables the power of a run by group
-and unit (`runs/power_recovery.rst`), and `make integration-tables RUN=NAME`
-writes the run-dependent tables of the integration note and the
-specification from that run's build.
-`make views` writes the register files' sign-off views without the kit's
-placeholder power tables, so that the analysis takes the specification's
-SRAM power.
+both levels for chip integration into `build/handoff`
+(`doc/integration.rst`) and refuses a build whose files differ from the
+digests of its run (`make handoff-bad` shows the refusal). `make
+power-breakdown` tables the power of a run by group and unit
+(`runs/power_recovery.rst`), and `make integration-tables RUN=NAME` writes the
+run-dependent tables of the integration note and the specification from
+that run's build. `make views` writes the register files' sign-off views
+without the kit's placeholder power tables, so that the analysis takes the
+specification's SRAM power.
+
+Release 1.3 (revision `0x7B04` as a functional ECO on release 1.2's routed
+partition) and release 1.2 are rebuilt from their own commits, b0d918a and
+ba7c053, with `make signoff` there; main's build makes release 1.4 only.
 
 Build results go to `build/` (keep it a link to a cache folder if you like).
 Flow runs use `NUM_CORES` threads (eight by default).
