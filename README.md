@@ -133,6 +133,9 @@ Thin places and known limits:
   `ERROR_BLOCKS`, and models a fabric reset as a pause of its traffic. The
   restart unit tests leave ten gate and reset faults unseen at the pins
   (`runs/mutants.rst`).
+- The integration note's tables of pins, abstract and clocks are still those
+  of the earlier runs they name; `make integration-tables` was not run on
+  clean-13, whose partition is 0.432 um wider.
 - Every `global_connect` warns (ODB-0383) that it skips the dont_touch spare
   and strap cells; their supplies are connected once after they are placed.
 
