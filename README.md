@@ -19,7 +19,7 @@ groups over its own rows and the south strip, is in `runs/pcs_top_route.png`.
 
 ## Status
 
-**Release 1.4 is commit 41d0bdf, run clean-13.** It is revision `0x7B04`
+**Release 1.4 was built at commit 41d0bdf in run clean-13 and is not yet signed off.** It is revision `0x7B04`
 of the partition (`CONTROL.counters_hold`, `ID` = `0x7B04`) built again from
 its RTL at both levels as the base for later metal-only changes, with spare
 groups at both levels, eight revision straps for `ID[7:0]` in the partition,
@@ -30,7 +30,7 @@ and gives:
 
 - **SIGNOFF PASS at `pcs_port`** (34 checks, the FEC request bench among
   its benches) and **SIGNOFF FAIL at `pcs_top`** on one item, three end-of-line markers on M5 of one clock trunk net (`routing`, below); its timing, equivalence, crossings, clocks, LVS, coverage and bench checks had passed when this was recorded, and its power, IR drop, DRC, mutants and gate-level checks were still running;
-- 35 of the project's steps passing that had finished, with every bad case
+- 31 of the 32 project steps that had finished passing, with every bad case
   failing as it should. The failure is `flat_timing`: every timing figure passed (func
   setup +77.1 ps at SS, hold +5.4 ps at FF), but the check asked for
   parasitics on the 32 nets of the straps' open cells, which have no load and
