@@ -887,7 +887,7 @@ clone of the same commit at the same time, at a lower priority.
    SIGNOFF PASS pcs_port_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS pcs_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
-The lock check has no ``../shared`` beside the clone and is not applicable
+The lock check finds no locked files beside the clone and is not applicable
 there; it passes in the release runs below. The run took 39 minutes longer
 than clean-10: the ECO level's sign-off runs beside the release 1.2 ones,
 and the two top sign-off runs side by side took 41 and 44 minutes against
