@@ -1,19 +1,19 @@
 name,figure,value
 pcs_port,bench_line_bits_per_cycle,40
 pcs_port,bench_rx_latency_cycles,98
-pcs_port,cell_area_um2,4978.79
-pcs_port,core_area_um2,10581.6
-pcs_port,die_area_um2,11057.2
+pcs_port,cell_area_um2,5006.49
+pcs_port,core_area_um2,10613.1
+pcs_port,die_area_um2,11089.7
 pcs_port,excepted_endpoints,2
 pcs_port,exceptions,5
-pcs_port,hold_slack_ns,0.00803
+pcs_port,hold_slack_ns,0.005426
 pcs_port,max_delays_ns,0.9
 pcs_port,period_ns,0.969697
-pcs_port,power_mw,21.8291
-pcs_port,setup_slack_ns,0.050589
-pcs_port,synth_cells,35677
-pcs_port,timed_endpoints,20181
-pcs_port,wire_length_um,158201
+pcs_port,power_mw,21.718
+pcs_port,setup_slack_ns,0.078776
+pcs_port,synth_cells,35705
+pcs_port,timed_endpoints,20377
+pcs_port,wire_length_um,158384
 pcs_port_eco,bench_line_bits_per_cycle,40
 pcs_port_eco,bench_rx_latency_cycles,98
 pcs_port_eco,cell_area_um2,4985.16
@@ -31,19 +31,19 @@ pcs_port_eco,timed_endpoints,20185
 pcs_port_eco,wire_length_um,159867
 pcs_top,bench_line_bits_per_cycle,40
 pcs_top,bench_response_ns,183.8
-pcs_top,cell_area_um2,3546.48
-pcs_top,core_area_um2,79973
-pcs_top,die_area_um2,81573.4
+pcs_top,cell_area_um2,3781.89
+pcs_top,core_area_um2,80200.7
+pcs_top,die_area_um2,81804.8
 pcs_top,excepted_endpoints,560
 pcs_top,exceptions,13
-pcs_top,hold_slack_ns,0.006811
+pcs_top,hold_slack_ns,0.008723
 pcs_top,max_delays_ns,0.9
 pcs_top,period_ns,0.969697
-pcs_top,power_mw,113.578
-pcs_top,setup_slack_ns,0.110121
+pcs_top,power_mw,114.129
+pcs_top,setup_slack_ns,0.155708
 pcs_top,synth_cells,21494
-pcs_top,timed_endpoints,17862
-pcs_top,wire_length_um,154242
+pcs_top,timed_endpoints,18518
+pcs_top,wire_length_um,164143
 pcs_top_eco,bench_line_bits_per_cycle,40
 pcs_top_eco,bench_response_ns,183.8
 pcs_top_eco,cell_area_um2,3546.48
