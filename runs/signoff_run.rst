@@ -974,3 +974,61 @@ clean-13's build gives FLAT TIMING PASS with the same figures and 0
 unannotated drivers, and ``make flat-timing-bad`` still fails its four
 broken inputs (run on development run dev14's build). No clean run has used
 2f016b8, so ``flat_timing`` stands in ``signoff/pending``.
+
+The top's remaining checks were run afterwards on clean-13's build, with
+``signoff run signoff/pcs_top.toml --only power,ir,drc,mutants,gatesim,goals,antenna``
+and an output folder of its own (three jobs): power, IR drop, gate-level
+runs, mutants and DRC passed (power 114.13 mW on the workload, an estimate);
+``goals`` could not be judged in that subset, since the bench and die figures
+come from checks it left out.
+
+The three markers
+-----------------
+
+The markers lie between two via stacks of the same net on one M5 track, at
+x = 208.284 µm. The trunk pass (``flow/scripts/trunk_pass.tcl``) draws a stack
+from each trunk pin up to the lowest trunk layer, and here two clock pins
+0.126 µm apart in y got stacks whose M5 segments ended 0.043 µm apart end to
+end. The stack placer kept a plain gap of 0.028 µm on M5 and skipped shapes
+of the same net that touch, but the technology's end-of-line keep-out on M4
+to M7 reaches 0.048 µm beyond a line end under 0.025 µm wide (0.031 µm on M2
+and M3). The detailed router, which takes the trunks as fixed wiring,
+counted 0 violations after routing, while ``drt::check_drc`` over the same
+area of clean-13's routed database (``5_route.odb``, run by hand) shows the
+three markers, as sign-off's check of the whole layout did.
+
+Commit cec5eda makes the stack placer (``flow/scripts/trunk_lib.tcl``)
+refuse a candidate whose line end comes within the forward extension of
+another shape along the layer's direction, within the sideward extension
+across it, for shapes of the same net too. Run by hand on clean-13's
+globally routed databases, the trunk pass then moves that one stack to the
+next M6 track and leaves the other 421 of the top and all 587 of the
+partition as they were; the check before routing finds no marker at either
+level.
+
+Clean make signoff, run clean-14
+================================
+
+``make signoff RUN=clean-14 NUM_CORES=12`` ran on a clean clone of commit
+cec5eda as one uninterrupted run from 13:59 to 16:03 (123 minutes on twelve
+threads). The partition built to its views in 33.0 minutes and the top in
+47.7; the partition's databases are those of clean-13 (the same figures
+throughout), and the top differs in the one stack above and the routing
+around it.
+
+.. code-block:: text
+
+   PASS signoff_pcs_port (2021 s)       SIGNOFF PASS pcs_port: 34 passed
+   PASS top_build (2860 s)
+   PASS flat_timing (375 s)             FLAT TIMING PASS
+   FAIL signoff_pcs_top (2558 s)        SIGNOFF FAIL pcs_top: 27 passed; failed: routing
+   FAIL  routing      6 of 7 items passed, 1537 s
+           fail pending/rules/Lef58EolKeepOut/M5: nothing fails under the pending row
+           pcs_top:routing:rules/Lef58EolKeepOut/M5: remove the row
+
+Every other check of the top passed (setup +155.7 ps at SS, hold +8.7 ps at
+FF, power 114.13 mW, IR drop 1.01%, DRC, LVS, mutants, gate-level runs), and
+35 of the 36 project steps passed, each bad case among them. The only
+failure is the pending row of the three markers, which sign-off asks to
+remove once nothing fails under it. Commit 032e293 empties
+``signoff/pending``, and run clean-15 is the clean run of that commit.
