@@ -74,18 +74,18 @@ clean-12,pcs_top_eco,6_final.odb,a791cdaf5422bafb8d9d5054192e6641216e339755642b9
 clean-12,pcs_top_eco,6_final.gds,50f298dc7eefdea5273d2202ce5b760eec769ab7ea67d38f234c20c4df8cdcc0,make signoff
 clean-12,pcs_top_eco,1_2_yosys.v,1f25e83c38c32634f3e766a1985b853dc13eba5e3607c6c7bdf1d854435ac3f6,make signoff
 clean-12,pcs_top_eco,6_final.v,7bee6b5c0c618b0ff0d48a39ee46daa9c1e1e029cca65a559bf333b605d95035,make signoff
-clean-14,pcs_port,6_final.odb,ff19635cdd953177d6b5c4ae6222ca644f592c0394e4c5bf51b0dc9e7eeaa6bd,make signoff
-clean-14,pcs_port,6_final.gds,fdf659bf97fe461f7b1e9361841980dfb2c749cc54c908e4c10438302089b2cb,make signoff
-clean-14,pcs_port,1_2_yosys.v,e9d1d9c847d164bd5788e3e0f5f67e8025b90c4b332c2be48b0d57df1c4437ca,make signoff
-clean-14,pcs_port,6_final.v,6ad61ebef9a281239d2d6e78a482b1d5e5dd4717dbde954644a1d9d1ac0c530e,make signoff
-clean-14,pcs_port,pcs_port.lef,9bb493048a5e8dbb94dcea05db9bb622c343dbce463697ec19bb1f4780828b96,make signoff
-clean-14,pcs_port,pcs_port_slow.lib,26d0405b8343c242a156cc49507378b3aae25d0958c740e552f4def22e13ed4b,make signoff
-clean-14,pcs_port,pcs_port_typical.lib,0e7fa1b72b5fb0c5b85cceaabb5b3cadd3444a2162869f78dc0870fdd7a7d0a3,make signoff
-clean-14,pcs_port,pcs_port_fast.lib,48e03065801e194621d04f41055434d3e45c3e1e855b8f78b321a25c6641e12a,make signoff
-clean-14,pcs_port,pcs_port_slow_insertion.tcl,963968a92ef43abc50b703a7093f3d91adb23d6fae69fcf9c822364a5c41f5e8,make signoff
-clean-14,pcs_port,pcs_port_typical_insertion.tcl,508639745cade52802074a33736fcbb10e96a9ea64aa00e56936f95f171ae624,make signoff
-clean-14,pcs_port,pcs_port_fast_insertion.tcl,00ab73e0be0dab42981111c3571431d8e67717364ea9b9a80e0528c58ef226de,make signoff
-clean-14,pcs_top,6_final.odb,2cacdb87694ac5c584b9d9fbdac0851b3d1332e13955f3fdbcf1f3b233dcad06,make signoff
-clean-14,pcs_top,6_final.gds,12b5e79886bb6598ec491b8e3291775e797ad785b86d87643444f060d9fa3fa7,make signoff
-clean-14,pcs_top,1_2_yosys.v,69feecba72617b28d8c4fd14ed0999da7bb5aab40c7aa88efe57cc56c13dd43a,make signoff
-clean-14,pcs_top,6_final.v,96b4180552359bc6689d2e8813f67509739398181aa7815ab50b06d437d4a186,make signoff
+clean-15,pcs_port,6_final.odb,206e570cef9ca6415029ca3a4f7b1bc34c359cad837e5971bd7b2b6d938e7f6d,make signoff
+clean-15,pcs_port,6_final.gds,377b9226a4e8ef953098c368b769e7a3a7465354baf3d4bfa4839c716631fb02,make signoff
+clean-15,pcs_port,1_2_yosys.v,93b6c0779b98c7b4234d2db7e10d5267de8cf35046852a35a6553b6395fcf66f,make signoff
+clean-15,pcs_port,6_final.v,6ad61ebef9a281239d2d6e78a482b1d5e5dd4717dbde954644a1d9d1ac0c530e,make signoff
+clean-15,pcs_port,pcs_port.lef,9bb493048a5e8dbb94dcea05db9bb622c343dbce463697ec19bb1f4780828b96,make signoff
+clean-15,pcs_port,pcs_port_slow.lib,26d0405b8343c242a156cc49507378b3aae25d0958c740e552f4def22e13ed4b,make signoff
+clean-15,pcs_port,pcs_port_typical.lib,0e7fa1b72b5fb0c5b85cceaabb5b3cadd3444a2162869f78dc0870fdd7a7d0a3,make signoff
+clean-15,pcs_port,pcs_port_fast.lib,48e03065801e194621d04f41055434d3e45c3e1e855b8f78b321a25c6641e12a,make signoff
+clean-15,pcs_port,pcs_port_slow_insertion.tcl,963968a92ef43abc50b703a7093f3d91adb23d6fae69fcf9c822364a5c41f5e8,make signoff
+clean-15,pcs_port,pcs_port_typical_insertion.tcl,508639745cade52802074a33736fcbb10e96a9ea64aa00e56936f95f171ae624,make signoff
+clean-15,pcs_port,pcs_port_fast_insertion.tcl,00ab73e0be0dab42981111c3571431d8e67717364ea9b9a80e0528c58ef226de,make signoff
+clean-15,pcs_top,6_final.odb,4c7935a7fa20b7d3c3083d566d8eef1c2d207c1acdcee70254b414153e5909cc,make signoff
+clean-15,pcs_top,6_final.gds,21f4074f4b665889eef7c4f65e0fe8a4d5b20dbe456d52b9cee3a7625e348003,make signoff
+clean-15,pcs_top,1_2_yosys.v,bdf25810287684835d5fca6fcf0be0d40e314197d3ef8068374568e66e96bcbf,make signoff
+clean-15,pcs_top,6_final.v,96b4180552359bc6689d2e8813f67509739398181aa7815ab50b06d437d4a186,make signoff

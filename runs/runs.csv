@@ -89,3 +89,5 @@ clean-13,pcs_port,make signoff from a clean clone of 41d0bdf (release 1.4); SIGN
 clean-13,pcs_top,make signoff from a clean clone of 41d0bdf (release 1.4); signoff routing FAIL (3 Lef58EolKeepOut markers on M5 of clknet_4_7__leaf_pcs_clk); slack and equivalence passed; 3314 hold buffers; spares 7.63%; flat timing FAIL on 32 unannotated unloaded strap nets (passes with 2f016b8: hold +5.4 ps FF),155.7,0,8.7,0,3,3781.9,28628,63.02,signoff_run.rst
 clean-14,pcs_port,make signoff from a clean clone of cec5eda (release 1.4); SIGNOFF PASS (34 checks); the same databases and figures as clean-13,78.8,0,5.4,0,0,5006.5,36545,51.90,signoff_run.rst
 clean-14,pcs_top,make signoff from a clean clone of cec5eda (release 1.4); every check passed but routing failed on the stale pending row of the M5 markers (no marker left); 35 of 36 steps passed; power 114.13 mW; IR 1.01%,155.7,0,8.7,0,0,3781.9,28628,63.02,signoff_run.rst
+clean-15,pcs_port,make signoff from a clean clone of 032e293 (release 1.4); SIGNOFF PASS (27 passed); final netlist and views equal to clean-14's and GDS equal apart from time stamps,78.8,0,5.4,0,0,5006.5,36545,51.90,signoff_run.rst
+clean-15,pcs_top,make signoff from a clean clone of 032e293 (release 1.4); SIGNOFF PASS (28 passed); 36 of 36 steps passed; power 114.13 mW; IR 1.01%; final netlist equal to clean-14's and GDS equal apart from time stamps,155.7,0,8.7,0,0,3781.9,28628,63.02,signoff_run.rst
