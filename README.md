@@ -10,7 +10,7 @@ packets.
 
 ![pcs_port after routing](runs/pcs_port_route.png)
 
-The picture shows the routed partition of run clean-13, its cells coloured by
+The picture shows the routed partition of run clean-15, its cells coloured by
 unit, with each lane's register file at its outer edge, the 24 spare groups
 outlined in white and the eight revision straps in magenta near the register
 block. The top of the same run, with the four partitions along the south
@@ -19,35 +19,52 @@ groups over its own rows and the south strip, is in `runs/pcs_top_route.png`.
 
 ## Status
 
-**Release 1.4 was built at commit 41d0bdf in run clean-13 and is not yet signed off.** It is revision `0x7B04`
+**Release 1.4 is commit 032e293, run clean-15, and is signed off.** It is revision `0x7B04`
 of the partition (`CONTROL.counters_hold`, `ID` = `0x7B04`) built again from
 its RTL at both levels as the base for later metal-only changes, with spare
 groups at both levels, eight revision straps for `ID[7:0]` in the partition,
 rebalanced clock trees and port budgets counted from the registers' mean
-arrivals at each corner. The clean `make signoff RUN=clean-13` of 41d0bdf
-ran as one uninterrupted run on twelve threads (the partition to its views in 35.8 minutes, the top in 50.1; `runs/signoff_run.rst`)
+arrivals at each corner. The clean `make signoff RUN=clean-15` of 032e293
+ran as one uninterrupted run on twelve threads (127 minutes, beside other runs; `runs/signoff_run.rst`)
 and gives:
 
-- **SIGNOFF PASS at `pcs_port`** (34 checks, the FEC request bench among
-  its benches) and **SIGNOFF FAIL at `pcs_top`** on one item, three end-of-line markers on M5 of one clock trunk net (`routing`, below); its timing, equivalence, crossings, clocks, LVS, coverage and bench checks had passed when this was recorded, and its power, IR drop, DRC, mutants and gate-level checks were still running;
-- 31 of the 32 project steps that had finished passing, with every bad case
-  failing as it should. The failure is `flat_timing`: every timing figure passed (func
-  setup +77.1 ps at SS, hold +5.4 ps at FF), but the check asked for
-  parasitics on the 32 nets of the straps' open cells, which have no load and
-  no wire. Commit 2f016b8 exempts unloaded nets, as sign-off's own
-  parasitics check does, and flat timing then passes on clean-13's build;
-  no clean run has used that commit yet, so the release is not signed off
-  and the step stands in `signoff/pending`;
+- **SIGNOFF PASS at `pcs_port`** (27 checks passed, the FEC request bench
+  among its benches) and **SIGNOFF PASS at `pcs_top`** (28 checks passed);
+- all 36 project steps passing, flat timing in both modes at both corners
+  among them, with every bad case failing as it should;
 - every clock and hold target met (`make clock-targets`, below).
 
-| Figure (release 1.3 clean-12, release 1.4 clean-13) | `pcs_port` 1.3 | `pcs_port` 1.4 | `pcs_top` 1.3 | `pcs_top` 1.4 |
+`signoff run --release` gives SIGNOFF PASS at `pcs_port` (29 checks passed)
+and at `pcs_top` (30 checks passed), run in a clone of the records commit
+6381fc0 on clean-15's databases (and with the same verdicts on clean-14's,
+from the records commit b184bea). `make handoff` collects the base from
+clean-15's build (HANDOFF PASS, 21 files), and its refusal case,
+`make handoff-bad`, fails as it should. `make integration-tables RUN=clean-15`
+wrote the integration note's and the specification's run tables.
+`signoff/pending` is empty. The commits after 032e293 add records and
+documents, and the top's bump feed points as the run writes them
+(`scripts/bump_sources.py`); they change no design, flow or constraint file.
+CI on a clean clone of e54156f gave 16 passed, 0 failed in 17.0 minutes.
+
+Three clean runs led there (`runs/signoff_run.rst`). In clean-13 (41d0bdf)
+the top's routing check found three end-of-line markers on M5 between two
+trunk via stacks of one clock net, 0.043 um apart end to end, and flat timing
+asked parasitics of the straps' unloaded nets. Commit 2f016b8 exempts
+unloaded nets, and commit cec5eda makes the trunk stacks keep the
+technology's end-of-line keep-out (that one stack moves by one M6 track; the
+partition's stacks are unchanged). Run clean-14 of cec5eda then passed every
+check and step, but the top's verdict was FAIL on the pending row of the
+markers, which no longer failed; 032e293 empties `signoff/pending`, and
+clean-15 is the run of that commit.
+
+| Figure (release 1.3 clean-12, release 1.4 clean-15) | `pcs_port` 1.3 | `pcs_port` 1.4 | `pcs_top` 1.3 | `pcs_top` 1.4 |
 |---|---|---|---|---|
 | setup, func, SS | +45.7 ps | +78.8 ps | +110.1 ps | +155.7 ps |
 | hold, FF | +8.0 ps | +5.4 ps | +6.8 ps | +8.7 ps |
-| flat timing, func SS setup / FF hold | +103.8 / +4.7 ps | +77.1 / +5.4 ps (with 2f016b8) | (the same run) | (the same run) |
-| power on the workload run (estimate) | 21.87 mW | 21.72 mW | 113.75 mW (die) | not read (still running) |
-| static IR drop | 0.273% | 0.262% | 0.97% | not read (still running) |
-| cells after synthesis / placed | 35,674 / 36,836 | 35,705 / 36,545 | 21,494 / 27,542 | 27,926 placed (spares included; fill, taps, decap and ties not counted) |
+| flat timing, func SS setup / FF hold | +103.8 / +4.7 ps | +77.1 / +5.4 ps | (the same run) | (the same run) |
+| power on the workload run (estimate) | 21.87 mW | 21.72 mW | 113.75 mW (die) | 114.13 mW (die) |
+| static IR drop | 0.273% | 0.262% | 0.97% | 1.01% (VDD), 0.971% (VSS) |
+| cells after synthesis / placed | 35,674 / 36,836 | 35,705 / 36,545 | 21,494 / 27,542 | 21,494 / 28,628 (spares included) |
 | spare cells (groups) | none | 624 (24), 1.72% of placed cells, every cell within 21.2 um | none | 2,132 (82), 7.63%, within 22.3 um |
 | utilization | 51.86% | 51.90% | 62.74% | 63.02% |
 | die | 147.312 x 75.060 um (11,057 um2) | 147.744 x 75.060 um (11,090 um2) | 609.120 x 133.920 um (81,573 um2) | 610.848 x 133.920 um (81,805 um2) |
@@ -99,13 +116,6 @@ and the trial's netlist reads `0x7B05` (`make metal-trial`,
 `runs/port_reference.rst`, and the review rows of this work order (B1 to B4,
 b1 to b5) in `doc/design_review.rst`.
 
-Release 1.4 is therefore not signed off. `signoff/pending` holds two rows:
-`flat_timing` (fixed in 2f016b8, not yet run clean) and the top's three M5
-end-of-line markers, which appeared with the top's new tree (70 trunk nets
-against 67, the spare flops and the chain order changed the leaf clusters)
-and were not repaired in this session. `signoff run --release` was not run,
-and `make handoff` was not run on clean-13's build.
-
 Thin places and known limits:
 
 - No logic change has been wired from a spare group yet. The groups are
@@ -133,9 +143,8 @@ Thin places and known limits:
   `ERROR_BLOCKS`, and models a fabric reset as a pause of its traffic. The
   restart unit tests leave ten gate and reset faults unseen at the pins
   (`runs/mutants.rst`).
-- The integration note's tables of pins, abstract and clocks are still those
-  of the earlier runs they name; `make integration-tables` was not run on
-  clean-13, whose partition is 0.432 um wider.
+- Release 1.4's sign-off rests on the typical-only views of the register
+  files, like every earlier release: power and IR drop are estimates.
 - Every `global_connect` warns (ODB-0383) that it skips the dont_touch spare
   and strap cells; their supplies are connected once after they are placed.
 
