@@ -1,9 +1,11 @@
 #!/bin/bash
 # Rebuilds both levels from the committed files to GDS, then runs the sign-off
 # command on each level, recording its figures in runs/signoff.csv, and the
-# project's own checks. The partition's sign-off and checks run beside the
-# top's build. Ends with one summary line; each step's log is kept under
-# build/signoff_logs/.
+# project's own checks. Release 1.4 is built first; revision 0x7B05 of the
+# partition is then made from its routed database by the metal-only ECO
+# (eco/eco.mk), and both ECO levels are signed off and checked as well. The
+# partition's sign-off and checks run beside the top's build. Ends with one
+# summary line; each step's log is kept under build/signoff_logs/.
 cd "$(dirname "$0")/.." || exit 2
 export TMPDIR=/tmp
 log=build/signoff_logs
@@ -50,8 +52,29 @@ wait
   step partition_lef make check-partition-lef
   step partition_lef_bad make check-partition-lef-bad
 } &
+# The ECO of revision 0x7B05 on the partition just built, with its sign-off
+# and checks, also beside the top's build
+{
+  step eco_port make eco-port-views
+  step eco_wires_bad make eco-wires-bad
+  step eco_views make eco-views
+  step eco_views_bad make eco-views-bad
+  step signoff_pcs_port_eco signoff run signoff/pcs_port_eco.toml --record -j 4
+  step layout_port_eco make eco-check-layout-port
+  step scan_port_eco make eco-port-scan
+  step partition_lef_eco make eco-partition-lef
+  step reset_x_eco make eco-reset-x
+  step reset_x_gates_eco make eco-reset-x-gates
+} &
 step top_build make top-sources
 wait
+
+# Release 1.4 as rebuilt against the run that released it (clean-15)
+step release_digests make release-digests
+step release_digests_bad make release-digests-bad
+
+# The ECO top is release 1.4's database with the ECO partition's views and GDS
+step eco_top make eco-top
 
 # The top's sign-off reads the partition's, and the cases of the worst paths
 # and the integration tables read the top's.
@@ -59,6 +82,11 @@ wait
   step signoff_pcs_top signoff run signoff/pcs_top.toml --record -j 6
   step worst_paths_bad make worst-paths-bad
   step integration_tables_bad make integration-tables-bad
+} &
+step signoff_pcs_top_eco signoff run signoff/pcs_top_eco.toml --record -j 6 &
+{
+  step layout_top_eco make eco-check-layout-top
+  step scan_top_eco make eco-top-scan
 } &
 {
   step reset_x_gates make reset-x-gates
@@ -70,19 +98,22 @@ wait
   step hold_classes_bad make hold-classes-bad
 } &
 step flat_timing make flat-timing
+step flat_timing_eco make eco-flat-timing
 step flat_timing_bad make flat-timing-bad
 step clock_targets make clock-targets
+step clock_targets_eco make eco-clock-targets
 step clock_targets_bad make clock-targets-bad
 step gds_bad make check-gds-bad
 step power_breakdown_bad make power-breakdown-bad
 wait
 
-# Each configuration's figures in runs/signoff.csv equal its report's
+# Each configuration's recorded figures equal its report's, since several
+# sign-off runs with --record finish side by side.
 step record_rows python3 -c '
 import csv, json, sys
 rows = {(row["name"], row["figure"]): row["value"] for row in csv.DictReader(open("runs/signoff.csv"))}
 bad = 0
-for name in ("pcs_port", "pcs_top"):
+for name in ("pcs_port", "pcs_top", "pcs_port_eco", "pcs_top_eco"):
     figures = json.load(open(f"build/signoff/{name}/report.json"))["figures"]
     for figure in ("power_mw", "setup_slack_ns", "hold_slack_ns"):
         recorded = rows.get((name, figure))

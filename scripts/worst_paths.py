@@ -86,20 +86,24 @@ def main():
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--flat", default="build/flat/pcs_top/pcs_top")
     parser.add_argument("--out")
+    parser.add_argument("--eco-flat", help="flat timing of revision 0x7B05; adds the ECO levels")
     args = parser.parse_args()
     out = args.out or os.path.join("runs/paths", args.run)
 
     # Sign-off reports are in ns to four places, the flat reports in ps to one.
     sections = []
-    for level in ("pcs_port", "pcs_top"):
+    levels = ("pcs_port", "pcs_top") + (("pcs_port_eco", "pcs_top_eco") if args.eco_flat else ())
+    flats = (("flat", args.flat),) + ((("flat_eco", args.eco_flat),) if args.eco_flat else ())
+    for level in levels:
         for mode in MODES:
             for check, path_type, corner, _ in CHECKS:
                 report = os.path.relpath(os.path.join(args.signoff, level, "timing", mode, corner, f"{check}.rpt"))
                 sections.append((level, mode, check, corner, report, path_type, 4, 1000.0))
-    for mode in MODES:
-        for check, path_type, corner, folder in CHECKS:
-            report = os.path.relpath(os.path.join(args.flat, mode, folder, f"{check}.rpt"))
-            sections.append(("flat", mode, check, corner, report, path_type, 1, 1.0))
+    for flat, folder_path in flats:
+        for mode in MODES:
+            for check, path_type, corner, folder in CHECKS:
+                report = os.path.relpath(os.path.join(folder_path, mode, folder, f"{check}.rpt"))
+                sections.append((flat, mode, check, corner, report, path_type, 1, 1.0))
 
     os.makedirs(out, exist_ok=True)
     for level, mode, check, corner, *_ in sections:
