@@ -315,59 +315,69 @@ check-layout-bad:
 	grep -E "^m6_reservation .* FAIL" build/cases/layout_top_reservation.log
 
 # Hand-off views of both levels with their checks and a manifest, in build/handoff (OUT
-# names another folder). It refuses a build whose files differ from the digests of their
-# runs in runs/digests.csv, and fails while a manufacturability rule counts a violation,
-# after writing what it can.
+# names another folder). REVISION picks the release: 0x7B05 (or 1.5), the default, is
+# the ECO, and 1.4 the base, written to build/handoff_1.4. It refuses a build whose
+# files differ from the digests of their runs in runs/digests.csv, and fails while a
+# manufacturability rule counts a violation, after writing what it can.
 PYTHON_EXE ?= python3
 handoff:
-	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) WORK=$(WORK) THREADS=4 \
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) WORK=$(WORK) THREADS=4 REVISION=$(REVISION) \
 	  bash scripts/handoff.sh
 
 # It must refuse a copy of the build with one byte of the partition's database changed,
-# naming that file alone, a digest table whose run has a wrong digest and no others, and
-# a table with a malformed line. The changed copy is judged against the run of the last
-# make signoff, and again against the digests of the untouched build, recorded by
-# --record into a scratch table, which tests the record too.
+# naming that file alone, a digest table whose run has a wrong digest and no others, a
+# table with a malformed line and an unknown revision. Release 1.4's copy is judged
+# against the run of its last make signoff. Revision 0x7B05's is judged against the
+# digests of the untouched build, recorded by --record into a scratch table, which
+# tests the record too. Each copy holds only the folders that its revision reads. The
+# cases of revision 0x7B05 name it in each of its three ways (none, 1.5 and 0x7B05).
 .PHONY: handoff-bad worst-paths worst-paths-bad
 HANDOFF_CASES ?= build/cases/handoff
-HANDOFF_COPY = $(HANDOFF_CASES)/work/results/asap7
 handoff-bad:
 	rm -rf $(HANDOFF_CASES)
-	mkdir -p $(HANDOFF_COPY)/pcs_port/base $(HANDOFF_COPY)/pcs_top
-	ln -s $(realpath $(WORK))/results/asap7/pcs_top/base $(HANDOFF_COPY)/pcs_top/base
-	for file in $(WORK)/results/asap7/pcs_port/base/*; do \
-	  ln -s "$$(realpath "$$file")" $(HANDOFF_COPY)/pcs_port/base/ || exit 1; done
-	rm $(HANDOFF_COPY)/pcs_port/base/6_final.odb
-	cp $(WORK)/results/asap7/pcs_port/base/6_final.odb $(HANDOFF_COPY)/pcs_port/base/6_final.odb
-	python3 -c 'import sys; data = open(sys.argv[1], "r+b"); data.seek(4096); byte = data.read(1); \
-	  data.seek(4096); data.write(bytes([byte[0] ^ 1]))' $(HANDOFF_COPY)/pcs_port/base/6_final.odb
-	WORK=$(HANDOFF_CASES)/work OUT=$(HANDOFF_CASES)/byte bash scripts/handoff.sh > $(HANDOFF_CASES)/byte.log; test $$? -eq 1
+	for variant in base eco; do copy=$(HANDOFF_CASES)/$$variant/results/asap7; \
+	  mkdir -p $$copy/pcs_port/$$variant $$copy/pcs_top && \
+	  ln -s $(realpath $(WORK))/results/asap7/pcs_top/* $$copy/pcs_top/ || exit 1; \
+	  for file in $(WORK)/results/asap7/pcs_port/$$variant/*; do \
+	    ln -s "$$(realpath "$$file")" $$copy/pcs_port/$$variant/ || exit 1; done; \
+	  rm $$copy/pcs_port/$$variant/6_final.odb && \
+	  cp $(WORK)/results/asap7/pcs_port/$$variant/6_final.odb $$copy/pcs_port/$$variant/6_final.odb && \
+	  python3 -c 'import sys; data = open(sys.argv[1], "r+b"); data.seek(4096); byte = data.read(1); \
+	    data.seek(4096); data.write(bytes([byte[0] ^ 1]))' $$copy/pcs_port/$$variant/6_final.odb || exit 1; \
+	done
+	REVISION=1.4 WORK=$(HANDOFF_CASES)/base OUT=$(HANDOFF_CASES)/byte bash scripts/handoff.sh > $(HANDOFF_CASES)/byte.log; \
+	  test $$? -eq 1
 	grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run \S+'s, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
 	  $(HANDOFF_CASES)/byte.log
 	test "$$(grep -c "^FAIL digest" $(HANDOFF_CASES)/byte.log)" -eq 1
 	grep "^HANDOFF REFUSED" $(HANDOFF_CASES)/byte.log
 	WORK=$(WORK) DIGESTS=$(HANDOFF_CASES)/digests.csv bash scripts/handoff.sh --record untouched "make handoff-bad" \
 	  > $(HANDOFF_CASES)/record.log
-	WORK=$(HANDOFF_CASES)/work DIGESTS=$(HANDOFF_CASES)/digests.csv PORT_RUN=untouched TOP_RUN=untouched \
+	for level in pcs_port pcs_top pcs_port_eco pcs_top_eco; do \
+	  grep -q "^untouched,$$level,6_final.odb," $(HANDOFF_CASES)/digests.csv || { echo "no $$level row recorded"; exit 1; }; done
+	REVISION= WORK=$(HANDOFF_CASES)/eco DIGESTS=$(HANDOFF_CASES)/digests.csv PORT_RUN=untouched TOP_RUN=untouched \
 	  OUT=$(HANDOFF_CASES)/recorded_byte bash scripts/handoff.sh > $(HANDOFF_CASES)/recorded_byte.log; test $$? -eq 1
-	grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run untouched's, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
+	grep -E "^FAIL digest pcs_port_eco 6_final.odb: .* differs from run untouched's, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
 	  $(HANDOFF_CASES)/recorded_byte.log
 	test "$$(grep -c "^FAIL digest" $(HANDOFF_CASES)/recorded_byte.log)" -eq 1
 	grep "^HANDOFF REFUSED" $(HANDOFF_CASES)/recorded_byte.log
-	DIGESTS=tests/cases/handoff_digests.csv PORT_RUN=wrong-entry TOP_RUN=wrong-entry OUT=$(HANDOFF_CASES)/wrong \
+	REVISION=1.5 DIGESTS=tests/cases/handoff_digests.csv PORT_RUN=wrong-entry TOP_RUN=wrong-entry OUT=$(HANDOFF_CASES)/wrong \
 	  bash scripts/handoff.sh > $(HANDOFF_CASES)/wrong.log; test $$? -eq 1
-	grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run wrong-entry's, recorded 0{64}, build [0-9a-f]{64}$$" \
+	grep -E "^FAIL digest pcs_port_eco 6_final.odb: .* differs from run wrong-entry's, recorded 0{64}, build [0-9a-f]{64}$$" \
 	  $(HANDOFF_CASES)/wrong.log
-	grep "^FAIL digest pcs_top 6_final.odb: run 'wrong-entry' has no digest of it" $(HANDOFF_CASES)/wrong.log
+	grep "^FAIL digest pcs_top_eco 6_final.odb: run 'wrong-entry' has no digest of it" $(HANDOFF_CASES)/wrong.log
 	! grep "^same " $(HANDOFF_CASES)/wrong.log
-	DIGESTS=tests/cases/handoff_digests_unparsed.csv OUT=$(HANDOFF_CASES)/unparsed \
+	REVISION=0x7B05 DIGESTS=tests/cases/handoff_digests_unparsed.csv OUT=$(HANDOFF_CASES)/unparsed \
 	  bash scripts/handoff.sh > $(HANDOFF_CASES)/unparsed.log; test $$? -eq 1
 	grep "^FAIL digests: unparsed line 3 of tests/cases/handoff_digests_unparsed.csv" $(HANDOFF_CASES)/unparsed.log
+	REVISION=1.3 OUT=$(HANDOFF_CASES)/unknown bash scripts/handoff.sh > $(HANDOFF_CASES)/unknown.log; test $$? -eq 2
+	grep "^FAIL handoff: unknown revision '1.3'" $(HANDOFF_CASES)/unknown.log
+	test ! -e $(HANDOFF_CASES)/unknown
 
 # Worst setup (SS) and hold (FF) endpoints and path of each level and of the flat
 # timing in each mode, excerpted from the reports of make signoff
 WORST_PATHS = python3 scripts/worst_paths.py --run $(RUN) --signoff build/signoff --flat $(FLAT_OUT)/pcs_top/pcs_top \
-  --out runs/paths/$(RUN)
+  --eco-flat $(FLAT_OUT)/pcs_top_eco/pcs_top --out runs/paths/$(RUN)
 worst-paths:
 	@[ -n "$(RUN)" ] || { echo "make worst-paths needs RUN=NAME, the run's name in runs/runs.csv"; exit 2; }
 	$(WORST_PATHS)
@@ -640,3 +650,6 @@ clock-targets-bad:
 	grep "^CLOCK TARGETS FAIL: 5 of 6 figures not met, " $(CLOCK_CASES)/no_build.log
 include flow/spares.mk
 include eco/metal_trial.mk
+include eco/eco.mk
+include eco/eco_image.mk
+include scripts/release_digests.mk

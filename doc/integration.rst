@@ -41,8 +41,15 @@ and views are new in this release.
 
 ``make handoff`` (``scripts/handoff.sh``) collects the views into
 ``build/handoff`` from the routed databases of both levels and writes
-``build/handoff/MANIFEST``, which names each file's source database, its
-sha256, the run and the commit. It also lists the hashes that the last sign-off
+``build/handoff/MANIFEST``, which names the revision and each file's source
+database, its sha256, the run and the commit. By default it hands off revision
+``0x7B05`` (release 1.5), the metal-only ECO, from the flow's ``eco`` results
+of both levels, and checks them against the digests of sign-off levels
+``pcs_port_eco`` and ``pcs_top_eco``. ``make handoff REVISION=1.4`` hands off
+release 1.4 from the ``base`` results into ``build/handoff_1.4``, checked as
+``pcs_port`` and ``pcs_top``. ``make signoff`` records the digests of all four
+levels in ``runs/digests.csv``, and a build whose files differ from those of
+its run is refused. The manifest also lists the hashes that the last sign-off
 run of each level recorded for its inputs, so that a reader can see that the
 views are those that were judged. The target fails while any of the three
 manufacturability rules counts a violation at either level, and still writes

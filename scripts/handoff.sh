@@ -10,9 +10,6 @@ THREADS=${THREADS:-4}
 WORK=$(realpath -s --relative-to=. "${WORK:-build/orfs}")
 RCX_RULES=${RCX_RULES:-$FLOW_HOME/platforms/asap7/rcx_patterns.rules}
 CORNERS="slow typical fast"
-OUT=${OUT:-build/handoff}
-PORT_RESULTS=$WORK/results/asap7/pcs_port/base
-TOP_RESULTS=$WORK/results/asap7/pcs_top/base
 
 # The sign-off reports lie beside the flow's folder of the same build.
 SIGNOFF=${SIGNOFF:-$(dirname "$WORK")/signoff}
@@ -28,8 +25,13 @@ import csv, hashlib, os, re, sys, tomllib
 mode, table, work = sys.argv[1:4]
 header = ["run", "level", "file", "sha256", "recorded"]
 
-# Digest level and its sign-off configuration
-levels = {"pcs_port": "signoff/pcs_port.toml", "pcs_top": "signoff/pcs_top.toml"}
+# Digest level: design, flow variant and sign-off configuration
+levels = {
+    "pcs_port": ("pcs_port", "base", "signoff/pcs_port.toml"),
+    "pcs_top": ("pcs_top", "base", "signoff/pcs_top.toml"),
+    "pcs_port_eco": ("pcs_port", "eco", "signoff/pcs_port_eco.toml"),
+    "pcs_top_eco": ("pcs_top", "eco", "signoff/pcs_top_eco.toml"),
+}
 
 def stop(message):
     print(f"FAIL digests: {message}")
@@ -38,36 +40,40 @@ def stop(message):
 # Files of each level
 # Those that the sign-off configurations name under [files], the partition's views
 # that the top reads, and the netlists and clock arrivals that go out beside them.
-# A file goes by its name alone.
+# A file goes by its name alone. The ECO top reads the synthesis netlist of release
+# 1.4, which the ECO does not build again, so a synthesis netlist may lie in base.
 names = {level: {} for level in levels}
-def add(level, path):
+def add(level, path, variants=()):
+    design, variant = levels[level][:2]
     folder = os.path.dirname(os.path.normpath(path))
-    if folder != f"build/orfs/results/asap7/{level}/base":
-        stop(f"{path} lies outside build/orfs/results/asap7/{level}/base")
+    allowed = sorted({f"build/orfs/results/asap7/{design}/{name}" for name in (variant, *variants)})
+    if folder not in allowed:
+        stop(f"{path} of {level} lies outside {' and '.join(allowed)}")
     name = os.path.basename(path)
     place = os.path.relpath(path, "build/orfs")
     if names[level].setdefault(name, place) != place:
         stop(f"two files named {name} for {level}: {names[level][name]} and {place}")
 
-for level, config in levels.items():
+for level, (design, variant, config) in levels.items():
     with open(config, "rb") as source:
         settings = tomllib.load(source)
     files = settings.get("files", {})
     for key in ("odb", "gds", "synth"):
         if key not in files:
             stop(f"no {key} under [files] in {config}")
-        add(level, files[key])
-    add(level, f"build/orfs/results/asap7/{level}/base/6_final.v")
-    if level != "pcs_top":
+        add(level, files[key], ("base",) if key == "synth" else ())
+    add(level, f"build/orfs/results/asap7/{design}/{variant}/6_final.v")
+    if design != "pcs_top":
         continue
     partition = [macro for macro in settings.get("macro", []) if macro.get("name") == "pcs_port"]
     if len(partition) != 1 or "lef" not in partition[0] or not partition[0].get("lib"):
         stop(f"no pcs_port macro with a LEF and Liberty views in {config}")
+    port_level = level.replace("pcs_top", "pcs_port")
     for path in [partition[0]["lef"], partition[0].get("gds", "")] + list(partition[0]["lib"].values()):
         if path:
-            add("pcs_port", path)
+            add(port_level, path)
     for corner in ("slow", "typical", "fast"):
-        add("pcs_port", f"build/orfs/results/asap7/pcs_port/base/pcs_port_{corner}_insertion.tcl")
+        add(port_level, f"build/orfs/results/asap7/pcs_port/{variant}/pcs_port_{corner}_insertion.tcl")
 
 def digest(path):
     if not os.path.isfile(path):
@@ -144,6 +150,19 @@ if [ "${1:-}" = --record ]; then
   exit
 fi
 
+# Revisions
+# Release 1.5 (0x7B05) is the metal-only ECO on release 1.4's routed partition, in
+# the flow variant eco. Its digests and sign-off runs go by the levels pcs_port_eco
+# and pcs_top_eco, those of release 1.4 (0x7B04) by pcs_port and pcs_top.
+REVISION=${REVISION:-0x7B05}
+case $REVISION in
+  0x7B05 | 1.5) REVISION=0x7B05 RELEASE=1.5 VARIANT=eco SUFFIX=_eco OUT=${OUT:-build/handoff} ;;
+  1.4) REVISION=0x7B04 RELEASE=1.4 VARIANT=base SUFFIX= OUT=${OUT:-build/handoff_1.4} ;;
+  *) echo "FAIL handoff: unknown revision '$REVISION' (0x7B05 or 1.5 for release 1.5, 1.4 for release 1.4)"; exit 2 ;;
+esac
+PORT_RESULTS=$WORK/results/asap7/pcs_port/$VARIANT
+TOP_RESULTS=$WORK/results/asap7/pcs_top/$VARIANT
+
 failed=()
 fail() {
   echo "FAIL handoff: $2"
@@ -151,28 +170,31 @@ fail() {
 }
 
 # The run of each level is, unless given, the last row of runs/runs.csv for it
-# that records a whole `make signoff`, since the views are taken from the
-# databases that such a run builds (trial rows have no database here).
+# (pcs_port_eco and pcs_top_eco for revision 0x7B05) that records a whole
+# `make signoff`, since the views are taken from the databases that such a run
+# builds (trial rows have no database here).
 last_run() {
   awk -F, -v level="$1" '$2 == level && $3 ~ /^make signoff/ { run = $1 } END { print run }' runs/runs.csv
 }
-PORT_RUN=${PORT_RUN:-$(last_run pcs_port)}
-TOP_RUN=${TOP_RUN:-$(last_run pcs_top)}
+PORT_LEVEL=pcs_port$SUFFIX
+TOP_LEVEL=pcs_top$SUFFIX
+PORT_RUN=${PORT_RUN:-$(last_run "$PORT_LEVEL")}
+TOP_RUN=${TOP_RUN:-$(last_run "$TOP_LEVEL")}
 declare -A RUN=([pcs_port]=$PORT_RUN [pcs_top]=$TOP_RUN)
 declare -A RESULTS=([pcs_port]=$PORT_RESULTS [pcs_top]=$TOP_RESULTS)
 
 rm -rf "$OUT"
 mkdir -p "$OUT/pcs_port" "$OUT/pcs_top" "$OUT/logs"
 commit=$(git rev-parse HEAD 2>/dev/null) || { commit=unknown; fail commit "git rev-parse HEAD failed"; }
-echo "Hand-off of commit $commit: pcs_port run ${PORT_RUN:-none}, pcs_top run ${TOP_RUN:-none}"
-[ -n "$PORT_RUN" ] && [ -n "$TOP_RUN" ] || fail runs "no make signoff run of pcs_port or pcs_top in runs/runs.csv"
+echo "Hand-off of revision $REVISION (release $RELEASE), commit $commit: $PORT_LEVEL run ${PORT_RUN:-none}, $TOP_LEVEL run ${TOP_RUN:-none}"
+[ -n "$PORT_RUN" ] && [ -n "$TOP_RUN" ] || fail runs "no make signoff run of $PORT_LEVEL or $TOP_LEVEL in runs/runs.csv"
 
 # The build must hold the databases of the runs that the manifest names.
-digest_lines=$(digests check "$DIGESTS" "$WORK" pcs_port "$PORT_RUN" pcs_top "$TOP_RUN")
+digest_lines=$(digests check "$DIGESTS" "$WORK" "$PORT_LEVEL" "$PORT_RUN" "$TOP_LEVEL" "$TOP_RUN")
 digest_status=$?
 echo "$digest_lines"
 if [ $digest_status -ne 0 ]; then
-  echo "HANDOFF REFUSED: the build does not hold the databases of pcs_port run ${PORT_RUN:-none} and pcs_top run ${TOP_RUN:-none} as $DIGESTS records them"
+  echo "HANDOFF REFUSED: the build does not hold the databases of $PORT_LEVEL run ${PORT_RUN:-none} and $TOP_LEVEL run ${TOP_RUN:-none} as $DIGESTS records them"
   exit 1
 fi
 
@@ -212,7 +234,7 @@ for view in "$PORT_RESULTS"/pcs_port.lef "$PORT_RESULTS"/pcs_port_*.lib; do
     fail stale_views "$view is older than $port_odb (make port-abstract)"
   fi
 done
-if [ -f "$TOP_RESULTS/1_synth.odb" ] && [ "$PORT_RESULTS/pcs_port.lef" -nt "$TOP_RESULTS/1_synth.odb" ]; then
+if [ "$VARIANT" = base ] && [ -f "$TOP_RESULTS/1_synth.odb" ] && [ "$PORT_RESULTS/pcs_port.lef" -nt "$TOP_RESULTS/1_synth.odb" ]; then
   echo "NOTE: the partition's views are newer than the top's synthesis, so the top was built on an earlier copy of them"
   view_note="the partition views are newer than the top's synthesis (1_synth.odb), which read an earlier copy of them"
 fi
@@ -329,7 +351,7 @@ done
 # The databases and views handed off must be those that the last sign-off run of each
 # level judged, as its report lists them with their hashes. The report names them under
 # build/orfs of the project it ran in, which is WORK here.
-signoff_lines=$(python3 - "$SIGNOFF" "$WORK" pcs_port "$PORT_RESULTS/6_final.odb" pcs_top "$TOP_RESULTS/6_final.odb" <<'PYTHON'
+signoff_lines=$(python3 - "$SIGNOFF" "$WORK" "$PORT_LEVEL" "$PORT_RESULTS/6_final.odb" "$TOP_LEVEL" "$TOP_RESULTS/6_final.odb" <<'PYTHON'
 import hashlib, json, os, sys
 signoff, work = sys.argv[1:3]
 def in_build(name):
@@ -360,16 +382,18 @@ grep -q "^FAIL" <<< "$signoff_lines" && fail signoff "a database handed off is n
 # Manifest
 {
   echo "# gemsbok-pcs hand-off, written by scripts/handoff.sh"
+  echo "revision $REVISION"
+  echo "release $RELEASE"
   echo "commit $commit"
   echo "written $(date -u +%Y-%m-%dT%H:%M:%SZ)"
-  echo "run pcs_port $PORT_RUN"
-  echo "run pcs_top $TOP_RUN"
+  echo "run $PORT_LEVEL $PORT_RUN"
+  echo "run $TOP_LEVEL $TOP_RUN"
   [ -n "${view_note:-}" ] && echo "note $view_note"
   echo
   echo "# Files of the build against the digests of their runs in $DIGESTS"
   sed 's/^/  /' <<< "$digest_lines"
   echo
-  echo "# Inputs of the last sign-off run of each level ($SIGNOFF/pcs_port and pcs_top/report.json): verdict, file, hash as now"
+  echo "# Inputs of the last sign-off run of each level ($SIGNOFF/$PORT_LEVEL and $TOP_LEVEL/report.json): verdict, file, hash as now"
   sed 's/^/  /' <<< "$signoff_lines"
   echo
   printf "%-40s %-64s %-14s %-52s %s\n" file sha256 run source note
