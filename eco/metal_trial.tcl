@@ -1,5 +1,5 @@
-# Metal-only trial on a copy of the routed partition: one revision strap moves
-# to the other cell of its pair, and only that net is routed again
+# Metal-only trial on a copy of the routed partition: every revision strap
+# moves to the other cell of its pair, and only those nets are routed again
 source $::env(FLOW_DIR)/scripts/strap_place.tcl
 source $::env(FLOW_DIR)/scripts/route_drc.tcl
 source $::env(FLOW_DIR)/scripts/trunk_lay.tcl
@@ -21,66 +21,70 @@ proc cell_places {block} {
 }
 set start_places [cell_places $block]
 
-# Strap pair of the bit
-set bit $::env(STRAP_BIT)
-set pair {}
-foreach candidate [revision_straps $block] {
-  if {[regexp {gen_bit\\?\[(\d+)\\?\]} [lindex $candidate 0] -> index] && $index == $bit} {
-    set pair $candidate
+# Strap pairs of the bits, each bit's net on the loaded cell
+set bits $::env(STRAP_BITS)
+set moves {}
+foreach pair [revision_straps $block] {
+  lassign $pair key high low loaded
+  if {![regexp {gen_bit\\?\[(\d+)\\?\]} $key -> bit] || $bit ni $bits} {
+    continue
   }
-}
-if {$pair eq {}} {
-  utl::error FLW 960 "No revision strap pair of bit $bit in $::env(BASE_ODB)"
-}
-lassign $pair key high low loaded
-if {$loaded eq "high"} {
-  set from $high
-  set to $low
-} else {
-  set from $low
-  set to $high
-}
-set from_pin [strap_output $from]
-set to_pin [strap_output $to]
-set net [$from_pin getNet]
+  if {$loaded eq "high"} {
+    set from $high
+    set to $low
+  } else {
+    set from $low
+    set to $high
+  }
+  set from_pin [strap_output $from]
+  set to_pin [strap_output $to]
+  set net [$from_pin getNet]
 
-# The other cell's output is open, or on a net of its own with no other pin,
-# which then changes places with the bit's net.
-set open_net [$to_pin getNet]
-if {$open_net ne "NULL" && [llength [$open_net getITerms]] + [llength [$open_net getBTerms]] > 1} {
-  utl::error FLW 961 "[$to getName]/[[$to_pin getMTerm] getName] is not open: net [$open_net getName] has other pins"
+  # The other cell's output is open, or on a net of its own with no other
+  # pin, which then changes places with the bit's net.
+  set open_net [$to_pin getNet]
+  if {$open_net ne "NULL" && [llength [$open_net getITerms]] + [llength [$open_net getBTerms]] > 1} {
+    utl::error FLW 961 "[$to getName]/[[$to_pin getMTerm] getName] is not open: net [$open_net getName] has other pins"
+  }
+  if {[$net getWire] eq "NULL"} {
+    utl::error FLW 962 "Strap net [$net getName] has no routing in $::env(BASE_ODB)"
+  }
+  set from_box [$from getBBox]
+  set to_box [$to getBBox]
+  set distance [expr {(abs(([$from_box xMin] + [$from_box xMax]) - ([$to_box xMin] + [$to_box xMax])) +
+                       abs(([$from_box yMin] + [$from_box yMax]) - ([$to_box yMin] + [$to_box yMax]))) / 2.0 / $dbu}]
+  puts [format "Strap bit %d: net %s moves from %s (%s) to %s (%s), %.3f um apart" $bit [$net getName] \
+    [$from getName] [[$from getMaster] getName] [$to getName] [[$to getMaster] getName] $distance]
+  lappend moves [list $bit $from $to $from_pin $to_pin $net $open_net]
 }
-set from_box [$from getBBox]
-set to_box [$to getBBox]
-set distance [expr {(abs(([$from_box xMin] + [$from_box xMax]) - ([$to_box xMin] + [$to_box xMax])) +
-                     abs(([$from_box yMin] + [$from_box yMax]) - ([$to_box yMin] + [$to_box yMax]))) / 2.0 / $dbu}]
-puts [format "Strap bit %d: net %s moves from %s (%s) to %s (%s), %.3f um apart" $bit [$net getName] \
-  [$from getName] [[$from getMaster] getName] [$to getName] [[$to getMaster] getName] $distance]
-if {[$net getWire] eq "NULL"} {
-  utl::error FLW 962 "Strap net [$net getName] has no routing in $::env(BASE_ODB)"
+if {[llength $moves] != [llength $bits]} {
+  utl::error FLW 960 "[llength $moves] revision strap pairs of bits {$bits} in $::env(BASE_ODB), [llength $bits] expected"
 }
 
-# The move. The straps and their nets are dont_touch from synthesis on, and
-# odb refuses to connect a dont_touch pin, so the flags are lifted around it.
+# The moves. The straps and their nets are dont_touch from synthesis on, and
+# odb refuses to connect a dont_touch pin, so the flags are lifted around each.
 set_routing_layers -signal M2-M6 -clock M5-M6
 global_route -start_incremental
-set held [list $from [$from isDoNotTouch] $to [$to isDoNotTouch] $net [$net isDoNotTouch]]
-if {$open_net ne "NULL"} {
-  lappend held $open_net [$open_net isDoNotTouch]
+foreach move $moves {
+  lassign $move bit from to from_pin to_pin net open_net
+  set held [list $from [$from isDoNotTouch] $to [$to isDoNotTouch] $net [$net isDoNotTouch]]
+  if {$open_net ne "NULL"} {
+    lappend held $open_net [$open_net isDoNotTouch]
+  }
+  foreach {object flag} $held {
+    $object setDoNotTouch 0
+  }
+  $from_pin disconnect
+  if {$open_net ne "NULL"} {
+    $to_pin disconnect
+    $from_pin connect $open_net
+  }
+  $to_pin connect $net
+  foreach {object flag} $held {
+    $object setDoNotTouch $flag
+  }
+  odb::dbWire_destroy [$net getWire]
 }
-foreach {object flag} $held {
-  $object setDoNotTouch 0
-}
-$from_pin disconnect
-if {$open_net ne "NULL"} {
-  $to_pin disconnect
-  $from_pin connect $open_net
-}
-$to_pin connect $net
-foreach {object flag} $held {
-  $object setDoNotTouch $flag
-}
-odb::dbWire_destroy [$net getWire]
 global_route -end_incremental
 
 # Detailed route. A pin left without an access point stops the router
@@ -88,7 +92,11 @@ global_route -end_incremental
 # the route runs again.
 set route_report $results/trial_drc.rpt
 set route_args [list -output_drc $route_report -droute_end_iter 64 -verbose 1]
-set rerouted [list [$net getName]]
+set strap_nets {}
+foreach move $moves {
+  lappend strap_nets [[lindex $move 5] getName]
+}
+set rerouted $strap_nets
 set routed 0
 for {set attempt 0} {$attempt < 8} {incr attempt} {
   set log $results/trial_route_$attempt.log
@@ -132,7 +140,7 @@ if {[llength $lost]} {
   detailed_route {*}$route_args
 }
 
-# Results: no router violation, the bit's net routed on its new cell, and
+# Results: no router violation, each bit's net routed on its new cell, and
 # every cell where it was
 set violations [llength [drc_markers $route_report]]
 puts "Trial route: $violations violations, [llength $rerouted] nets routed again: $rerouted"
@@ -142,8 +150,11 @@ if {![file exists $route_report]} {
 if {$violations} {
   utl::error FLW 966 "Trial route left $violations violations ($route_report)"
 }
-if {[$from_pin getNet] ne $open_net || [$to_pin getNet] ne $net || [$net getWire] eq "NULL"} {
-  utl::error FLW 967 "Strap net [$net getName] is not routed on [$to getName] alone"
+foreach move $moves {
+  lassign $move bit from to from_pin to_pin net open_net
+  if {[$from_pin getNet] ne $open_net || [$to_pin getNet] ne $net || [$net getWire] eq "NULL"} {
+    utl::error FLW 967 "Strap net [$net getName] is not routed on [$to getName] alone"
+  }
 }
 set end_places [cell_places $block]
 set changed 0
@@ -159,6 +170,16 @@ foreach name [lsort -unique [concat [dict keys $start_places] [dict keys $end_pl
 if {$changed} {
   utl::error FLW 968 "$changed cells were added, removed or moved by the trial"
 }
+
+# Nets taken out, for the wiring comparison with the base
+set listing [open $results/rerouted_nets.txt w]
+foreach name $strap_nets {
+  puts $listing "strap $name"
+}
+foreach name [lrange $rerouted [llength $strap_nets] end] {
+  puts $listing "taken_out $name"
+}
+close $listing
 
 # Netlist without the cells that have no signal pin (fill, decap, taps), as
 # the flow writes 6_final.v

@@ -1,5 +1,5 @@
-# Metal-only trial of pcs_port: bit 0 of the revision straps moved to its
-# tie-high cell (eco/metal_trial.tcl), judged with --only frozen alone
+# Metal-only trial of pcs_port: all eight revision straps moved to the other
+# cell of their pairs (eco/metal_trial.tcl), judged with --only frozen alone
 include = "signoff/pcs_port.limits.toml"
 design = "designs/pcs_port.json"
 
@@ -18,7 +18,7 @@ name = "fakeregfile_64x64"
 model = ["rtl/sim/fakeregfile_64x64.v"]
 lib = { typical = "build/views/fakeregfile_64x64.lib" }
 
-# The list leaves out netlist, since the bit's net moves to the other cell of
+# The list leaves out netlist, since each bit's net moves to the other cell of
 # its pair, and logic, since ID changes.
 [frozen]
 start = "$base/6_final.odb"
