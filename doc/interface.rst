@@ -297,9 +297,10 @@ receives and returns its credit, so the top's count stays exact.
 Registers
 ~~~~~~~~~
 
-The partition is revision ``0x7B04``, and ``ID`` reads ``0x7B04``. Release
-1.2 was revision ``0x7B03``. It differs only in ``ID`` and in bit 3 of
-``CONTROL``, which reads 0 there and ignores writes.
+The partition is revision ``0x7B05``, and ``ID`` reads ``0x7B05``. Release
+1.4 was revision ``0x7B04`` and differs only in ``ID`` and in bit 11 of
+``STATUS``, which reads 0 there. Release 1.2 was revision ``0x7B03``. It also
+lacks bit 3 of ``CONTROL``, which reads 0 there and ignores writes.
 
 One request may be outstanding. Counters are 16 bits and stop at ``0xFFFF``.
 A write to a counter sets it. An event in the same cycle as the write is
@@ -316,7 +317,7 @@ counted on top of the written value, unless the counters are held.
    * - ``0x00``
      - ``ID``
      - RO
-     - ``0x7B04``
+     - ``0x7B05``
      - bits 15:8 ``0x7B``, bits 7:0 the revision straps (see `Revision
        straps`_)
    * - ``0x01``
@@ -331,7 +332,9 @@ counted on top of the written value, unless the counters are held.
      - 0
      - bits 1:0 block lock of lanes 1:0, bits 3:2 codeword lock of lanes 1:0,
        bit 4 aligned, bits 7:5 training state code, bit 8 link active, bit 9
-       FEC applied to the current pair, bit 10 partner's FEC request
+       FEC applied to the current pair, bit 10 partner's FEC request, bit 11
+       ``lock_lost``, set by a loss of lock and cleared when read (see `Lock
+       loss flag`_)
    * - ``0x03``
      - ``TRAIN_TIMEOUT``
      - RW
@@ -411,6 +414,68 @@ partitions, so a hold stays on through it. The top's own counters (``0x10``
 to ``0x14``) are never held. For example, a bad pair during a hold is counted
 in ``RX_DROPPED`` but not in ``CW_UNCORRECTABLE``.
 
+Lock loss flag
+~~~~~~~~~~~~~~
+
+``STATUS`` bit 11, ``lock_lost``, shows that lock was lost since ``STATUS``
+was last read. It is set by every loss that ``LOCK_LOSS`` counts while the
+counters are not held, which is a loss of block lock or of codeword lock on
+either lane, or on both lanes in the same cycle. The bit stays set until a
+read of ``STATUS``. That read returns 1 and clears the bit, so the next read
+returns 0 unless another loss came in between. A write to ``STATUS`` is
+ignored and leaves the bit as it is, and so does a read of any other address.
+
+``CONTROL.counters_hold`` has no effect on the bit, because it is a status bit
+and not a counter. A loss during a hold sets the bit and is not counted in
+``LOCK_LOSS``, so firmware can find bit 11 set with ``LOCK_LOSS`` unchanged.
+
+The bit takes each loss where it enters the register block, as the hold does.
+Take a read of ``STATUS`` whose request is on the register bus pins in cycle
+R. The register block decodes it in cycle R + 1, and the response is on the
+pins in cycle R + 2 with the bit as it stood in cycle R + 1. Each read of
+``STATUS`` reports the losses that reached the register block from cycle
+R + 1 of the read before it up to its own cycle R, so a loss in cycle R + 1
+or later is reported by the next read. A loss in cycle R + 1 meets the
+clearing read in the same cycle. The read returns the old value and the loss
+sets the bit again, so the next read returns 1 and no loss goes unseen. The
+table shows a single loss near a read, with the bit clear before it.
+
+.. list-table:: One loss and a read of ``STATUS`` at the pins in cycle R
+   :header-rows: 1
+
+   * - Loss reaches the register block in cycle
+     - This read returns bit 11
+     - Next read of ``STATUS`` returns bit 11
+   * - R - 1
+     - 1
+     - 0
+   * - R
+     - 1
+     - 0
+   * - R + 1
+     - 0
+     - 1
+   * - R + 2
+     - 0
+     - 1
+
+Like the events of ``LOCK_LOSS``, the losses arise inside the partition and
+have no cycle at the pins (see `Counter hold`_). That is why we give the
+boundary at the register block. What can be seen at the pins is that a single
+loss which comes while the bit is clear is reported by exactly one read of
+``STATUS``, whatever the cycle of that read.
+
+A port reset (``pcs_rst_n``) clears the bit. A reset of the top's ``fab_clk``
+domain alone does not reach the partitions and leaves the bit as it is. It can
+still lose the report of a loss, because the read response travels through
+the top. If the partition has answered a read of ``STATUS`` with bit 11 set
+and the top's ``fab_clk`` domain is reset before the response reaches
+``fabN_rx``, the response is dropped with the packet buffers (see `Reset of
+one domain`_), and the bit is already clear. After a fabric reset, firmware
+therefore reads ``LOCK_LOSS`` and compares it with the value it read last.
+The counter still holds every loss, except those that came while the
+counters were held.
+
 Revision straps
 ~~~~~~~~~~~~~~~
 
@@ -423,7 +488,7 @@ change sets a bit by moving its net from one cell of the pair to the other,
 and the unloaded net the other way. The high byte, ``0x7B``, is fixed and can only change
 with new cells.
 
-.. list-table:: Straps in revision ``0x7B04``
+.. list-table:: Straps in revision ``0x7B05``
    :header-rows: 1
 
    * - ``ID`` bits
@@ -435,12 +500,15 @@ with new cells.
    * - 2
      - 1
      - tie-high cell
-   * - 1 and 0
+   * - 1
      - 0
      - tie-low cell
+   * - 0
+     - 1
+     - tie-high cell
 
-For example, a metal-only revision ``0x7B05`` moves the net of bit 0 to its
-tie-high cell and leaves the other seven bits as they are.
+Revision ``0x7B05`` was made from ``0x7B04`` in this way. The net of bit 0 was
+moved to its tie-high cell, and the other seven bits are as they were.
 
 pcs_top
 -------
@@ -590,4 +658,6 @@ the reset, and then both sides clear. While either domain is in reset or in
 this handshake, ``fabN_tx_ready`` and ``fabN_rx_valid`` are 0, and no word is
 taken from or given to the fabric. A packet that was being delivered on ``fabN_rx``
 when a reset began simply stops, with no ``end`` word, and the packets lost
-in the buffers are not counted.
+in the buffers are not counted. The response to a configuration read is lost
+in the same way when it has not yet reached ``fabN_rx``, even though the
+partition may already have carried out the read (see `Lock loss flag`_).
