@@ -40,7 +40,7 @@ ECO_PORT_ENV = BASE_ODB=$(PORT_RESULTS)/6_final.odb GATES=$(ECO_GATES) ECO_RESUL
 ECO_PORT_INPUTS = $(PORT_RESULTS)/6_final.odb $(ECO_GATES) eco/spare_eco.tcl eco/wire_compare.py
 WIRE_COMPARE = $(OPENROAD) -python -exit -no_init -no_splash -threads 1 eco/wire_compare.py
 
-.PHONY: eco eco-port eco-port-views eco-views eco-views-bad eco-top eco-wires eco-wires-bad
+.PHONY: eco eco-port eco-port-views eco-views eco-views-bad eco-top eco-wires eco-wires-bad eco-new-paths
 eco: eco-top
 
 eco-port: eco-synth
@@ -148,3 +148,14 @@ eco-flat-timing:
 eco-clock-targets:
 	$(CLOCK_TARGETS) --run --port-results $(ECO_PORT_RESULTS) --top-results $(ECO_TOP_RESULTS) \
 	  --reports $(CLOCK_OUT)_eco --flat $(FLAT_OUT)/pcs_top_eco/pcs_top/func/fast/result.txt
+
+# Setup at the slow corner and hold at the fast one of every register input
+# that a patch net drives, one corner a session
+eco-new-paths:
+	mkdir -p build/eco
+	for corner in slow fast; do \
+	  $(CHECK_LIBS) LIB_CORNER=$$corner FLOW_DIR=$(CURDIR)/flow ODB=$(ECO_PORT_RESULTS)/6_final.odb \
+	    SPEF=$(ECO_PORT_RESULTS)/6_final.spef SDC=constraints/pcs_port_func.sdc \
+	    $(OPENROAD) -exit -no_init -no_splash eco/new_paths.tcl > build/eco/new_paths_$$corner.log 2>&1 || exit 1; \
+	  grep "^NEW PATH" build/eco/new_paths_$$corner.log || exit 1; \
+	done

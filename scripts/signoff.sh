@@ -56,6 +56,7 @@ wait
 # and checks, also beside the top's build
 {
   step eco_port make eco-port-views
+  step eco_new_paths make eco-new-paths
   step eco_wires_bad make eco-wires-bad
   step eco_views make eco-views
   step eco_views_bad make eco-views-bad
