@@ -1,6 +1,7 @@
 #!/bin/bash
 # Four-state reset simulation of pcs_port and pcs_top (Icarus)
 # Usage: scripts/reset_x.sh [--mutant] [--gates] [output folder]
+# RTL_DIR and TB_DIR take the RTL and the benches from another tree
 root=$(cd "$(dirname "$0")/.." && pwd)
 mutant=0
 gates=0
@@ -16,11 +17,12 @@ done
 mkdir -p "$out" || exit 2
 out=$(cd "$out" && pwd)
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+tb=${TB_DIR:-$root/tb}
 
 for tool in iverilog vvp timeout; do
   command -v $tool > /dev/null || { echo "ERROR missing tool $tool"; exit 2; }
 done
-for file in "$root/tb/reset_x_port_tb.sv" "$root/tb/reset_x_top_tb.sv" \
+for file in "$tb/reset_x_port_tb.sv" "$tb/reset_x_top_tb.sv" \
     "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"; do
   [ -f "$file" ] || { echo "ERROR missing $file"; exit 2; }
 done
@@ -64,8 +66,8 @@ build() {
 # The kit's clock gate, and its tie cells for the revision straps
 kit_seq=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
 kit_simple=$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
-build port reset_x_port_tb "${port_files[@]}" "$kit_seq" "$kit_simple" "$root/tb/reset_x_port_tb.sv"
-build top reset_x_top_tb "${top_files[@]}" "$kit_seq" "$kit_simple" "$root/tb/reset_x_top_tb.sv"
+build port reset_x_port_tb "${port_files[@]}" "$kit_seq" "$kit_simple" "$tb/reset_x_port_tb.sv"
+build top reset_x_top_tb "${top_files[@]}" "$kit_seq" "$kit_simple" "$tb/reset_x_top_tb.sv"
 
 # The synthesized partition, with every threshold flavour mapped to the RVT
 # models of the kit because only those are shipped as Verilog
@@ -81,7 +83,7 @@ if [ $gates -eq 1 ]; then
     [ -f "$file" ] || { echo "ERROR missing $file"; exit 2; }
   done
   build gates reset_x_port_tb "$rtl/common/pcs_pkg.sv" "$rtl/sim/fakeregfile_64x64.v" "${gate_models[@]}" \
-    "$kit_seq" "$out/pcs_port_gates.v" "$root/tb/reset_x_port_tb.sv"
+    "$kit_seq" "$out/pcs_port_gates.v" "$tb/reset_x_port_tb.sv"
 fi
 
 # Runs: PHY words of zero or looped back, each reset at its minimum length and
