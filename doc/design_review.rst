@@ -408,3 +408,105 @@ order.
      - Every build that reads the RTL takes the tie cells' models.
      - ``make reset-x``, the unit tests, ``make fec-request-bench`` and the
        bench's ``+test=registers``.
+
+Release 1.5
+-----------
+
+The work order for release 1.5 (revision ``0x7B05``, ``STATUS.lock_lost`` from
+spare cells and ``ID`` bit 0 by strap, made in metal alone on release 1.4's
+routed partition) was read for faults against the requirements before it was
+issued. F1 to F5 are its serious findings and f1 to f5 minor ones, each folded
+into the order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A flag set from the counted event misses a loss during the counter
+       hold, and one bit of ``lock_loss_step`` misses a loss on both lanes
+       in the same cycle, since the step is the sum of the two lanes.
+     - serious
+     - The flag is set by ``lock_loss_step`` not zero, ahead of the hold
+       gating (one NOR2 of both step bits in the gate list).
+     - Partition bench ``+test=lock_lost`` (a loss while ``counters_hold``
+       is 1 sets the flag and is not counted), and the equivalence check of
+       ``pcs_port_eco`` against the synthesized patch.
+   * - F2
+     - Synthesis of the patched ``port_regs`` restructures the whole block,
+       so it gives no separate term to map, and the change counted by hand
+       needs more NAND, NOR, AOI and OAI gates than one spare group holds.
+     - serious
+     - The change is a gate list on release 1.4's own nets in the spare
+       types (``eco/lock_lost_gates.tcl``), which reuses three decode nets of
+       the base and is proved by equivalence. Each gate is mapped onto the
+       nearest free spare of its type, and the new paths are timed by the
+       sign-off run.
+     - ``signoff/pcs_port_eco.toml`` (equiv, rtl, slack), and the cells
+       taken and groups used in ``runs/eco_lock_lost.rst``.
+   * - F3
+     - A loss has no cycle at the pins, so a test one cycle before, at and
+       after the clearing read's boundary can't be written there.
+     - serious
+     - The boundary is defined at the register block (*Interface of
+       gemsbok-pcs*, Lock loss flag). At the pins, the read is swept across
+       a loss one cycle at a time, and exactly one of the clearing read and
+       the next read returns 1 in every step.
+     - Partition bench ``+test=lock_lost`` (the sweep, with the flip of the
+       outcome asserted).
+   * - F4
+     - The router moves neighbours and clock trunks on a routed database
+       whatever their wire type, and neither ``[frozen]`` nor the
+       trunk-layer rule would see a trunk moved within its layers.
+     - serious
+     - The ECO stage compares every net's wiring with release 1.4's, fails
+       on any change to a trunk, and lists every other net that changed,
+       clock nets included.
+     - ``eco/wire_compare.py`` in ``make eco-port``, and
+       ``make eco-wires-bad`` (a copy with one trunk's wires taken out must
+       fail).
+   * - F5
+     - A reset of the top's ``fab_clk`` domain can drop the only response
+       that reports a loss, after the read has cleared the flag.
+     - serious
+     - The interface document states the case and that firmware reads
+       ``LOCK_LOSS`` after a fabric reset.
+     - Top bench ``+test=fab_reset`` (a dropped response with bit 11 set,
+       then ``STATUS`` reads 0 and ``LOCK_LOSS`` holds the loss).
+   * - f1
+     - The kit has no antenna rules.
+     - minor
+     - The ECO has no antenna step.
+     - The sign-off's antenna check, N/A for the kit.
+   * - f2
+     - ``ID`` comes from ``PORT_ID_VALUE`` in ``pcs_pkg``, which the top's
+       file list also reads.
+     - minor
+     - The RTL patch changes ``pcs_pkg``, and both ECO designs read the
+       patched copy.
+     - ``eco/pcs_port.json`` and ``eco/pcs_top.json``, ``ID`` tests at both
+       levels.
+   * - f3
+     - Spare gates, tie nets and straps are dont_touch, so odb refuses to
+       reconnect them.
+     - minor
+     - The ECO lifts the flag on the cells and nets it reconnects and sets
+       it again.
+     - ``eco/spare_eco.tcl``.
+   * - f4
+     - New loads on a chain's last flop would move that port's arc.
+     - minor
+     - The spare flop taken is one whose output feeds another flop's
+       ``SI``.
+     - ``make eco-port-scan`` and ``make eco-views`` (every boundary arc
+       within 2 ps).
+   * - f5
+     - The metal-only trial covered bit 0 alone.
+     - minor
+     - The trial moves all eight straps on release 1.4's partition.
+     - ``make metal-trial`` (``ID`` reads ``0x7BFB``), ``runs/metal_trial.rst``.
