@@ -29,15 +29,21 @@ routing (``runs/trunk_stacks.rst``). The open items are listed at the end.
 Hand-off set
 ------------
 
-The hand-off is release 1.4: revision ``0x7B04`` of the partition
-(``CONTROL.counters_hold``, *Interface of gemsbok-pcs*, Counter hold) built
-from its RTL at both levels, with spare groups at both levels and revision
-straps for ``ID[7:0]`` in the partition (*Interface of gemsbok-pcs*, Revision
-straps). Later revisions can be made in the metal layers alone on this base:
-a strap's net moves to the other cell of its pair, and a small logic change
-is wired from the spare gates and flops of the nearest group. The partition's
-outline grew with its spares (``runs/spares_straps.rst``), so its pins, LEF
-and views are new in this release.
+The hand-off is release 1.5: revision ``0x7B05`` of the partition
+(``STATUS.lock_lost`` and ``ID`` = ``0x7B05``, *Interface of gemsbok-pcs*,
+Lock loss flag), made in the metal layers alone on release 1.4's routed
+partition. Its cells, placement, pins, clock tree and outline are release
+1.4's, and its views are within 0.05 ps of release 1.4's on every boundary
+arc, with the same clock arrival (``runs/eco_lock_lost.rst``). The top's own
+database is release 1.4's, with the new partition inside its GDS. Release 1.4
+is revision ``0x7B04`` (``CONTROL.counters_hold``) built from its RTL at both
+levels, with spare groups at both levels and revision straps for ``ID[7:0]``
+in the partition (*Interface of gemsbok-pcs*, Revision straps). Later
+revisions can again be made in metal alone: a strap's net moves to the other
+cell of its pair, and a small logic change is wired from the spare gates and
+flops of the nearest groups, of which revision ``0x7B05`` took eleven cells.
+The tables below are from release 1.4's databases, which revision ``0x7B05``
+shares at the top and changes only in those cells' wiring in the partition.
 
 ``make handoff`` (``scripts/handoff.sh``) collects the views into
 ``build/handoff`` from the routed databases of both levels and writes

@@ -89,3 +89,33 @@ clean-15,pcs_top,6_final.odb,4c7935a7fa20b7d3c3083d566d8eef1c2d207c1acdcee70254b
 clean-15,pcs_top,6_final.gds,21f4074f4b665889eef7c4f65e0fe8a4d5b20dbe456d52b9cee3a7625e348003,make signoff
 clean-15,pcs_top,1_2_yosys.v,bdf25810287684835d5fca6fcf0be0d40e314197d3ef8068374568e66e96bcbf,make signoff
 clean-15,pcs_top,6_final.v,96b4180552359bc6689d2e8813f67509739398181aa7815ab50b06d437d4a186,make signoff
+clean-17,pcs_port,6_final.odb,ff19635cdd953177d6b5c4ae6222ca644f592c0394e4c5bf51b0dc9e7eeaa6bd,make signoff
+clean-17,pcs_port,6_final.gds,dd552d4084a83cedd391eb5122152d4c725a22a6aca283e6a79d0695c9ceeba0,make signoff
+clean-17,pcs_port,1_2_yosys.v,20de817d77eb6ee906fb0f166e75e4aee2e1cba4b02732e7bb8236cfe27c7ac5,make signoff
+clean-17,pcs_port,6_final.v,6ad61ebef9a281239d2d6e78a482b1d5e5dd4717dbde954644a1d9d1ac0c530e,make signoff
+clean-17,pcs_port,pcs_port.lef,9bb493048a5e8dbb94dcea05db9bb622c343dbce463697ec19bb1f4780828b96,make signoff
+clean-17,pcs_port,pcs_port_slow.lib,26d0405b8343c242a156cc49507378b3aae25d0958c740e552f4def22e13ed4b,make signoff
+clean-17,pcs_port,pcs_port_typical.lib,0e7fa1b72b5fb0c5b85cceaabb5b3cadd3444a2162869f78dc0870fdd7a7d0a3,make signoff
+clean-17,pcs_port,pcs_port_fast.lib,48e03065801e194621d04f41055434d3e45c3e1e855b8f78b321a25c6641e12a,make signoff
+clean-17,pcs_port,pcs_port_slow_insertion.tcl,963968a92ef43abc50b703a7093f3d91adb23d6fae69fcf9c822364a5c41f5e8,make signoff
+clean-17,pcs_port,pcs_port_typical_insertion.tcl,508639745cade52802074a33736fcbb10e96a9ea64aa00e56936f95f171ae624,make signoff
+clean-17,pcs_port,pcs_port_fast_insertion.tcl,00ab73e0be0dab42981111c3571431d8e67717364ea9b9a80e0528c58ef226de,make signoff
+clean-17,pcs_top,6_final.odb,4c7935a7fa20b7d3c3083d566d8eef1c2d207c1acdcee70254b414153e5909cc,make signoff
+clean-17,pcs_top,6_final.gds,ab15e9e4f9713be53565bdd1754eb028920fabefcdff322b5fe67c380cc8060b,make signoff
+clean-17,pcs_top,1_2_yosys.v,f88f8d1e421dea7804c57f9eca8585e3c285db0964679798c8191f7a24585706,make signoff
+clean-17,pcs_top,6_final.v,96b4180552359bc6689d2e8813f67509739398181aa7815ab50b06d437d4a186,make signoff
+clean-17,pcs_port_eco,6_final.odb,f9e05b838137c834f91877babb1cbdc3f93eff871562666d0b73cd84a9526390,make signoff
+clean-17,pcs_port_eco,6_final.gds,1a09ee8a000790b3e3ccab7e66bcc3381e6c26f48ebc82e05ccaa5e7f6fe848b,make signoff
+clean-17,pcs_port_eco,1_2_yosys.v,071c50d2220b3db1dfa9293ef7d5300dbacb56b46a863adf9b2dd96381f4bc49,make signoff
+clean-17,pcs_port_eco,6_final.v,35c81cd28388ec25823b3d650ff54d123698a4d4f78ec69b399a37b1a3edd13f,make signoff
+clean-17,pcs_port_eco,pcs_port.lef,9bb493048a5e8dbb94dcea05db9bb622c343dbce463697ec19bb1f4780828b96,make signoff
+clean-17,pcs_port_eco,pcs_port_slow.lib,1b95c9e05c8e21c043c64d5824f569e387d447ceec9afd00eda25d14277ac308,make signoff
+clean-17,pcs_port_eco,pcs_port_typical.lib,e27c4436a6d4c6896efb0aa47671711262c100fb2ce0d3872d05c99fb62c5879,make signoff
+clean-17,pcs_port_eco,pcs_port_fast.lib,32ddf6ab7423dd05db2f4d55a3a9f3bd4d2f9fe67fafcfa70d1c8ba043f63360,make signoff
+clean-17,pcs_port_eco,pcs_port_slow_insertion.tcl,963968a92ef43abc50b703a7093f3d91adb23d6fae69fcf9c822364a5c41f5e8,make signoff
+clean-17,pcs_port_eco,pcs_port_typical_insertion.tcl,508639745cade52802074a33736fcbb10e96a9ea64aa00e56936f95f171ae624,make signoff
+clean-17,pcs_port_eco,pcs_port_fast_insertion.tcl,00ab73e0be0dab42981111c3571431d8e67717364ea9b9a80e0528c58ef226de,make signoff
+clean-17,pcs_top_eco,6_final.odb,4c7935a7fa20b7d3c3083d566d8eef1c2d207c1acdcee70254b414153e5909cc,make signoff
+clean-17,pcs_top_eco,6_final.gds,f6792ec0ab66b81f565d2a9d15eb25e9a660814fa60871713e24c52d4160f89c,make signoff
+clean-17,pcs_top_eco,1_2_yosys.v,f88f8d1e421dea7804c57f9eca8585e3c285db0964679798c8191f7a24585706,make signoff
+clean-17,pcs_top_eco,6_final.v,96b4180552359bc6689d2e8813f67509739398181aa7815ab50b06d437d4a186,make signoff

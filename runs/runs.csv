@@ -91,3 +91,8 @@ clean-14,pcs_port,make signoff from a clean clone of cec5eda (release 1.4); SIGN
 clean-14,pcs_top,make signoff from a clean clone of cec5eda (release 1.4); every check passed but routing failed on the stale pending row of the M5 markers (no marker left); 35 of 36 steps passed; power 114.13 mW; IR 1.01%,155.7,0,8.7,0,0,3781.9,28628,63.02,signoff_run.rst
 clean-15,pcs_port,make signoff from a clean clone of 032e293 (release 1.4); SIGNOFF PASS (27 passed); final netlist and views equal to clean-14's and GDS equal apart from time stamps,78.8,0,5.4,0,0,5006.5,36545,51.90,signoff_run.rst
 clean-15,pcs_top,make signoff from a clean clone of 032e293 (release 1.4); SIGNOFF PASS (28 passed); 36 of 36 steps passed; power 114.13 mW; IR 1.01%; final netlist equal to clean-14's and GDS equal apart from time stamps,155.7,0,8.7,0,0,3781.9,28628,63.02,signoff_run.rst
+eco-dev-1,pcs_port_eco,make eco of b9eadbc on clean-15's build (development of release 1.5); 11 spare cells wired; 22 nets routed again; 0 cells added moved or resized; setup +78.8 ps; hold +5.5 ps; views within 0.05 ps,78.8,0,5.5,0,0,5006.5,36545,51.90,eco_lock_lost.rst
+clean-17,pcs_port,make signoff from a clean clone of 07ad7c5 (release 1.4 as rebuilt for release 1.5); SIGNOFF PASS (28 passed); final netlist and views with clean-15's digests,78.8,0,5.4,0,0,5006.5,36545,51.90,signoff_run.rst
+clean-17,pcs_top,make signoff from a clean clone of 07ad7c5 (release 1.4 as rebuilt for release 1.5); SIGNOFF PASS (29 passed); power 114.13 mW; IR 1.01%,155.7,0,8.7,0,0,3781.9,28628,63.02,signoff_run.rst
+clean-17,pcs_port_eco,make signoff from a clean clone of 07ad7c5 (release 1.5; revision 0x7B05 as a metal-only ECO); SIGNOFF PASS (29 passed); 0 cells added removed resized or moved; 22 nets rerouted; power 21.72 mW,78.8,0,5.5,0,0,5006.5,36545,51.90,eco_lock_lost.rst
+clean-17,pcs_top_eco,make signoff from a clean clone of 07ad7c5 (release 1.5); SIGNOFF PASS (30 passed); release 1.4's top with the ECO partition; 55 of 55 steps passed; power 114.13 mW,155.7,0,8.7,0,0,3781.9,28628,63.02,signoff_run.rst
