@@ -265,3 +265,39 @@ of the gates, read-back bits 2 and 3, ``ID`` bits, a write outside
 the first bench missed two (bit 2 of the symbols-corrected step and bit 1 of
 the codewords-corrected step) until a pair with two corrected symbols on
 both lanes was added.
+
+Revision 0x7B05 (run clean-17)
+------------------------------
+
+The ECO configurations draw their mutants from the patched RTL, so the draw
+differs from release 1.4's. No mutant of the draw fell on the changed lines
+of ``port_regs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - General
+     - Control
+     - Survivors
+   * - ``pcs_port_eco``
+     - 28 of 30
+     - 19 of 20
+     - ``rx_descrambler.sv`` line 49 (bit 43 of the state's reset constant),
+       ``link_training.sv`` line 133 (``counted[1]`` stuck at 0), line 86
+       (the timeout case that ``tests/formal/prove_mutants.py`` lists)
+   * - ``pcs_top_eco``
+     - 27 of 30
+     - 19 of 20
+     - ``rx_bond.sv`` line 244 (``verdict_seen``), ``rs_chien_forney.sv``
+       line 75, ``rx_packet_buffer.sv`` line 84 (``remaining``),
+       ``rx_ring.sv`` line 137 (``reading``)
+
+The survivors lie in release 1.4's logic and are open: no better test has
+been written for them yet. Thirteen mutants of the changed lines (each term
+of the read decode stuck, the set term stuck at 0 and at 1, the set taken
+from bit 0 of the step only, a set gated by the hold, a clear that wins over
+a loss in the same cycle, the hold term stuck, a lost reset, the read bit
+stuck at 0 and 1) were built by hand in a scratch copy, and
+``+test=lock_lost`` and the unit bench caught each one. That check is not a
+make target, so it can't be repeated from the repository.

@@ -10,128 +10,151 @@ packets.
 
 ![pcs_port after routing](runs/pcs_port_route.png)
 
-The picture shows the routed partition of run clean-15, its cells coloured by
-unit, with each lane's register file at its outer edge, the 24 spare groups
-outlined in white and the eight revision straps in magenta near the register
-block. The top of the same run, with the four partitions along the south
-edge, each port's packet buffers and framing above it, and its 82 spare
-groups over its own rows and the south strip, is in `runs/pcs_top_route.png`.
+The picture shows the routed partition of release 1.4 (run clean-15, which
+run clean-17 rebuilt with the same netlist, placement and wiring), its cells
+coloured by unit, with each lane's register file at its outer edge, the 24
+spare groups outlined in white and the eight revision straps in magenta near
+the register block. Release 1.5's metal-only change on it, with the spare
+cells it took and the nets routed again, is in `runs/pcs_port_eco_route.png`
+and `runs/pcs_port_eco_zoom.png` (run clean-17, `make eco-image`). The top,
+with the four partitions along the south edge, each port's packet buffers
+and framing above it, and its 82 spare groups, is in `runs/pcs_top_route.png`.
 
 ## Status
 
-**Release 1.4 is commit 032e293, run clean-15, and is signed off.** It is revision `0x7B04`
-of the partition (`CONTROL.counters_hold`, `ID` = `0x7B04`) built again from
-its RTL at both levels as the base for later metal-only changes, with spare
-groups at both levels, eight revision straps for `ID[7:0]` in the partition,
-rebalanced clock trees and port budgets counted from the registers' mean
-arrivals at each corner. The clean `make signoff RUN=clean-15` of 032e293
-ran as one uninterrupted run on twelve threads (127 minutes, beside other runs; `runs/signoff_run.rst`)
-and gives:
+**Release 1.5 is commit 07ad7c5, run clean-17, and is signed off.** It is
+revision `0x7B05` of the partition: `STATUS` bit 11, `lock_lost`, is set by
+any loss of block or codeword lock, whatever the counter hold, and cleared
+by a read of `STATUS`, and `ID` reads `0x7B05` (*Interface of gemsbok-pcs*,
+Lock loss flag). It is made in metal alone on release 1.4's routed
+partition, which the same run rebuilds from release 1.4's committed files.
+Ten spare gates and one spare flop are wired to release 1.4's own nets, bit
+0's revision strap moves to its tie-high cell, and no cell is added,
+removed, resized or moved (`runs/eco_lock_lost.rst`). The top's own database
+is release 1.4's, with the new partition's views and GDS.
 
-- **SIGNOFF PASS at `pcs_port`** (27 checks passed, the FEC request bench
-  among its benches) and **SIGNOFF PASS at `pcs_top`** (28 checks passed);
-- all 36 project steps passing, flat timing in both modes at both corners
-  among them, with every bad case failing as it should;
-- every clock and hold target met (`make clock-targets`, below).
+The clean `make signoff RUN=clean-17` of 07ad7c5 ran as one uninterrupted
+run on twelve threads (169 minutes; `runs/signoff_run.rst`) and gives:
 
-`signoff run --release` gives SIGNOFF PASS at `pcs_port` (29 checks passed)
-and at `pcs_top` (30 checks passed), run in a clone of the records commit
-6381fc0 on clean-15's databases (and with the same verdicts on clean-14's,
-from the records commit b184bea). `make handoff` collects the base from
-clean-15's build (HANDOFF PASS, 21 files), and its refusal case,
-`make handoff-bad`, fails as it should. `make integration-tables RUN=clean-15`
-wrote the integration note's and the specification's run tables.
-`signoff/pending` is empty. The commits after 032e293 add records and
-documents, and the top's bump feed points as the run writes them
-(`scripts/bump_sources.py`); they change no design, flow or constraint file.
-CI on a clean clone of e54156f gave 16 passed, 0 failed in 17.0 minutes.
+- SIGNOFF PASS on all four configurations: release 1.4 as rebuilt,
+  `pcs_port` (28 checks passed) and `pcs_top` (29), and revision `0x7B05`,
+  `pcs_port_eco` (29) and `pcs_top_eco` (30), the lock check included;
+- all 55 project steps passing, every bad case among them;
+- release 1.4's final netlists and views with clean-15's digests, and its
+  GDS, synthesis netlists and databases equal to clean-15's once dates,
+  source paths and the access point numbering of global routing are left
+  out (`make release-digests`, `runs/release_digests.csv`).
 
-Three clean runs led there (`runs/signoff_run.rst`). In clean-13 (41d0bdf)
-the top's routing check found three end-of-line markers on M5 between two
-trunk via stacks of one clock net, 0.043 um apart end to end, and flat timing
-asked parasitics of the straps' unloaded nets. Commit 2f016b8 exempts
-unloaded nets, and commit cec5eda makes the trunk stacks keep the
-technology's end-of-line keep-out (that one stack moves by one M6 track; the
-partition's stacks are unchanged). Run clean-14 of cec5eda then passed every
-check and step, but the top's verdict was FAIL on the pending row of the
-markers, which no longer failed; 032e293 empties `signoff/pending`, and
-clean-15 is the run of that commit.
+`signoff run --release` gives SIGNOFF PASS on `pcs_port_eco` (30 checks
+passed), run in clean-17's clone with its records, which commit 290c1fc
+holds. The release run of `pcs_top_eco` had not ended when this was
+written, so it is not reported here. In the same clone, `make handoff`
+collects revision `0x7B05` from clean-17's build (HANDOFF PASS, 21 files,
+run clean-17 at both ECO levels), and its refusal case, `make handoff-bad`,
+fails as it should. `make handoff REVISION=1.4` collects release 1.4; it was
+tried on a development build only. `signoff/pending` is empty.
+CI on a clean clone of 50dac08 (the benches and patches of 07ad7c5) gave 20
+passed, 0 failed in 16 minutes.
 
-| Figure (release 1.3 clean-12, release 1.4 clean-15) | `pcs_port` 1.3 | `pcs_port` 1.4 | `pcs_top` 1.3 | `pcs_top` 1.4 |
-|---|---|---|---|---|
-| setup, func, SS | +45.7 ps | +78.8 ps | +110.1 ps | +155.7 ps |
-| hold, FF | +8.0 ps | +5.4 ps | +6.8 ps | +8.7 ps |
-| flat timing, func SS setup / FF hold | +103.8 / +4.7 ps | +77.1 / +5.4 ps | (the same run) | (the same run) |
-| power on the workload run (estimate) | 21.87 mW | 21.72 mW | 113.75 mW (die) | 114.13 mW (die) |
-| static IR drop | 0.273% | 0.262% | 0.97% | 1.01% (VDD), 0.971% (VSS) |
-| cells after synthesis / placed | 35,674 / 36,836 | 35,705 / 36,545 | 21,494 / 27,542 | 21,494 / 28,628 (spares included) |
-| spare cells (groups) | none | 624 (24), 1.72% of placed cells, every cell within 21.2 um | none | 2,132 (82), 7.63%, within 22.3 um |
-| utilization | 51.86% | 51.90% | 62.74% | 63.02% |
-| die | 147.312 x 75.060 um (11,057 um2) | 147.744 x 75.060 um (11,090 um2) | 609.120 x 133.920 um (81,573 um2) | 610.848 x 133.920 um (81,805 um2) |
-| insertion delay, SS (midpoint, `pcs_clk`) | 404.8 ps | 315.9 ps | | |
-| skew over all registers, SS | 70.4 ps | 36.5 ps | 39.7 ps `pcs_clk`, 40.8 ps `fab_clk` | 43.4 ps, 40.6 ps |
-| hold buffers (on scan inputs) | 2,575 (206) | 1,695 (73) | 4,584 (959) | 3,314 (144) |
+### Targets and results of release 1.5
 
-| Clock and hold target (`make clock-targets`, SS unless stated) | Target | Release 1.3 | Release 1.4 |
+The figures are from run clean-17 at the ECO levels, `pcs_port_eco` and
+`pcs_top_eco`, unless the row says otherwise. Power, IR drop and every path
+into a register file rest on the register files' typical-only views, so they
+are estimates.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| insertion delay, partition | at most 330 ps | 404.8 ps | 315.9 ps |
-| skew over all registers, partition | at most 45 ps | 70.4 ps | 36.5 ps |
-| spread of the 25 gated branches' mean arrivals | at most 20 ps | 59.1 ps | 10.4 ps |
-| hold buffers, partition | at most 2,100 | 2,575 | 1,695 |
-| hold buffers, top | at most 4,000 | 4,584 | 3,314 |
-| flat hold at FF | at least +4.8 ps | +4.7 ps (release 1.2: +4.8) | +5.4 ps |
+| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-17 benches |
+| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-17 (`pcs_port_eco` bench) |
+| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns) | 183.8 ns worst | clean-17 (`pcs_top_eco` bench) |
+| power on the workload run, `pcs_port` (estimate) | at most 23.5 mW | 21.72 mW (release 1.4: 21.72) | clean-17 |
+| power on the workload run, whole die (estimate) | at most 122.0 mW | 114.13 mW (release 1.4: 114.13) | clean-17 |
+| setup, `pcs_port` | met at SS | +78.8 ps SS, +235.6 TT, +289.6 FF | clean-17 |
+| hold, `pcs_port` | met at FF | +5.5 ps FF, +13.2 TT, +23.7 SS (release 1.4: +5.4 FF) | clean-17 |
+| setup, `pcs_top` | met at SS | +155.7 ps SS, +306.9 TT, +363.5 FF | clean-17 |
+| hold, `pcs_top` | met at FF | +8.7 ps FF, +18.6 TT, +29.1 SS | clean-17 |
+| shift setup, `pcs_port` / `pcs_top` | met | +5,724.4 / +558.7 ps at SS | clean-17 |
+| static IR drop, `pcs_port` | at most 0.5% | 0.262% | clean-17 |
+| static IR drop, `pcs_top` | at most 2.5% | 1.01% | clean-17 |
+| DRC, LVS, router violations | clean, no class beyond a stock block's | pass, pass, 0 at both levels | clean-17 |
+| clock slew at registers, TT | at most 60 ps | 40.9 ps (`pcs_port`), 44.7 ps (`pcs_top`) | clean-17 |
+| `pcs_port` outline | 9,500 to 11,500 um2, about 2:1 | die 147.744 x 75.060 um (11,090 um2), core 145.584 x 72.900 um | clean-17 |
+| `pcs_port` utilization | 52% (plus or minus 0.5%), padding not counted | 51.90% | clean-17, `make eco-check-layout-port` |
+| `pcs_top` outline | at most 85,000 um2 | die 610.848 x 133.920 um (81,805 um2), core 608.688 x 131.760 um | clean-17 |
+| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 35,716 after synthesis of the patch (release 1.4: 35,705), 36,545 placed, spares included; `pcs_top` 21,494 own cells after synthesis, 28,628 placed | clean-17 |
+| spare cells | within 25 um of every cell | 624 in 24 groups (`pcs_port`), 2,132 in 82 (`pcs_top`); 11 used by revision `0x7B05` | clean-17, `make check-spares-port`, `check-spares-top` |
+| hold buffers, all / ending on a scan input | at most 2,100 (`pcs_port`), 4,000 (`pcs_top`) | 1,695 / 73; 3,314 / 144 | clean-17, `make eco-clock-targets` |
+| SLVT share of cells | at most 35% | 30.83% (`pcs_port`), 27.76% (`pcs_top`) | clean-17, `make eco-check-layout-port`, `-top` |
+| clock trunks on M5-M6 / M6-M7 | zero violations | 0.00 um off-layer at both levels (115 and 70 trunk nets) | clean-17 |
+| cell padding, M6 reservation | zero violations | 0 and 0 at both levels | clean-17 |
+| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass | clean-17, `make eco-partition-lef` |
+| insertion delay of the partition, views (mean arrival) | within 1 ps of release 1.4's | 293.9 ps SS, 223.8 TT, 184.2 FF, +0.00 against release 1.4 | clean-17, `make eco-views` |
+| partition insertion delay and skew, SS | at most 330 ps and 45 ps; gated branches within 20 ps | 315.9 ps (midpoint), 36.5 ps, branches within 10.4 ps | clean-17, `make eco-clock-targets` |
+| top clock skew, SS | | 43.4 ps (`pcs_clk`), 40.6 ps (`fab_clk`) | clean-17, `make eco-check-layout-top` |
+| flat timing with the ECO partition, both modes and corners | met, every register clocked; hold at FF at least +4.8 ps | func SS setup +77.1 / FF hold +5.5 ps; shift SS setup +558.7, FF hold +5.5 ps; 0 of 23,976 clock pins unclocked | clean-17, `make eco-flat-timing` |
+| scan shift through every chain | all chains | 8 of 8 (`pcs_port`, the used spare flop at position 129 of chain 7), 40 of 40 (`pcs_top`) | clean-17 |
+| four-state reset, FEC off, ports disabled | no unknown control output; `lock_lost` known | pass at both levels and on the patched partition's netlist | clean-17, `make eco-reset-x`, `eco-reset-x-gates` |
+| coverage, lines and branches | 90% | 99.7% / 98.5% (`pcs_port`), pass at 90% or more (`pcs_top`) | clean-17 |
+| mutants caught (general / control draw) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (`pcs_port`), 27 of 30 / 19 of 20 (`pcs_top`) | clean-17 |
+| `make signoff` run time | | 169 minutes on twelve threads, one uninterrupted run (release 1.4, clean-15: 127) | clean-17 |
 
-Hold buffers by class (`make hold-classes`; release 1.3's partition and top
-hold the same buffers as release 1.2's):
+### The ECO's own targets
 
-| Class | Lever | 1.3 | 1.4 |
+| Target | Goal | clean-17 |
+|---|---|---|
+| cells added, removed, resized, moved (`[frozen]`) | 0 at both levels | 0, 0, 0, 0 at both levels |
+| nets rerouted | at most 100 in the partition, 0 at the top | 22 in the partition (21 with wiring and the strap's open net), 0 at the top |
+| kept items and layers | partition: base layers, placement, clock tree, ports, pins, pin order, outline, and V6 to V9, M7 to M9; top: every item and layer | every item kept: 14 of 14 frozen items in the partition, 29 of 29 at the top |
+| clock trunks' wiring | unchanged | unchanged, all 115 trunk nets (`eco/wire_compare.py`) |
+| nets moved that the ECO did not take out | | 1 signal net, `u_port_regs/_172_`, on M1 to M4 (release 1.3's ECO: 26) |
+| masks changed | aim: M1 to M4, V1 to V3 | M1 to M4, V1 to V3, and V4 and M5 for one segment of `eco_no_loss` |
+| insertion delay in the views | within 1 ps of release 1.4's at each corner | +0.00 ps at SS, TT and FF |
+| boundary arcs in the views | within 2 ps | within 0.05 ps |
+| new paths | met | +372.9 ps setup at SS, +32.6 ps hold at FF (`make eco-new-paths`) |
+
+### Worst paths
+
+`make signoff RUN=NAME` records the digests of every level's databases and
+views under the run's name in `runs/digests.csv`, and `make handoff` refuses
+a build whose files differ from them. It then writes the five worst
+endpoints and the worst path in full, setup at SS and hold at FF in both
+modes, of each level, the ECO levels and the flat timing of both revisions,
+to `runs/paths/NAME/` (`summary.txt` lists the worst slack of each).
+
+| Timing, clean-17 | func setup, SS (ps) | hold, FF (ps) | shift setup, SS (ps) |
 |---|---|---|---|
-| partition: flip-flop or logic to logic or D | skew between launch and capture | 1,103 | 649 |
-| partition: port inputs to logic or D | arrival of the port registers against the mean | 842 | 661 |
-| partition: to a register file input | the register file's hold time | 423 | 307 |
-| partition: flip-flop or `scan_in` to SI | chain order within a leaf | 206 | 73 |
-| partition: other (`scan_en` to SE) | | 1 | 5 |
-| top: partition outputs to the top's flip-flops | the top's arrival against the partitions' | 1,130 | 820 |
-| top: flip-flop, logic or `scan_in` to SI | chain order within a leaf | 959 | 144 |
-| top: flip-flop or logic to logic or D | skew between launch and capture | 1,042 | 892 |
-| top: fabric inputs | the fabric budgets' 0 ps minimum | 952 | 1,004 |
-| top: to a register file input | the register file's hold time | 501 | 353 |
-| top: other (PHY and `scan_in` inputs into the partitions, `scan_en` to SE) | | 0 | 101 |
+| `pcs_port_eco` | +78.8 `u_tx_stripe/lane1_data[1]` | +5.5 `g_lane[1].u_rx_lane/u_ring/wr_addr[3]` (SI) | +5,724.4 `phy_rx_word[13]` |
+| `pcs_top_eco` | +155.7 `u_transport3/u_rx_buffer` register file, `wdata_in[46]` | +8.7 `u_transport3/u_tx_buffer` register file, `wdata_in[46]` | +558.7 `u_transport2/u_tx_buffer/head_end` |
+| flat, ECO partition | +77.1 `u_port1/u_tx_stripe/lane1_data[1]` | +5.5 `u_port3/g_lane[1].u_rx_lane/u_ring/wr_addr[3]` (SI) | +558.7, as `pcs_top_eco` |
 
-The README of release 1.2 counted 2,575 partition hold buffers with 206 on
-scan inputs. That is the count of the final database; 2,484 with 116 is the
-routed database before the partition's hold ECO, which adds 91 buffers, 90
-of them on scan inputs.
-
-The spare groups hold four scan flops and the gates of a 4-bit counter with
-enable and clear each, on a grid within 25 um of every standard cell, and
-the straps are tie-high and tie-low pairs placed side by side
-(`runs/spares_straps.rst`, *Interface of gemsbok-pcs*, Revision straps). A
-trial on a copy of the routed partition moved bit 0's strap net to the other
-cell of its pair and routed that net alone: `signoff --only frozen` passed
-with `base_layers` and `placement` kept and no cell added, moved or removed,
-and the trial's netlist reads `0x7B05` (`make metal-trial`,
-`runs/metal_trial.rst`). The clock trees and hold buffers are recorded in
-`runs/clock_balance.rst`, the port budget reference in
-`runs/port_reference.rst`, and the review rows of this work order (B1 to B4,
-b1 to b5) in `doc/design_review.rst`.
+Release 1.4's levels in the same run give the same endpoints and slacks,
+with hold +5.4 ps in the partition and the flat run. The ECO's paths are far
+from these: its worst new path has +372.9 ps of setup and +32.6 ps of hold.
+Hold in shift mode is the same as in func mode at every level.
 
 Thin places and known limits:
 
-- No logic change has been wired from a spare group yet. The groups are
-  placed, tied and stitched, and the metal-only trial moved a strap only;
-  mapping a change onto the spares is the next change's work.
-- The metal-only trial moved bit 0's strap on a copy of the partition. The
-  other seven bits were not tried, and the top has no metal-only trial.
+- The ECO's mapping takes the gate list's order, which is part of the
+  patch. The router took one M5 segment for the long lock loss net, and it
+  can't be held below M5 on this database: with its top layer at M4 it stops
+  on the clock trunks' fixed wiring (DRT-0415).
+- The new wiring sits next to one signal net that the router moved,
+  `u_port_regs/_172_`. The check lists such nets but fails only on a trunk.
+- The top has no metal-only change of its own. Its strip spare flops are
+  clocked over leaf nets of 80 to 115 um from a buffer beside the nearest
+  leaf of the tree above the partitions.
+- The partition bench sets the clearing read's boundary from the pins with a
+  sweep (the flip is seen three cycles after the end of the fourth bad
+  codeword); the exact cycle at the register block is tested by the unit
+  bench only. The top bench does not test that a fabric reset alone leaves a
+  set bit set, and its dropped response rests on a 1.5 us wait beside a
+  control case.
+- The bench treats bit 11 as unknown after a port disable, a lane outage or
+  a marker run, since the documents do not say whether these lose lock.
 - Only the partition's SDC counts its budgets from the registers' mean late
   and early arrivals. The top's SDC still counts from the register nearest
-  the mean midpoint (`at_mean_arrival`), which served release 1.2 and 1.3.
-- In the flow's sessions with both corners loaded, the partition's reference
-  is exact at the corner where each check binds and within 0.24 ps at the
-  other, on release 1.2's layout (`runs/port_reference.rst`).
-- The top's spare flops in the south strip are clocked through one leaf net
-  for each group, from a buffer beside the nearest leaf of the tree above
-  the partitions, 80 to 115 um away.
+  the mean midpoint (`at_mean_arrival`).
 - The chains' stages of the partition's branch balance are `BUFx24`, like
   the trunk buffers, since a smaller buffer's two via stacks break the M4
   end-of-line rule.
@@ -140,155 +163,65 @@ Thin places and known limits:
   a code 3 block updates it in every training state, and the latest block is
   the later one in bonded order. The RTL agrees with all three.
 - The partition bench tests the counter hold's boundary at the pins only for
-  `ERROR_BLOCKS`, and models a fabric reset as a pause of its traffic. The
-  restart unit tests leave ten gate and reset faults unseen at the pins
+  `ERROR_BLOCKS`, its `counters_hold` test is not among the twelve sign-off
+  runs, and it models a fabric reset as a pause of its traffic. The restart
+  unit tests leave ten gate and reset faults unseen at the pins
   (`runs/mutants.rst`).
-- Release 1.4's sign-off rests on the typical-only views of the register
-  files, like every earlier release: power and IR drop are estimates.
+- The ECO configuration's mutant draw, over the patched RTL, leaves three
+  survivors in release 1.4's logic that no test answers yet:
+  `rx_descrambler.sv` line 49 (bit 43 of the state's reset constant),
+  `link_training.sv` line 133 (`counted[1]` stuck at 0) and line 86 (the
+  timeout case that `tests/formal/prove_mutants.py` already lists). None of
+  the draw falls on the changed lines; 13 mutants of those lines, built by
+  hand in a scratch copy, were all caught by `+test=lock_lost` and the unit
+  bench, which is not repeatable from the repository.
+- Power and IR drop rest on the typical-only views of the register files,
+  as in every release, so they are estimates.
 - Every `global_connect` warns (ODB-0383) that it skips the dont_touch spare
   and strap cells; their supplies are connected once after they are placed.
+- The release digest of a database depends on OpenROAD's file format and
+  leaves out the access points' types and vias, which the Python API does not
+  expose (`runs/release_digests.csv`).
 
+### Release 1.4
+
+Release 1.4 is commit 032e293, run clean-15: revision `0x7B04` built again
+from its RTL at both levels as the base for metal-only changes, with spare
+groups at both levels, eight revision straps for `ID[7:0]`, rebalanced clock
+trees and port budgets counted from the registers' mean arrivals. It gives
+SIGNOFF PASS at `pcs_port` (27 checks) and `pcs_top` (28), all 36 project
+steps, and every clock and hold target (`runs/clock_balance.rst`). Its
+figures: setup +78.8 / +155.7 ps at SS, hold +5.4 / +8.7 ps at FF, flat
++77.1 / +5.4 ps, 21.72 and 114.13 mW (estimates). Run clean-17 rebuilt it
+with the same final netlists and views. `make handoff REVISION=1.4`
+collects it.
 
 ### Release 1.3
 
 Release 1.3 is commit b0d918a, run clean-12: revision `0x7B04` made as a
 functional ECO on release 1.2's routed partition, with SIGNOFF PASS on all
-four configurations (`pcs_port` 27 checks, `pcs_top` 28, `pcs_port_eco` 28,
-`pcs_top_eco` 29) and 37 of 38 project steps. It missed one ECO target: the
-setup arc of `scan_in[7]` in the partition's views moved by 2.93 ps at SS
-against a 2 ps bound, because the SDC's port budget reference moved from one
-register near the mean to another (`runs/eco_counters_hold.rst`). Release
-1.4's reference no longer depends on that pick (`runs/port_reference.rst`).
-Release 1.3 is rebuilt from its own commit, b0d918a; main's build no longer
-holds its ECO configurations or patches, and its ECO scripts stay in `eco/`.
+four configurations and 37 of 38 project steps. It missed one ECO target:
+the setup arc of `scan_in[7]` in the partition's views moved by 2.93 ps at
+SS against a 2 ps bound (`runs/eco_counters_hold.rst`). It added, removed and
+legalized cells, so it was not a metal-only change.
 
-### Release 1.2
+### Earlier releases
 
-**Release 1.2 is commit ba7c053, run clean-10.** The clean `make signoff
-RUN=clean-10` of ba7c053 ran as one uninterrupted run on ten threads (101 min
-47 s; `runs/signoff_run.rst`). It gives **SIGNOFF PASS at `pcs_port` (27
-checks) and at `pcs_top` (28 checks)**, and all 21 project steps pass: flat
-timing in both modes at both corners, the three layout rules at zero at both
-levels, scan, four-state reset and every bad case. `make handoff` passes on
-its build, and its refusal case, `make handoff-bad`, fails as it should.
-`signoff run --release` on clean-10's databases, in a clone of the records
-commit 61a9105, gives SIGNOFF PASS at `pcs_port` (28 checks) and at `pcs_top`
-(29 checks). The commits after ba7c053 add records and documents only and
-change no design, flow or constraint file. `signoff/pending` was empty for
-release 1.2.
-
-Release 1.2 recovers power on the workload run (`runs/power_recovery.rst`):
-`pcs_port` draws **21.83 mW** (goal at most 23.5 mW; release 1.1: 26.81 mW)
-and the die **113.58 mW** (goal at most 122.0 mW; release 1.1: 135.46 mW).
-Two changes give it. The clock tree is built from `BUFx4` leaves in place of
-the tree builder's `BUFx24` everywhere, with the buffers that carry trunk
-nets at both pins kept at `BUFx24` for their via stacks. Ten register clock
-gates per lane, behind the lane gate, stop the block-rate banks, which load
-on 15% to 30% of the workload's cycles (`runs/rtl_freeze.rst`, the
-specification's Clock gating). The ECO now repairs hold until the routed
-reading reaches 5 ps, with the placed cells held (`runs/hold_margin.rst`).
-The top's flow repairs its `pcs_clk` scan inputs' hold against a 25 ps
-allowance, because flat timing counts their budget from the die's mean clock
-arrival, which lies up to one delay-chain stage before the top's own
-(`runs/hold_margin.rst`); the first clean run of this release, clean-9,
-missed flat hold at FF by 3.2 ps there.
-
-Release 1.1 is commit 1afae7c (run clean-6, SIGNOFF PASS at both levels, 26.81
-and 135.46 mW). Release 1.0 (commit 5005396, run clean-4) passed the
-`signoff` command at both levels but missed the trunk rule.
+Release 1.2 is commit ba7c053, run clean-10 (SIGNOFF PASS at both levels,
+21.83 and 113.58 mW after the power recovery of `runs/power_recovery.rst`).
+Release 1.1 is commit 1afae7c (run clean-6, 26.81 and 135.46 mW). Release
+1.0 (commit 5005396, run clean-4) passed the `signoff` command at both levels
+but missed the trunk rule. Each is rebuilt from its own commit with `make
+signoff` there.
 
 The RTL froze at commit 0dd84f2 (`runs/rtl_freeze.rst`). It changed after the
 freeze once, for the clock gates of release 1.2 (commit ef1fb5e), for the
-reason given there.
-
-The partition of clean-10 is byte for byte the database of clean-9, so its
-figures are the same in both runs.
-
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-10, ba7c053 |
-| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-10 (`pcs_port`) |
-| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns) | 183.8 ns worst | clean-10 (`pcs_top` bench) |
-| power on the workload run, `pcs_port` (estimate: typical-only SRAM views) | at most 23.5 mW | 21.83 mW (clean-6: 26.81) | clean-10 |
-| power on the workload run, whole die (estimate) | at most 122.0 mW | 113.58 mW (clean-6: 135.46) | clean-10 |
-| pcs_clk setup, `pcs_port` | met at SS | +50.6 ps SS, +170.5 TT, +241.6 FF (clean-6: +68.3 SS) | clean-10 |
-| hold, `pcs_port` | met at FF | +8.0 ps FF, +14.6 TT, +13.4 SS (clean-6: +2.0 FF) | clean-10 |
-| setup, `pcs_top` | met at SS | +110.1 ps SS, +261.9 TT, +326.9 FF (clean-6: +121.1 SS) | clean-10 |
-| hold, `pcs_top` | met at FF | +6.8 ps FF, +17.5 TT, +28.2 SS (clean-6: +1.9 FF) | clean-10 |
-| shift setup, `pcs_port` / `pcs_top` | met | +5,680.3 / +556.6 ps at SS | clean-10 |
-| static IR drop, `pcs_port` | at most 0.5% | 0.273% (clean-6: 0.360%) | clean-10 |
-| static IR drop, `pcs_top` | at most 2.5% | VDD 0.90%, VSS 0.97% (clean-6: 1.11% / 1.64%) | clean-10 |
-| DRC, LVS, router violations | clean, no class beyond a stock block's | pass, pass, 0 at both levels | clean-10 |
-| clock slew at registers, TT | at most 60 ps | 44.4 ps (`pcs_port`; clean-6: 23.7), 39.6 ps (`pcs_top`) | clean-10 |
-| `pcs_port` outline | 9,500 to 11,500 um2, about 2:1 | die 147.312 x 75.060 um (11,057 um2), core 145.152 x 72.900 um | clean-10 |
-| `pcs_port` utilization | 52%, padding not counted | 51.80% routed | clean-10, `make check-layout-port` |
-| `pcs_top` outline | at most 85,000 um2 | die 609.120 x 133.920 um (81,573 um2), core 606.960 x 131.760 um, channels 5.184 um | clean-10 |
-| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 35,677 after synthesis, 36,766 placed; `pcs_top` 21,494 own cells after synthesis, 27,542 placed | clean-10 |
-| clock gates, `pcs_port` | | 24 (4 in release 1.1); 72.5% of the flops behind a gate, 41.0% behind a second gate inside a lane | clean-10 synthesis |
-| hold buffers, all / ending on a scan input | | `pcs_port` 2,575 / 206 (clean-6: 2,172 / 241); `pcs_top` 4,584 / 955 (clean-6: 4,294 / 1,422); the top's ECO inserted 1,906 | clean-10, `scripts/hold_buffer_count.py` |
-| SLVT share of cells | at most 35% | 30.48% (`pcs_port`), 28.83% (`pcs_top`) | clean-10, `make check-layout` |
-| clock trunks on M5-M6 / M6-M7 | zero violations | 0.00 um off-layer at both levels (122 and 67 trunk nets) | clean-10, `make check-layout` |
-| cell padding, M6 reservation | zero violations | 0 and 0 at both levels | clean-10, `make check-layout` |
-| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass (391 reserved tracks) | clean-10, `make check-partition-lef` |
-| insertion delay of the partition (views) | | 381.0 ps SS, 282.4 TT, 227.4 FF (clean-6: 306.3 / 230.4 / 188.3) | clean-10 |
-| partition clock skew, SS | | 70.4 ps over all registers (clean-6: 49.1); means of the 25 gated branches within 59.1 ps (clean-6: 13.8 ps over 5) | clean-9 and clean-10 (one database), `make check-layout-port`, `scripts/branch_arrival.tcl` |
-| top clock skew, SS | | 39.7 ps (`pcs_clk`), 40.8 ps (`fab_clk`) (clean-6: 43.1 / 43.9) | clean-10, `make check-layout-top` |
-| flat timing, both modes and corners | met, every register clocked | met: func SS setup +104.1 / hold +12.1 ps, FF setup +332.4 / hold +4.8 ps; shift setup +556.6 / +721.8 ps; 0 of 23,260 clock pins unclocked (clean-6: hold +1.4 ps FF; clean-9: hold -3.2 ps FF) | clean-10, `make flat-timing` |
-| scan shift through every chain | all chains | 8 of 8 (`pcs_port`), 40 of 40 (`pcs_top`) | clean-10 |
-| four-state reset, FEC off, ports disabled | no unknown control output | pass at both levels and on the partition netlist | clean-10 |
-| coverage, lines and branches | 90% | 99.7% / 98.5% (`pcs_port`), 97.9% / 97.2% (`pcs_top`) | clean-10 |
-| mutants caught (general / control draw) | | 29 of 30 / 19 of 20 (`pcs_port`), 27 of 30 / 19 of 20 (`pcs_top`); every survivor is proved equivalent or listed in `runs/mutants.rst` | clean-10 |
-| `make signoff` run time | | 101 min 47 s on ten threads, one uninterrupted run (clean-6: 103 min 21 s on ten) | clean-10 |
-
-Figures that rest on the register files' typical-only views or on the
-partition's timing views are estimates.
+reason given there. Later changes to the partition's logic are patches in
+`eco/`.
 
 The records of the closure are `runs/port_closure.rst`, `runs/top_power_grid.rst`,
-`runs/top_closure.rst`, `runs/trunk_routing_range.rst`, `runs/trunk_stacks.rst` and
-`runs/signoff_run.rst`.
-
-### Worst paths
-
-`make signoff RUN=NAME` records the digests of each level's databases and
-views under the run's name in `runs/digests.csv`, and `make handoff` refuses
-a build whose files differ from them. It then writes the five worst
-endpoints and the worst path in full, setup at SS and hold at FF in both
-modes, of each level and of the flat timing to `runs/paths/NAME/`
-(`summary.txt` lists the worst slack of each). Run clean-12's excerpts, with
-the ECO levels and the flat run with the ECO partition, are in
-`runs/paths/clean-12/`, and those of clean-10, clean-9 and clean-6 beside
-them. Release 1.2's worst paths in clean-12 are clean-10's, which the table
-gives; revision `0x7B04`'s are in the release 1.3 table above.
-
-| Timing, clean-10 | func setup, SS (ps) | hold, FF (ps) | shift setup, SS (ps) |
-|---|---|---|---|
-| `pcs_port` | +50.6 `u_reset_sync/u_sync/stage1` (reset pin, 900 ps maximum delay); registers +105.4 `u_tx_stripe/lane0_data[35]` | +8.0 `g_lane[1].u_rx_lane/u_regroup/active` (SI) | +5,680.3 `phy_rx_word[19]` |
-| `pcs_top` | +110.1 `u_transport1/u_rx_buffer` register file, `wdata_in[39]` | +6.8 `u_transport2/u_tx_buffer` register file, `wen_in` (`fab_clk`) | +556.6 `u_transport3/u_tx_buffer/head_end` |
-| flat | +104.1 `u_port0/u_tx_stripe/lane0_data[35]` | +4.8 `u_port2/u_rx_bond/hold_data[40]` | +556.6, as `pcs_top` |
-
-Hold in shift mode is the same as in func mode at every level.
-
-In the partition the worst setup endpoint is now the reset pin's maximum
-delay into the reset synchronizer. That budget counts from the mean clock
-arrival at the registers, which the gated branches moved from 329.8 to
-404.8 ps at SS. The worst register paths are still the transmit stripe's
-bits of `lane0_data`, launched from `g_lane[0].u_tx_lane/slot_index[2]`
-through one select net of many loads, at +105.4 ps (clean-6: +68.3). Hold in
-the partition is set by scan hops from one flop's output into the next one's
-SI, at +8.0 ps where the ECO's routed target is 5 ps.
-
-At the top both limits are the packet buffers' register files, as in
-clean-6. The worst setup path runs from the receive framing's verdict
-(`s1_verdict_good`) into the write data of port 1's receive buffer, whose
-setup time is 50 ps, and the worst hold path is a transmit buffer's write
-enable on `fab_clk` against the register file's 50 ps hold time. In shift mode
-the top's worst setup is the 900 ps maximum delay on the end-mark read
-(`head_end`), a crossing from `fab_clk`.
-
-The flat timing gives the partition's stripe path again at +104.1 ps. Its
-worst hold is a path inside the partitions, from a lane's block decoder into
-the bond's hold register, at least 3.2 ps below the partition's own worst
-hold of +8.0 ps.
+`runs/top_closure.rst`, `runs/trunk_routing_range.rst`, `runs/trunk_stacks.rst`,
+`runs/clock_balance.rst` and `runs/signoff_run.rst`.
 
 ## Layout of the repository
 
@@ -305,7 +238,7 @@ hold of +8.0 ps.
 | `flow` | ORFS configurations and the project's floorplan, pin, macro, power-grid, padding, scan, clock-tree, ECO and abstract scripts |
 | `scripts` | CI and `make signoff` drivers, and the project's own checks: layout rules, scan shift, four-state reset, flat timing, floorplan |
 | `signoff` | sign-off configurations, the locked limits and the open items (`pending`) |
-| `eco` | the metal-only trial of the partition (`metal_trial.tcl`, `metal_trial.mk`), and release 1.3's functional-ECO scripts (cone copy, ECO route, view comparison), kept for later changes |
+| `eco` | revision `0x7B05`: the RTL, bench, model and unit-test patches, the gate list on release 1.4's nets, the metal-only ECO (`spare_eco.tcl`), the wiring comparison, the new paths' timing, the view comparison, the ECO picture, its make targets (`eco.mk`) and designs; the metal-only trial of all eight straps; release 1.3's functional-ECO scripts |
 | `doc` | specification, interface, integration notes, and the design review table |
 | `runs` | the table of runs, their records and layout pictures |
 
@@ -320,13 +253,18 @@ It runs the model tests, the unit benches, the four-state reset simulation
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
 flow of `pcs_port` through global placement with its constraint and floorplan
 checks (spare groups and revision straps included), and `signoff run --early`
-at both levels. Independent groups run side by side. It ends with a line
+at both levels, and the ECO's patched sources with `signoff run --only
+lock,design,bench` on both ECO configurations. Independent groups run side by
+side. It ends with a line
 `CI: N passed, N failed` and keeps its logs in `build/ci/`.
 
-`make signoff RUN=NAME` rebuilds both levels from the committed files to
-GDS, runs `signoff run --record` on each level (the partition's beside the
-top's build) and the project's own checks, each with the bad input it must
-fail on:
+`make signoff RUN=NAME` rebuilds release 1.4 at both levels from the
+committed files to GDS, makes revision `0x7B05` from its routed partition
+(`make eco`: patched sources, synthesis of the patch for the equivalence
+check, the metal-only ECO, the new views, and the top's GDS with the new
+partition), runs `signoff run --record` on all four configurations
+(`pcs_port`, `pcs_top`, `pcs_port_eco`, `pcs_top_eco`), and the project's own
+checks, each with the bad input it must fail on:
 
 | Check | Targets |
 |---|---|
@@ -342,13 +280,18 @@ fail on:
 | hold buffers by class | `hold-classes`, `hold-classes-bad` |
 | clock and hold targets | `clock-targets`, `clock-targets-bad` |
 | top GDS, worst paths, power breakdown, integration tables | `check-gds-bad`, `worst-paths-bad`, `power-breakdown-bad`, `integration-tables-bad` |
+| release 1.4 against run clean-15 | `release-digests`, `release-digests-bad` |
+| the ECO: wiring, views, new paths | `eco-port` (trunk wiring), `eco-wires-bad`, `eco-views`, `eco-views-bad`, `eco-new-paths` |
+| the ECO levels' layout, scan, LEF, reset, flat timing, clock targets | `eco-check-layout-port`, `eco-check-layout-top`, `eco-port-scan`, `eco-top-scan`, `eco-partition-lef`, `eco-reset-x`, `eco-reset-x-gates`, `eco-flat-timing`, `eco-clock-targets` |
 
 Its steps and logs are in `build/signoff_logs/`. It then records the digests
 of the run's databases and views under NAME in `runs/digests.csv` and writes
-the worst paths to `runs/paths/NAME/`. `make handoff` collects the views of
-both levels for chip integration into `build/handoff`
-(`doc/integration.rst`) and refuses a build whose files differ from the
-digests of its run (`make handoff-bad` shows the refusal). `make
+the worst paths to `runs/paths/NAME/`. `make handoff` collects revision
+`0x7B05`'s views of both levels for chip integration into `build/handoff`
+(`doc/integration.rst`), `make handoff REVISION=1.4` release 1.4's into
+`build/handoff_1.4`, and both refuse a build whose files differ from the
+digests of its run (`make handoff-bad` shows the refusal). `make eco` runs
+the ECO alone on an existing release 1.4 build. `make
 power-breakdown` tables the power of a run by group and unit
 (`runs/power_recovery.rst`), and `make integration-tables RUN=NAME` writes the
 run-dependent tables of the integration note and the specification from
@@ -358,7 +301,8 @@ specification's SRAM power.
 
 Release 1.3 (revision `0x7B04` as a functional ECO on release 1.2's routed
 partition) and release 1.2 are rebuilt from their own commits, b0d918a and
-ba7c053, with `make signoff` there; main's build makes release 1.4 only.
+ba7c053, with `make signoff` there; main's build makes release 1.4 and
+revision `0x7B05`.
 
 Build results go to `build/` (keep it a link to a cache folder if you like).
 Flow runs use `NUM_CORES` threads (eight by default).
