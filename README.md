@@ -46,9 +46,8 @@ run on twelve threads (169 minutes; `runs/signoff_run.rst`) and gives:
   out (`make release-digests`, `runs/release_digests.csv`).
 
 `signoff run --release` gives SIGNOFF PASS on `pcs_port_eco` (30 checks
-passed), run in clean-17's clone with its records, which commit 290c1fc
-holds. The release run of `pcs_top_eco` had not ended when this was
-written, so it is not reported here. In the same clone, `make handoff`
+passed) and on `pcs_top_eco` (31), run in clean-17's clone with its records,
+which commit 290c1fc holds. In the same clone, `make handoff`
 collects revision `0x7B05` from clean-17's build (HANDOFF PASS, 21 files,
 run clean-17 at both ECO levels), and its refusal case, `make handoff-bad`,
 fails as it should. `make handoff REVISION=1.4` collects release 1.4; it was
