@@ -165,7 +165,7 @@ class ConfigurationTest(unittest.TestCase):
 
     def test_reads(self):
         path = framing.TxPath()
-        cases = [(0x00, 0x7B04, 0), (0x01, 0x0003, 0), (0x03, 0x0040, 0), (0x0B, 0, 0),
+        cases = [(0x00, 0x7B05, 0), (0x01, 0x0003, 0), (0x03, 0x0040, 0), (0x0B, 0, 0),
                  (0x15, 0, 0), (0x1F, 0, 0), (0x20, 0, 1), (0xFF, 0, 1)]
         for tag, (address, data, error) in enumerate(cases):
             response = self.request(path, framing.PKT_CFG_READ, address, tag=tag)
@@ -184,7 +184,7 @@ class ConfigurationTest(unittest.TestCase):
         self.assertEqual(path.responses, [])
         reads = [framing.Header.parse(self.request(path, framing.PKT_CFG_READ, a)).data
                  for a in (0x03, 0x00, 0x01, 0x12, 0x20)]
-        self.assertEqual(reads, [0x1234, 0x7B04, 0x0003, 0x0009, 0])
+        self.assertEqual(reads, [0x1234, 0x7B05, 0x0003, 0x0009, 0])
 
     def test_counters_hold(self):
         registers = framing.Registers()
@@ -217,6 +217,45 @@ class ConfigurationTest(unittest.TestCase):
         registers.count("error_blocks", 3)
         self.assertEqual(read(0x09), 0xFFFF)
 
+    def test_lock_lost(self):
+        registers = framing.Registers()
+        path = framing.TxPath(registers)
+
+        def read(address):
+            return framing.Header.parse(self.request(path, framing.PKT_CFG_READ, address)).data
+
+        registers.status = 0x079F
+        self.assertEqual([read(0x02), read(0x02)], [0x079F, 0x079F])
+        registers.count("lock_loss")
+        self.assertEqual(read(0x08), 1)
+        self.assertEqual([read(0x02), read(0x02)], [0x0F9F, 0x079F])
+
+        # a loss after a read is reported by the next one, two at once count two
+        read(0x02)
+        registers.count("lock_loss", 2)
+        self.assertEqual([read(0x02), read(0x02)], [0x0F9F, 0x079F])
+        self.assertEqual(read(0x08), 3)
+
+        # writes of STATUS neither clear nor set it
+        registers.count("lock_loss")
+        self.request(path, framing.PKT_CFG_WRITE, 0x02, 0x0000)
+        self.request(path, framing.PKT_CFG_WRITE, 0x02, 0xFFFF)
+        self.assertEqual([read(0x02), read(0x02)], [0x0F9F, 0x079F])
+
+        # held: set, not counted
+        self.request(path, framing.PKT_CFG_WRITE, 0x01, 0x000B)
+        registers.count("lock_loss")
+        self.assertEqual(read(0x08), 4)
+        self.assertEqual([read(0x02), read(0x02)], [0x0F9F, 0x079F])
+
+        # other counters and a write of LOCK_LOSS leave it clear
+        self.request(path, framing.PKT_CFG_WRITE, 0x01, 0x0003)
+        registers.count("cw_uncorrectable")
+        registers.count("lock_loss", 0)
+        self.request(path, framing.PKT_CFG_WRITE, 0x08, 0x0010)
+        self.assertEqual(read(0x02), 0x079F)
+        self.assertFalse(framing.Registers().lock_lost)
+
     def test_link_packets_discarded_while_inactive(self):
         path = framing.TxPath()
         path.packet(framing.link_packet(3, 1), link_active=False)
@@ -231,4 +270,4 @@ class ConfigurationTest(unittest.TestCase):
         header = framing.make_header(framing.PKT_CFG_READ, 2, 0x00, 0, 0x77) ^ 0x01
         path.packet([header, 1, 2], link_active=True)
         self.assertEqual(path.line_blocks, [])
-        self.assertEqual(framing.Header.parse(path.responses[0]).data, 0x7B04)
+        self.assertEqual(framing.Header.parse(path.responses[0]).data, 0x7B05)

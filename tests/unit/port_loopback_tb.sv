@@ -295,7 +295,7 @@ module port_loopback_tb;
 
     // first access after reset
     reg_read(REG_ID, value);
-    check(value == 16'h7B04, $sformatf("ID read %04h", value));
+    check(value == 16'h7B05, $sformatf("ID read %04h", value));
     reg_read(REG_CONTROL, value);
     check(value == 16'h0003, $sformatf("CONTROL read %04h", value));
     check(scan_out == 8'h00, "scan_out tied low");

@@ -1220,7 +1220,7 @@ module port_restart_tb;
   // internal reset ends
   task automatic expect_reset_state(input string what);
     logic [15:0] status;
-    expect_reg(REG_ID, 16'h7B04, what);
+    expect_reg(REG_ID, 16'h7B05, what);
     expect_reg(REG_CONTROL, 16'h0003, what);
     reg_read(REG_STATUS, status);
     check(status == 16'h0020, $sformatf("%s: STATUS %04h, expected training in lock and nothing else", what, status));

@@ -142,7 +142,7 @@ module port_units_tb;
   task automatic test_port_regs();
     logic [15:0] value;
     $display("port_regs");
-    reg_expect(REG_ID, 16'h7B04);
+    reg_expect(REG_ID, 16'h7B05);
     reg_expect(REG_CONTROL, 16'h0003);
     reg_expect(REG_STATUS, 16'h0000);
     reg_expect(REG_TRAIN_TIMEOUT, 16'h0040);
@@ -172,7 +172,7 @@ module port_units_tb;
     check(reg_train_timeout === 16'h1234, "timeout output");
     reg_write(REG_TRAIN_TIMEOUT, 16'h0040);
     reg_write(REG_ID, 16'hFFFF);
-    reg_expect(REG_ID, 16'h7B04);
+    reg_expect(REG_ID, 16'h7B05);
     reg_write(8'h0C, 16'hFFFF);
     reg_expect(8'h0C, 16'h0000);
 
@@ -299,11 +299,134 @@ module port_units_tb;
     reg_req_addr = REG_ID;
     step();
     reg_req_addr = REG_TRAIN_TIMEOUT;
-    check(reg_rsp_valid && reg_rsp_rdata == 16'h7B04, "first of back-to-back reads");
+    check(reg_rsp_valid && reg_rsp_rdata == 16'h7B05, "first of back-to-back reads");
     step();
     reg_req_valid = 0;
     check(reg_rsp_valid && reg_rsp_rdata == 16'h0040, "second of back-to-back reads");
     step();
+  endtask
+
+  // Lock loss flag, STATUS bit 11. The step input and the request are both
+  // seen by the block in the cycle they are driven, so "same cycle" below is
+  // one step() with both on.
+  task automatic status_read(output logic [15:0] value);
+    reg_access(0, REG_STATUS, 16'h0000, value);
+  endtask
+
+  task automatic expect_lock_lost(input bit expected, input string what);
+    logic [15:0] value;
+    status_read(value);
+    check(value[11] === expected && value[15:12] === 4'h0,
+          $sformatf("%s: STATUS %04h, lock_lost %0d expected", what, value, expected));
+  endtask
+
+  // One read of STATUS with a loss step `offset` cycles from its request
+  // cycle (-1 before, 0 in it, 1 in the response cycle)
+  task automatic read_against_loss(input int offset, input logic [1:0] loss, output logic [15:0] value);
+    if (offset < 0) begin
+      ev_lock_loss = loss;
+      step();
+      ev_lock_loss = 0;
+    end
+    reg_req_valid = 1;
+    reg_req_write = 0;
+    reg_req_addr = REG_STATUS;
+    ev_lock_loss = (offset == 0) ? loss : 2'd0;
+    step();
+    reg_req_valid = 0;
+    ev_lock_loss = (offset > 0) ? loss : 2'd0;
+    check(reg_rsp_valid === 1'b1, "response to a read of STATUS");
+    value = reg_rsp_rdata;
+    step();
+    ev_lock_loss = 0;
+  endtask
+
+  task automatic test_lock_lost();
+    logic [15:0] value;
+    logic [15:0] count;
+    $display("port_regs lock_lost");
+    rst = 1;
+    step(3);
+    rst = 0;
+    step(2);
+    reg_expect(REG_ID, 16'h7B05);
+    expect_lock_lost(0, "after reset");
+
+    // one loss, on either lane or both
+    for (int loss = 1; loss <= 3; loss++) begin
+      ev_lock_loss = (loss == 3) ? 2'd2 : 2'd1;
+      step();
+      ev_lock_loss = 0;
+      step(2);
+      expect_lock_lost(1, $sformatf("after a loss step of %0d", (loss == 3) ? 2 : 1));
+      expect_lock_lost(0, "read again");
+    end
+
+    // reads of other registers, STATUS on the bus without valid, and writes
+    // of STATUS leave it set
+    ev_lock_loss = 1;
+    step();
+    ev_lock_loss = 0;
+    reg_expect(REG_CONTROL, 16'h0003);
+    reg_access(0, REG_TRAIN_TIMEOUT, 16'h0000, value);
+    reg_req_addr = REG_STATUS;
+    reg_req_write = 0;
+    step(3);
+    reg_req_addr = 0;
+    reg_write(REG_STATUS, 16'h0000);
+    reg_write(REG_STATUS, 16'hFFFF);
+    expect_lock_lost(1, "after other reads, an idle bus and STATUS writes");
+    expect_lock_lost(0, "read again after STATUS writes");
+    reg_write(REG_STATUS, 16'hFFFF);
+    expect_lock_lost(0, "STATUS written with lock_lost clear");
+
+    // the clearing read against a loss in the cycle before, the same cycle, and after
+    read_against_loss(-1, 2'd1, value);
+    check(value[11] === 1'b1, $sformatf("loss in the cycle before the read: STATUS %04h", value));
+    expect_lock_lost(0, "read after a loss in the cycle before the read");
+    read_against_loss(0, 2'd1, value);
+    check(value[11] === 1'b0, $sformatf("loss in the cycle of the read, flag clear before: STATUS %04h", value));
+    expect_lock_lost(1, "read after a loss in the cycle of the read");
+    expect_lock_lost(0, "second read after a loss in the cycle of the read");
+    read_against_loss(1, 2'd2, value);
+    check(value[11] === 1'b0, $sformatf("loss in the cycle after the read: STATUS %04h", value));
+    expect_lock_lost(1, "read after a loss in the cycle after the read");
+    ev_lock_loss = 1;
+    step();
+    ev_lock_loss = 0;
+    read_against_loss(0, 2'd2, value);
+    check(value[11] === 1'b1, $sformatf("loss in the cycle of the read, flag set before: STATUS %04h", value));
+    expect_lock_lost(1, "read after a loss in the cycle of a clearing read");
+    expect_lock_lost(0, "second read after a loss in the cycle of a clearing read");
+
+    // counters held: the flag is set and LOCK_LOSS does not move
+    reg_write(REG_LOCK_LOSS, 16'h0000);
+    reg_write(REG_CONTROL, 16'h000B);
+    for (int loss = 1; loss <= 2; loss++) begin
+      ev_lock_loss = 2'(loss);
+      step();
+      ev_lock_loss = 0;
+      step(2);
+      expect_lock_lost(1, $sformatf("after a loss step of %0d with the counters held", loss));
+      expect_lock_lost(0, "read again with the counters held");
+    end
+    reg_access(0, REG_LOCK_LOSS, 16'h0000, count);
+    check(count === 16'h0000, $sformatf("LOCK_LOSS %04h after losses with the counters held", count));
+    reg_write(REG_CONTROL, 16'h0003);
+    ev_lock_loss = 2;
+    step();
+    ev_lock_loss = 0;
+    step(2);
+    reg_access(0, REG_LOCK_LOSS, 16'h0000, count);
+    check(count === 16'h0002, $sformatf("LOCK_LOSS %04h after a step of 2 with the hold cleared", count));
+
+    // a reset clears it
+    rst = 1;
+    step(3);
+    rst = 0;
+    step(2);
+    expect_lock_lost(0, "after a reset with lock_lost set");
+    reg_expect(REG_LOCK_LOSS, 16'h0000);
   endtask
 
   // ------------------------------------------------------------------
@@ -1032,6 +1155,7 @@ module port_units_tb;
     rst = 0;
     step(2);
     test_port_regs();
+    test_lock_lost();
     test_link_training();
     test_tx_stripe();
     test_rx_bond();
