@@ -71,6 +71,23 @@ from = ["u_transport*.u_tx_buffer.end_marks"]
 to = ["u_transport*.u_tx_buffer.head_end"]
 reason = "end mark held beside its SRAM word; read only behind the synchronized write pointer"
 
+# The read response's request and acknowledge, one flop each way between the
+# configuration decoder's side and the receive buffer's fabric register.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_transport*.u_response.request", "u_transport*.u_rx_buffer.response_acknowledge"]
+reason = "four-phase handshake of the read response, each side a single flop into a two-flop synchronizer"
+
+# The response fields stay in the configuration decoder from before the request
+# rises until the acknowledge has come back, and the fabric register loads the
+# header built from them only behind the synchronized request.
+[[crossing]]
+scheme = "qualified"
+from = ["u_transport*.u_config.response_address", "u_transport*.u_config.response_data",
+        "u_transport*.u_config.response_tag", "u_transport*.u_config.response_error"]
+to = ["u_transport*.u_rx_buffer.fab_rx_data", "u_transport*.u_rx_buffer.fab_rx_error"]
+reason = "read response fields held while the response is busy; loaded only behind the synchronized request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -318,6 +318,13 @@ module top_units_tb;
   response_t expected_responses[$];
   time read_accept_times[$];
   time response_worst = 0;
+  bit  response_bound_on = 1;
+
+  // From the decoder taking a read (sampled half a pcs_clk cycle early) to the
+  // fabric taking its response: five pcs_clk cycles to the request flop, then
+  // three fab_clk edges through the synchronizer, 32 payload words of a packet
+  // already under way and the output register, and the fabric's take.
+  localparam time RESPONSE_LIMIT = 485 + 5 * 970 + 37 * 1250;
   logic [15:0] bus_read_data[$];
 
   task automatic check_rx_packet();
@@ -341,6 +348,9 @@ module top_units_tb;
         time delay;
         delay = $time - read_accept_times.pop_front();
         if (delay > response_worst) response_worst = delay;
+        if (response_bound_on && delay > RESPONSE_LIMIT) begin
+          fail($sformatf("response took %0t, bound %0t", delay, RESPONSE_LIMIT));
+        end
       end
       expected = expected_responses.pop_front();
       while (rx_maybe && header[23:8] != expected.tag && expected_responses.size() > 0) begin
@@ -463,6 +473,33 @@ module top_units_tb;
     end
     mark_check <= dut.u_tx_buffer.issue;
     mark_expected <= dut.u_tx_buffer.end_marks[dut.u_tx_buffer.read_binary[6:0]];
+  end
+
+  // Response crossing
+  // The header that the fabric register loads must hold still on the pcs_clk
+  // side from the first cycle of busy until busy ends, and a load may only come
+  // while the pcs_clk side is busy or flushing.
+  logic [63:0] held_header;
+  bit   held_valid = 0;
+  int   responses_taken = 0;
+
+  always @(negedge pcs_clk) begin
+    if (dut.response_busy && held_valid && dut.response_header !== held_header) begin
+      fail("response header changed while busy");
+    end
+    held_valid = dut.response_busy;
+    held_header = dut.response_header;
+  end
+
+  always @(negedge fab_clk) begin
+    if (dut.u_rx_buffer.take) begin
+      responses_taken++;
+      if (!(dut.response_busy || !pcs_running)) begin
+        fail("response loaded while the pcs_clk side holds none");
+      end else if (held_valid && dut.response_header !== held_header) begin
+        fail("response loaded with a header other than the held one");
+      end
+    end
   end
 
   task automatic tx_link_packet(input int length);
@@ -710,6 +747,46 @@ module top_units_tb;
     end
   endtask
 
+  // With the line quiet, every credit must be back
+  task automatic check_credits(input string name);
+    repeat (20) @(posedge pcs_clk);
+    if (stripe_count != 0) begin
+      fail($sformatf("%s: striping model still holds %0d blocks", name, stripe_count));
+    end else if (dut.u_tx_framing.credits != 4'(TX_CREDITS)) begin
+      fail($sformatf("%s: %0d transmit credits left of %0d", name, dut.u_tx_framing.credits, TX_CREDITS));
+    end
+  endtask
+
+  // Fabric resets while link packets go to the line, so that the flush begins
+  // in a cycle with a block ready to send
+  task automatic reset_during_transmit();
+    int guard;
+    stripe_drain_percent = 100;
+    for (int n = 0; n < 8; n++) begin
+      for (int k = 0; k < 3; k++) begin
+        tx_link_packet(32);
+      end
+      guard = 0;
+      while (!tp_tx_valid && guard < 2000) begin
+        @(posedge pcs_clk);
+        guard++;
+      end
+      repeat ($urandom % 8) @(posedge pcs_clk);
+      line_maybe = 1;
+      reset_pins(1'b0, 1'b1, 64);
+      wait_running();
+      wait_tx_drained();
+      repeat (400) @(posedge pcs_clk);
+      check_credits($sformatf("fabric reset %0d during transmission", n));
+    end
+    stripe_drain_percent = 60;
+    line_maybe = 0;
+    line_next_id = tx_next_id;
+    if (line_open && stripe_count == 0) begin
+      line_open = 0;
+    end
+  endtask
+
   // Resets one or both domains in mid-traffic, at the minimum length
   task automatic reset_in_traffic(input bit pcs, input bit fab);
     int tx_before;
@@ -756,6 +833,7 @@ module top_units_tb;
     if (line_open && stripe_count == 0) begin
       line_open = 0;
     end
+    check_credits($sformatf("reset (pcs %0d, fab %0d) in traffic", pcs, fab));
   endtask
 
   // Transmit traffic, produced beside the receive sequence
@@ -785,6 +863,10 @@ module top_units_tb;
   // Test sequence
   // ---------------------------------------------------------------------------
   int tx_discard_base;
+  int responses_base;
+  int delivered_base;
+  int line_base;
+  int open_id;
 
   initial begin
     // Pointers are arbitrary until the first handshake has cleared them
@@ -813,34 +895,72 @@ module top_units_tb;
     check_counters(0);
     $display("  %0d packets received, %0d sent, %0d responses", rx_delivered, line_complete, responses_seen);
 
-    // A read response written behind a packet that a bad verdict removes
-    $display("phase: response behind a bad packet at %0t", $time);
+    // A read response goes to the fabric while the packet ahead of it on the
+    // receive side waits for its verdict, and the packet is judged as before
+    $display("phase: response beside an uncommitted packet at %0t", $time);
     rx_auto_verdict = 0;
     rx_gap_percent = 0;
     rx_verdict_now(1'b1);
     rx_packet(4, 0);
-    tx_discard_base = responses_seen;
+    responses_base = responses_seen;
+    delivered_base = rx_delivered;
     tx_config(1'b0, 8'h05, 16'd0, 0, 1, port_regs[5]);
     wait_tx_drained();
-    repeat (40) rx_cycle(1'b0, TP_DATA, 64'd0, 1'b0, 1'b1);
-    if (responses_seen != tx_discard_base) begin
-      fail("response passed an uncommitted packet");
+    repeat (100) rx_cycle(1'b0, TP_DATA, 64'd0, 1'b0, 1'b1);
+    if (responses_seen != responses_base + 1) begin
+      fail("response held behind an uncommitted packet");
+    end
+    if (rx_delivered != delivered_base) begin
+      fail("packet delivered before its verdict");
     end
     rx_verdict_now(1'b0);
     wait_responses(300);
     if (expected_responses.size() != 0) begin
-      fail("response lost behind a bad verdict");
+      fail("response lost beside a bad verdict");
     end
-    // Then the same behind a good verdict
+    // Then the same with a good verdict
     rx_packet(2, 0);
     tx_config(1'b0, 8'h12, 16'd0, 0, 1, 16'd0);
     wait_tx_drained();
-    repeat (40) rx_cycle(1'b0, TP_DATA, 64'd0, 1'b0, 1'b1);
+    repeat (100) rx_cycle(1'b0, TP_DATA, 64'd0, 1'b0, 1'b1);
+    if (responses_seen != responses_base + 2) begin
+      fail("response held behind an uncommitted packet");
+    end
     rx_verdict_now(1'b1);
     wait_responses(300);
     if (expected_responses.size() != 0 || rx_expected.size() != 0) begin
-      fail("response or packet lost behind a good verdict");
+      fail("response or packet lost beside a good verdict");
     end
+
+    // The far end leaves a packet open and sends only idle blocks after it.
+    // Reads are answered, and link packets behind them reach the line.
+    $display("phase: open packet from the line at %0t", $time);
+    rx_verdict_now(1'b1);
+    open_id = rx_next_id++;
+    rx_length[open_id] = 8;
+    rx_block(TP_START, 64'd0, open_id, 0);
+    rx_block(TP_DATA, make_header(PKT_LINK, 8, 8'h00, 16'h0000, 16'(open_id)), open_id, 1);
+    for (int k = 0; k < 3; k++) begin
+      rx_block(TP_DATA, payload_word(open_id, k), open_id, 2);
+    end
+    responses_base = responses_seen;
+    line_base = line_complete;
+    tx_config(1'b0, 8'h00, 16'd0, 0, 1, port_regs[0]);
+    tx_link_packet(5);
+    tx_config(1'b0, REG_RX_OVERFLOW, 16'd0, 0, 1, 16'd0);
+    tx_link_packet(2);
+    tx_config(1'b0, 8'h04, 16'd0, 1, 1, port_regs[4]);
+    wait_tx_drained();
+    repeat (300) rx_cycle(1'b0, TP_DATA, 64'd0, 1'b0, 1'b1);
+    if (responses_seen != responses_base + 3) begin
+      fail($sformatf("%0d of 3 read responses behind an open packet", responses_seen - responses_base));
+    end
+    if (line_complete != line_base + 2) begin
+      fail($sformatf("%0d of 2 link packets sent behind an open packet", line_complete - line_base));
+    end
+    // A bad verdict then drops the open packet and counts it
+    rx_verdict_now(1'b0);
+    wait_responses(300);
     rx_auto_verdict = 1;
     rx_gap_percent = 40;
 
@@ -900,6 +1020,7 @@ module top_units_tb;
 
     // Receive buffer overflow while the fabric holds off
     $display("phase: overflow");
+    response_bound_on = 0;
     rx_ready_percent = 0;
     rx_bad_percent = 0;
     rx_corrupt_percent = 0;
@@ -920,9 +1041,11 @@ module top_units_tb;
     reset_in_traffic(1'b1, 1'b0);
     reset_in_traffic(1'b0, 1'b1);
     reset_in_traffic(1'b1, 1'b1);
+    reset_during_transmit();
 
     // Normal traffic after the resets, checked strictly
     $display("phase: traffic after resets");
+    response_bound_on = 1;
     rx_set_link(1'b1);
     rx_verdict_now(1'b1);
     tx_discard_base = tx_link_sent - line_complete;
@@ -941,6 +1064,7 @@ module top_units_tb;
     end
 
     if (marks_checked == 0) fail("no transmit end mark was checked");
+    if (responses_taken == 0) fail("no response crossing was checked");
     $display("FIGURE response_ns %0.1f (worst, from the decoder taking the request to the fabric)",
              real'(response_worst) / 1000.0);
     if (errors == 0) begin
