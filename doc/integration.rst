@@ -48,18 +48,18 @@ shares at the top and changes only in those cells' wiring in the partition.
 ``make handoff`` (``scripts/handoff.sh``) collects the views into
 ``build/handoff`` from the routed databases of both levels and writes
 ``build/handoff/MANIFEST``, which names the revision and each file's source
-database, its sha256, the run and the commit. By default it hands off revision
-``0x7B05`` (release 1.5), the metal-only ECO, from the flow's ``eco`` results
-of both levels, and checks them against the digests of sign-off levels
-``pcs_port_eco`` and ``pcs_top_eco``. ``make handoff REVISION=1.4`` hands off
-release 1.4 from the ``base`` results into ``build/handoff_1.4``, checked as
-``pcs_port`` and ``pcs_top``. ``make signoff`` records the digests of all four
-levels in ``runs/digests.csv``, and a build whose files differ from those of
-its run is refused. The manifest also lists the hashes that the last sign-off
-run of each level recorded for its inputs, so that a reader can see that the
-views are those that were judged. The target fails while any of the three
-manufacturability rules counts a violation at either level, and still writes
-every file it can.
+database, its sha256, the run and the commit. It hands off revision ``0x7B05``
+as built for release 1.6, from the flow's ``base`` results of both levels, and
+checks them against the digests of the last ``make signoff`` run of release
+1.6 at levels ``pcs_port`` and ``pcs_top``. Releases 1.5 and 1.4 are handed off
+by ``make handoff`` at their own commits, 07ad7c5 and 032e293. ``make signoff``
+records the digests of both levels in ``runs/digests.csv``, and a build whose
+files differ from those of its run is refused. The manifest also lists the
+hashes that the last sign-off run of each level recorded for its inputs, so
+that a reader can see that the views are those that were judged. The target
+fails while any of the three manufacturability rules counts a violation at
+either level, or while a delivered SDC file does not load on its own, and
+still writes every file it can.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,9 @@ every file it can.
        OpenRCX rules
    * - ``*/LEVEL_func.sdc``, ``*/LEVEL_shift.sdc``
      - constraints of the two modes, as committed
+   * - ``pcs_port/port_reference.tcl``
+     - the port budget procedures that the partition's SDC files source
+       (``constraints/port_reference.tcl``)
    * - ``pcs_port/pcs_port_rules.rpt``, ``pcs_top/pcs_top_rules.rpt``
      - the three manufacturability rules at each level
    * - ``pcs_port/pcs_port_lef.rpt``
@@ -94,11 +97,23 @@ every file it can.
 The kit's extraction rules hold a single RC model, so one SPEF per level
 serves the slow, typical and fast corners. The register files
 (``fakeregfile_64x64``, ``fakeregfile_128x64``) are the kit's abstracts and
-have no layout, so their cells are empty in both GDS files. The SDC files
-source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which puts
-each port budget against the mean clock arrival at the block's registers. A
-chip flow without that command needs the same procedure, or a reference pin
-chosen by hand from the clock figures below.
+have no layout, so their cells are empty in both GDS files.
+
+The partition's SDC files source ``port_reference.tcl`` from their own folder.
+It defines ``port_reference``, ``port_input_delay`` and ``port_output_delay``,
+which set every port budget of the partition. That file and the top's SDC
+files source the sign-off command's ``/opt/signoff/sdc.tcl`` by its absolute
+path, for ``at_mean_arrival``, which puts each port budget against the mean
+clock arrival at the level's registers. The SDC files load as delivered only
+where that command is installed. A chip flow without it needs the same
+procedures, or a reference pin chosen by hand from the clock figures below.
+On the routed netlist, the Tcl variable ``clock_tree_built`` must be set to 1
+before the SDC files are read, so that the budgets take their reference
+register. Without it they count from the ideal clock edge.
+``make handoff`` reads each delivered SDC file in a fresh OpenROAD session,
+from a working folder outside the project, on the delivered netlist and views
+with the kit's slow corner, and fails on any error or warning while it is
+read.
 
 Floorplan
 ---------
@@ -553,7 +568,7 @@ Either reset can be asserted alone, with the other domain running.
    * - partitions (training, ``CONTROL``, counters, rings, striping buffer)
      - reset, ``tp_link_active`` low, training restarts in lock
      - unchanged
-   * - top framing, configuration decoder, response holding register
+   * - top framing, configuration decoder, held read response
      - reset
      - held in reset by the buffer handshake
    * - top counters (``0x10`` to ``0x14``), transmit credit counts
@@ -563,7 +578,8 @@ Either reset can be asserted alone, with the other domain running.
      - emptied
      - emptied
    * - ``fabN_tx_ready``, ``fabN_rx_valid``
-     - 0 during the reset and the handshake
+     - 0 from at most 5 ``pcs_clk`` plus 4 ``fab_clk`` cycles after the pin
+       falls until the handshake ends
      - 0 during the reset and the handshake
 
 A packet that was being delivered on ``fabN_rx`` stops without an end word,
@@ -696,8 +712,9 @@ The chip reaches every register through the fabric ports. A configuration
 packet (type 2 read, type 3 write) written into ``fabN_tx`` becomes one
 request on port N's register bus, or on the top's own registers, and is never
 sent on the line. A read is answered by a header-only packet of type 4 on
-``fabN_rx``, and a write gets no response. One request may be outstanding per
-port.
+``fabN_rx``, and a write gets no response. The fabric may write requests back
+to back. They are carried out in order, and a read waits, with the link
+packets behind it, while the previous response is held.
 
 .. list-table::
    :header-rows: 1
@@ -714,9 +731,8 @@ port.
 For example, a read of ``ID`` on port 0 with tag ``0x0042`` is the single
 word ``0x2000000000004268`` (HEC ``0x68``), written with ``fab0_tx_start``
 and ``fab0_tx_end`` both 1, and its response on ``fab0_rx`` is
-``0x4000007B0400429F`` (``ID`` = ``0x7B04`` in the data field; a release 1.2
-partition answered ``0x4000007B03004289``). A write of
-``0x0001`` to ``CONTROL``
+``0x4000007B050042F4`` (``ID`` = ``0x7B05`` in the data field, HEC ``0xF4``).
+A write of ``0x0001`` to ``CONTROL``
 (FEC off, port enabled) with tag ``0x0043`` is ``0x30000100010043B5``. The
 header layout, the HEC and the register map are in the interface document
 (pcs_top, Transmit and Receive, and pcs_port, Registers), which also bounds

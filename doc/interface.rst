@@ -85,12 +85,13 @@ control block, payload byte 0 is the block type.
 
 A data block carries one 64-bit transport word, payload bit i being word
 bit i. Any other type in a control block, or a sync header of ``00`` or
-``11``, is an invalid block.
+``11``, is an invalid block. Type ``0x5A`` in blocks 1 to 23 is an invalid
+block too. A receiver classifies a control block by its type alone.
 
 The FEC request bit is set from the sender's ``CONTROL.fec_enable`` in every
 training block it sends, whatever the code. A receiver reads the bit only in
 training blocks of code 3, and ``STATUS`` bit 10 holds the value of the latest
-one.
+one in bonded order.
 
 Codewords
 ~~~~~~~~~
@@ -120,8 +121,10 @@ and x^2 + sigma_1 x + sigma_2 has exactly one root X among the locators of
 positions 0 to 197, the symbol at that position is changed by
 Y = (S_1 + S_0 (sigma_1 + X)) / sigma_1, and the codeword is still bad. This
 happens, for example, when the syndromes are those of one error inside the
-codeword and one at a position beyond 197. With FEC off nothing is
-corrected, and a codeword is bad when any syndrome is nonzero.
+codeword and one at a position beyond 197. The change is not counted in
+``CW_CORRECTED`` or ``SYMBOLS_CORRECTED``, and the codeword counts in
+``CW_UNCORRECTABLE``. With FEC off nothing is corrected, and a codeword is
+bad when any syndrome is nonzero.
 
 The payloads of blocks 1 to 23 (data and control alike) are scrambled with
 the self-synchronizing scrambler x^58 + x^39 + 1: each payload bit in
@@ -140,13 +143,15 @@ bonded stream of a codeword pair is 46 blocks: block j is block ``j div 2`` of
 lane ``j mod 2``. The receiver removes up to 32 cycles of lane-to-lane skew.
 
 Block lock is gained after 64 consecutive valid sync headers at one bit
-offset, and lost after 16 invalid headers within 64 blocks. Codeword lock is
+offset. It is lost when 16 of the 64 headers of one window are invalid, and
+the windows follow one another from the gain of lock. Codeword lock is
 gained at the second consecutive FEC block that agrees with the prediction
 from the first (24 blocks later, sequence number plus one, own lane number),
-and lost after four consecutive predicted FEC blocks that disagree. Each
-disagreement is counted and changes nothing else. The lanes are aligned when
-both hold codeword lock and the same sequence number arrives on both within
-32 cycles.
+and lost after four consecutive predicted FEC blocks that disagree. A
+predicted FEC block disagrees when its sync header, type, lane number or
+sequence number differs. Each disagreement is counted and changes nothing
+else. The lanes are aligned when both hold codeword lock and the same
+sequence number arrives on both within 32 cycles.
 
 Link training
 ~~~~~~~~~~~~~
@@ -170,8 +175,8 @@ Link training
    * - FEC
      - 3
      - training ``0x03``
-     - at least 16 sent, and 8 of code 3 received or, after one of code 3, any
-       non-training block received
+     - at least 16 sent, 8 on each lane, and 8 of code 3 received or, after
+       one of code 3, any non-training block received
    * - active
      - 4
      - packet blocks, idle where there are none
@@ -181,7 +186,13 @@ Any state returns to lock on loss of alignment, on a training block of code 1
 received while active, on ``CONTROL.restart``, and while the port is
 disabled. If active is not reached within ``TRAIN_TIMEOUT`` times 256 cycles
 of entering lock, training restarts in lock and ``TRAIN_RESTARTS`` counts it.
-``tp_link_active`` is 1 exactly while training is active.
+The timer is stopped while the port is disabled and starts from zero when
+the port is enabled. ``tp_link_active`` is 1 exactly while training is
+active.
+
+A port sends the blocks of a new state from the second block slot after it
+enters the state. The first slot can still carry, on each lane, the block of
+the state before. A link partner must do the same.
 
 pcs_port
 --------
@@ -261,14 +272,15 @@ Receive
 
 ``tp_rx`` carries the bonded stream in order, less idle, training and FEC
 blocks. A block is sent as errored (kind 3) when it is invalid, when it is the
-first block of a lane after block or codeword lock is regained, and when it
-is the first block of a codeword whose previous codeword on the same lane was
-bad or was never read (an unpaired codeword is dropped when the next one
-arrives), since the descrambler spreads that codeword's last 58 bits into it.
-After each codeword pair's last block comes its verdict. The blocks of a bad
-codeword are decoded from the word as the decoder leaves it (see Codewords),
-so their kinds and data need not be those that were sent. A consumer must
-discard every packet with a block in a pair whose verdict is bad.
+first block of a lane after block or codeword lock is gained (the first time
+after a reset included), and when it is the first block of a codeword whose
+previous codeword on the same lane was bad or was never read (an unpaired
+codeword is dropped when the next one arrives), since the descrambler spreads
+that codeword's last 58 bits into it. After each codeword pair's last block
+comes its verdict. The blocks of a bad codeword are decoded from the word as
+the decoder leaves it (see Codewords), so their kinds and data need not be
+those that were sent. A consumer must discard every packet with a block in a
+pair whose verdict is bad.
 
 Receive latency is counted in cycles from the cycle a block's first bit is on
 ``phy_rx_data`` to the cycle the block is on ``tp_rx``, less the skew that the
@@ -339,7 +351,8 @@ counted on top of the written value, unless the counters are held.
      - ``TRAIN_TIMEOUT``
      - RW
      - ``0x0040``
-     - training timeout in units of 256 cycles; 0 turns the timer off
+     - bits 15:0, the training timeout in units of 256 cycles (0 turns the
+       timer off)
    * - ``0x04``
      - ``CW_CORRECTED``
      - RW counter
@@ -349,7 +362,8 @@ counted on top of the written value, unless the counters are held.
      - ``CW_UNCORRECTABLE``
      - RW counter
      - 0
-     - codewords judged bad
+     - codewords given a bad verdict, including one during which codeword
+       lock was lost
    * - ``0x06``
      - ``SYMBOLS_CORRECTED``
      - RW counter
@@ -364,7 +378,8 @@ counted on top of the written value, unless the counters are held.
      - ``LOCK_LOSS``
      - RW counter
      - 0
-     - losses of block or codeword lock, both lanes
+     - losses of block or codeword lock, both lanes (disabling the port is
+       not a loss of lock)
    * - ``0x09``
      - ``ERROR_BLOCKS``
      - RW counter
@@ -420,10 +435,12 @@ Lock loss flag
 ``STATUS`` bit 11, ``lock_lost``, shows that lock was lost since ``STATUS``
 was last read. It is set by every loss that ``LOCK_LOSS`` counts while the
 counters are not held, which is a loss of block lock or of codeword lock on
-either lane, or on both lanes in the same cycle. The bit stays set until a
-read of ``STATUS``. That read returns 1 and clears the bit, so the next read
-returns 0 unless another loss came in between. A write to ``STATUS`` is
-ignored and leaves the bit as it is, and so does a read of any other address.
+either lane, or on both lanes in the same cycle. While the port is disabled,
+the lock bits of ``STATUS`` read 0, and no loss is counted or flagged. The bit
+stays set until a read of ``STATUS``. That read returns 1 and clears the bit,
+so the next read returns 0 unless another loss came in between. A write to
+``STATUS`` is ignored and leaves the bit as it is, and so does a read of any
+other address.
 
 ``CONTROL.counters_hold`` has no effect on the bit, because it is a status bit
 and not a counter. A loss during a hold sets the bit and is not counted in
@@ -469,12 +486,11 @@ A port reset (``pcs_rst_n``) clears the bit. A reset of the top's ``fab_clk``
 domain alone does not reach the partitions and leaves the bit as it is. It can
 still lose the report of a loss, because the read response travels through
 the top. If the partition has answered a read of ``STATUS`` with bit 11 set
-and the top's ``fab_clk`` domain is reset before the response reaches
-``fabN_rx``, the response is dropped with the packet buffers (see `Reset of
-one domain`_), and the bit is already clear. After a fabric reset, firmware
-therefore reads ``LOCK_LOSS`` and compares it with the value it read last.
-The counter still holds every loss, except those that came while the
-counters were held.
+and the top's ``fab_clk`` domain is reset before the fabric has taken the
+response, the response is dropped (see `Reset of one domain`_), and the bit
+is already clear. After a fabric reset, firmware therefore reads
+``LOCK_LOSS`` and compares it with the value it read last. The counter still
+holds every loss, except those that came while the counters were held.
 
 Revision straps
 ~~~~~~~~~~~~~~~
@@ -535,7 +551,9 @@ pcs_top
    * - ``fabN_rx_valid``, ``fabN_rx_data[63:0]``, ``fabN_rx_start``,
        ``fabN_rx_end``, ``fabN_rx_error``
      - out
-     - receive packet words to the fabric
+     - receive packet words to the fabric. A word offered stays unchanged
+       until it is taken, unless a reset withdraws it (see `Reset of one
+       domain`_).
    * - ``fabN_rx_ready``
      - in
      - the word is taken in a cycle with valid and ready both 1
@@ -581,46 +599,55 @@ on the line with its HEC recomputed, or discarded and counted in
 one request on the port's register bus and is never sent on the line; any
 payload words it has are dropped. A packet of any other type is discarded and
 counted in ``TX_DISCARDED``. Words outside a packet (before a ``start``) are
-dropped, and a ``start`` inside an open packet is taken as payload. Registers ``0x10`` to ``0x1F`` are answered
-by the top itself and are not forwarded. This path works in every port state,
-including a disabled port and a lane that never locks. A packet whose
-``end`` comes before its header length, or later, is sent as framed by
+dropped, and a ``start`` inside an open packet is taken as payload.
+Registers ``0x10`` to ``0x1F`` are answered by the top itself and are not
+forwarded. Requests are carried out in order, and the fabric may write them
+back to back. A read waits, with the packets behind it, while the response
+to the previous read is held (see Receive below). This path works in every
+port state, including a disabled port and a lane that never locks. A packet
+whose ``end`` comes before its header length, or later, is sent as framed by
 ``start`` and ``end``, with its length field as the fabric wrote it.
 
 Receive
 ~~~~~~~
 
 The top takes every block from ``tp_rx`` and writes packets into the receive
-buffer. A packet is dropped, and counted, when its header fails the HEC
-(``RX_HEC_ERRORS``), when its length disagrees with its end block or it
+buffer. The type of a packet from the line is not checked. A packet is
+dropped, and counted, when its header fails the HEC (``RX_HEC_ERRORS``), when
+it has no header, when its length disagrees with its end block or when it
 contains an errored block or a start block (``RX_FRAMING_ERRORS``), when a
 pair that it touched has a bad verdict (``RX_DROPPED``), and when it does not
-fit in the buffer (``RX_OVERFLOW``). A packet is committed, and becomes
-visible to the fabric, only when it is complete and every pair that it
-touched has a good verdict. A bad verdict also drops the packet that is open
-at that moment, even if it took no block of that pair. After the link becomes
-active, start blocks that come before its first verdict are dropped and
+fit in the buffer (``RX_OVERFLOW``). A data block beyond the header's length
+drops the packet there, as a framing error. A packet is committed, and
+becomes visible to the fabric, only when it is complete and every pair that
+it touched has a good verdict. A bad verdict also drops the packet that is
+open at that moment, even if it took no block of that pair.
+
+After the link becomes active, and after the handshake of a reset of either
+domain, start blocks that come before the first verdict are dropped and
 counted in ``RX_DROPPED``, because the pair they belong to is not yet judged.
-When ``tp_link_active`` falls, every uncommitted
-packet is dropped and counted in ``RX_DROPPED``, and the rest of an open
-transmit packet is discarded.
+Start blocks that come while the link is not active are dropped and counted
+in the same way. When ``tp_link_active`` falls, every uncommitted packet is
+dropped and counted in ``RX_DROPPED``, and the rest of an open transmit
+packet is discarded.
 
 A configuration read response is a header-only packet of type 4 with the
-address, tag and read data. It is written into the receive stream between
-packets and held in a register until the commit point has passed its copy;
-if a rewind removes the copy, it is written again at the next gap between
-packets. A response reaches ``fabN_rx`` within 200 ``pcs_clk`` cycles plus
-64 ``fab_clk`` cycles of its request leaving the transmit buffer. The bound
-holds only when the link partner sends every packet as one unbroken run of
-blocks from its start block to its end block, with idle blocks only between
-packets, and the fabric accepts every word offered. The response waits for
-the end of the packet that is open on the receive side, so idle blocks inside
-a packet hold it back for as long as they last, and so does a fabric that
-holds ``fabN_rx_ready`` low. While the link is not active the response is
-committed at once.
+address, tag and read data. It does not pass through the receive buffer. It
+is given on ``fabN_rx`` as one word with ``start`` and ``end`` both 1,
+between two packets and ahead of every committed packet that has not begun
+on ``fabN_rx``. The response therefore waits at most for the packet that is
+part-way out on ``fabN_rx``, whatever the link partner sends, and in every
+port state. Take a read whose last word is taken on ``fabN_tx`` in cycle Q,
+with nothing ahead of it in the transmit buffer. With the fabric taking every
+word offered, its response is on ``fabN_rx`` within 200 ``pcs_clk`` cycles
+plus 64 ``fab_clk`` cycles (273.9 ns) of cycle Q. The top holds each
+response until it has been offered on ``fabN_rx``. A fabric that holds
+``fabN_rx_ready`` low holds the response back, and the transmit side then
+waits at the next read (see Transmit above). A reset of either domain drops a
+response that the fabric has not taken.
 
-``fabN_rx_error`` is asserted with the word of a read response whose error
-bit (header bit 56) is set, and is 0 otherwise.
+``fabN_rx_error`` follows bit 56 of any type 4 header, whether the word is a
+read response or comes from the line, and is 0 with every other word.
 
 .. list-table:: Top registers, per port
    :header-rows: 1
@@ -644,20 +671,31 @@ bit (header bit 56) is set, and is 0 otherwise.
      - ``RX_FRAMING_ERRORS``
      - RW counter
 
-Addresses ``0x15`` to ``0x1F`` read as zero. A read of an address from
-``0x20`` up is answered with zero data and the error bit set.
+The top's counters behave as the partition's. They are 16 bits wide, stop at
+``0xFFFF`` and are set by a write. Addresses ``0x15`` to ``0x1F`` read as
+zero. A read of an address from ``0x20`` up is answered with zero data and
+the error bit set.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
 
-A reset of either domain empties both packet buffers of every port. The side
-that is not in reset sees its buffer become empty (receive) or not ready
-(transmit) and carries on. Pointers published across the boundary hold their
-value through their own domain's reset until the other side has acknowledged
-the reset, and then both sides clear. While either domain is in reset or in
-this handshake, ``fabN_tx_ready`` and ``fabN_rx_valid`` are 0, and no word is
-taken from or given to the fabric. A packet that was being delivered on ``fabN_rx``
-when a reset began simply stops, with no ``end`` word, and the packets lost
-in the buffers are not counted. The response to a configuration read is lost
-in the same way when it has not yet reached ``fabN_rx``, even though the
-partition may already have carried out the read (see `Lock loss flag`_).
+A reset of either domain empties both packet buffers of every port, through
+a handshake between the two domains. Each side stops its transfers and keeps
+the pointers that it publishes until the other side has stopped as well, and
+then both sides clear their pointers. The side that is not in reset sees its
+buffer become empty (receive) or not ready (transmit) and carries on.
+
+The fabric ports are closed (``fabN_tx_ready`` and ``fabN_rx_valid`` 0, and
+no word taken from or given to the fabric) from the cycle in which the
+``fab_clk`` side enters the handshake until both domains are out of reset and
+both sides have cleared their pointers. The ``fab_clk`` side enters it in
+the cycle in which its own internal reset is asserted, or at most five
+``pcs_clk`` cycles plus four ``fab_clk`` cycles after ``pcs_rst_n`` falls.
+After power-up, with both pins held for their minimum, both sides clear their
+pointers before either port opens, whatever state the flops powered up in.
+
+A packet that was being delivered on ``fabN_rx`` when a reset began simply
+stops, with no ``end`` word, and the packets lost in the buffers are not
+counted. A configuration read response that the fabric has not taken is lost
+in the same way, even though the partition may already have carried out the
+read (see `Lock loss flag`_).

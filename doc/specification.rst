@@ -82,16 +82,19 @@ Clocks
      - the fabric side of ``pcs_top``
 
 The two clocks are asynchronous. They meet only in the packet buffers (data in
-the macros, Gray pointers and the transmit buffer's end marks in flops) and
-in the reset handshake, all inside ``pcs_top``. ``pcs_port`` is a single-clock
-block. Each control signal that crosses goes through ``sync_2ff`` and is
-either a Gray pointer or a handshake state that changes one bit at a time.
-Data words and end marks are read only after a synchronized pointer has shown
-them written, and by then they have been stable for two cycles or more. Each
-path into a synchronizer's first stage, and each end mark's path into the
-read side's ``head_end`` register, carries a maximum delay of 0.9 ns and no
-hold check. The bound is less than one period of either clock, so a Gray
-pointer is never seen with bits from two different cycles.
+the macros, Gray pointers and the transmit buffer's end marks in flops), in
+the read response's way to the fabric and in the reset handshake, all inside
+``pcs_top``. ``pcs_port`` is a single-clock block. Each control signal that
+crosses goes through ``sync_2ff`` and is a Gray pointer, a handshake state
+that changes one bit at a time, or the request or acknowledge of a read
+response. Data words and end marks are read only after a synchronized
+pointer has shown them written, and a response header only after the
+synchronized request has shown it held. By then they have been stable for
+two cycles or more. Each path into a synchronizer's first stage, each end
+mark's path into the read side's ``head_end`` register, and each response
+header bit's path into the fabric output register carries a maximum delay of
+0.9 ns and no hold check. The bound is less than one period of either clock,
+so a Gray pointer is never seen with bits from two different cycles.
 
 Resets
 ------
@@ -124,13 +127,13 @@ A ``pcs_clk`` reset returns all four partitions to their reset state. Training
 restarts in lock, the counters and ``CONTROL`` take their reset values, the
 rings and the striping buffer are empty and ``tp_link_active`` is low. The
 macros keep their contents, and nothing reads a word that was not written
-after the reset. In ``pcs_top`` the framing state, the configuration decoder,
-the response holding register and the top's counters are cleared.
+after the reset. In ``pcs_top`` the framing state, the configuration decoder
+and the top's counters are cleared.
 
-A reset of either domain also empties both packet buffers of all ports,
-through the handshake described under `Reset handshake`_. The handshake also
-holds the top's framing, configuration decoders and response holding
-registers in their reset state, even when only ``fab_clk`` was reset. A
+A reset of either domain also empties both packet buffers of all ports and
+drops a held read response, through the handshake described under `Reset
+handshake`_. The handshake also holds the top's framing and configuration
+decoders in their reset state, even when only ``fab_clk`` was reset. A
 ``fab_clk`` reset leaves the partitions, the top's counters and the transmit
 credit counts alone. No port accepts a transfer while the logic behind it is
 in reset.
@@ -140,8 +143,9 @@ in reset.
   under reset. A register request sampled then gets no response, and a
   transmit block sampled then returns no credit. At the top this cannot
   happen, since the top's PCS side is reset with the partition.
-* ``pcs_top`` holds ``fabN_tx_ready`` and ``fabN_rx_valid`` low while either
-  domain is in reset or in the handshake.
+* ``pcs_top`` holds ``fabN_tx_ready`` and ``fabN_rx_valid`` low from the
+  cycle in which the handshake's ``fab_clk`` side leaves run until both
+  domains are out of reset and both sides have passed through cleared.
 
 The first cycle after a reset is an ordinary cycle. A register request whose
 input-register sample falls after the internal release is answered normally,
@@ -153,9 +157,11 @@ Minimum reset lengths
 The interface document gives the minimum assertion of each pin. The lengths
 must cover the synchronizer, one cycle for the clock gates to open (their
 latch passes the ORed enable in the low phase), and, at the top, the first
-half of the buffer handshake: the hold state crossing to the other domain,
-that side's hold crossing back, and the clear. The second half runs after the
-release and only keeps the fabric ports closed a little longer.
+half of the buffer handshake. The handshake must see the synchronized reset,
+the other side must see the flush bit through its ``sync_2ff`` and answer
+with its own, and that answer must cross back before the clear. The second
+half runs after the release and only keeps the fabric ports closed a little
+longer.
 
 Each crossing is counted as one launching register plus up to three edges of
 the receiving clock (the phase of the first sample, two synchronizer stages,
@@ -173,10 +179,10 @@ and one more for a late resolution).
    * - handshake state to hold
      - 1 pcs
      - 1 fab
-   * - hold through the other side's ``sync_2ff``, its state to hold
+   * - flush bit through the other side's ``sync_2ff``, its state to hold
      - 4 fab (5.0 ns, 6 pcs)
      - 4 pcs (3.9 ns, 4 fab)
-   * - the other side's hold through ``sync_2ff``
+   * - the other side's flush bit through ``sync_2ff``
      - 3 pcs
      - 3 fab
    * - state to cleared
@@ -191,10 +197,12 @@ and one more for a late resolution).
 
 The side that was not reset clears its pointers two cycles after its own
 hold, within the return crossing. Both pins asserted together take no longer
-than either alone. The minimum lengths of the interface document are at least
-four times these totals, so the first half of the handshake is over well
-before the release, whatever state the transfers between the clocks were in
-when the pin fell.
+than either alone. Neither does a start from any power-up value of the
+handshake's flops, because a side's reset sets its flush bit in the next
+cycle whatever its state. The minimum lengths of the interface document are
+at least four times these totals, so the first half of the handshake is over
+well before the release, whatever state the transfers between the clocks
+were in when the pin fell.
 
 For ``pcs_port`` alone the minimum has to cover the synchronizer (at most four
 cycles), the gate latch (one) and the clearing edge (one), six cycles, and the
@@ -349,7 +357,7 @@ number plus one. The lane uses the predicted position and sequence number
 from then on, never the raw marker, so a marker hit by a correctable error
 changes nothing but the ``MARKER_MISMATCH`` count. Lock is gained and lost by
 the rules in the interface document. The first block after block or codeword
-lock is regained is sent as errored.
+lock is gained, the first time after a reset included, is sent as errored.
 
 Once in codeword lock, the gearbox marks the first and last symbol of each
 codeword and hands the aligned stream to the decoder at up to three symbols
@@ -471,7 +479,7 @@ the next.
 
 The decoder classifies each block as data, start, end, idle, training or
 errored. A block is errored when it is invalid, when it is the first block
-after lock is regained, and when it is the first block of a codeword whose
+after lock is gained, and when it is the first block of a codeword whose
 predecessor on the same lane was bad or was dropped unread. The last case
 exists because the descrambler spreads the last 58 bits of the previous
 codeword into the next codeword's first block. Every block of a codeword
@@ -596,8 +604,9 @@ When ``tp_link_active`` falls, the partition discards the blocks it holds and
 those that arrive while the link is down, and returns one credit for each. The
 top's count is full again about ten cycles after it sees the fall.
 
-While the link is not active, ``link_training`` supplies the training blocks
-in every slot instead of ``tx_stripe``.
+While the link is not active, ``tx_stripe`` presents a training block on
+each lane in every slot instead of its queue, with the code of the training
+state.
 
 Link training
 -------------
@@ -613,6 +622,15 @@ loss of alignment, on a lock block received while active, on
 zero turns the timer off. ``tp_link_active`` is
 driven from a register that is set while the state is active and clear
 otherwise.
+
+The blocks sent follow a new state one block slot late at most. ``tx_stripe``
+registers the blocks it presents from the state register in every cycle, and
+a lane's encoder takes the presented block in the cycle of its slot. A slot
+in the first cycle of a new state therefore takes the block of the state
+before, and every later slot takes the new state's block. A lane's slots are
+three or four cycles apart, so at most one block per lane carries the old
+state. This is the figure that the interface document gives for the port and
+asks of its partner.
 
 The FEC applied on receive follows ``CONTROL.fec_enable`` at a pair boundary.
 The partner's request is reported in ``STATUS`` and changes nothing by itself.
@@ -838,82 +856,118 @@ to ``0x0F`` go to the port's register bus, ``0x10`` to ``0x1F`` are answered
 by the top's registers, and the rest is answered directly with the error bit
 for a read, as the interface document states. Writes get no response. The
 header's HEC is not checked on this path, because the fabric is on the same
-die. One request is outstanding per port. The decoder stalls the transmit
-buffer's read side at the next configuration read while the response holding
-register is occupied, and link packets wait with it.
+die. Requests are carried out one at a time and in order. A write can be
+taken while a read response is held, but the decoder takes the next read
+only once the previous response has been handed over, so the transmit
+buffer's read side stalls at that read, with the link packets behind it,
+only while the previous response is held.
 
-A read response is built in the holding register as a header-only packet of
-type 4 with its HEC. The receive framing writes it into the buffer in the
-first cycle in which no packet is open, which includes the cycle of a start
-block because a start block writes no word. It therefore waits at most until
-the end of the packet that is open, and it does not delay a block from
-``tp_rx``, which has no backpressure. The holding
-register keeps the response until the commit point has passed its copy.
+A read response does not pass through the receive buffer. The decoder keeps
+its fields (address, read data, tag and error bit) on ``pcs_clk``, and
+``response_holding`` builds the header-only packet of type 4 with its HEC
+from them and raises a request flop, which crosses to ``fab_clk`` through
+``sync_2ff``. The fabric side puts the header into the fabric output register
+as one word, with ``start`` and ``end`` both 1 and ``fabN_rx_error`` from bit
+56, in a cycle in which that register is free or being taken and the next
+word from the buffer would be a header. The read stage holds its word
+meanwhile, so the response goes between two packets, ahead of any committed
+packet that has not begun on ``fabN_rx``. The fabric side then raises its
+acknowledge, which crosses back through a second ``sync_2ff``, and request
+and acknowledge return to zero in the same way (a four-phase handshake). The
+response is held from the decoder's load until the acknowledge has fallen
+again. The fields do not change in that time, so the header is settled when
+the synchronized request lets it into the output register.
 
-* When nothing is uncommitted, the copy commits at once.
-* When packets ahead of it are uncommitted, the copy commits with them.
-* When a bad verdict or the link falling rewinds the buffer past the copy,
-  the response is written again at the next gap, where it commits at once,
-  since the rewind left nothing uncommitted.
+Committed packets always end, because a packet is committed only when it is
+complete and the commit walker outruns the fabric side. The response
+therefore waits at most for the packet that is part-way out on ``fabN_rx``,
+whatever the link partner sends, and the line's blocks, verdicts and link
+state do not delay it. A fabric that holds ``fabN_rx_ready`` low holds it
+back, and the next read waits behind it. A reset of either domain drops a
+held response (see `What a reset clears`_).
 
-The response is written only when the buffer is not full. When the buffer is
-full because the fabric does not read, the response waits in the holding
-register, and the transmit side waits behind the next read. No response is
-ever lost, except to a reset.
+The interface document bounds the response time from the cycle in which the
+request's last word is taken on ``fabN_tx``, with nothing ahead of it in the
+transmit buffer, to the response word on ``fabN_rx``, with the fabric taking
+every word. We read its two figures as a sum, 273.9 ns. The path is the
+transmit buffer's write pointer crossing to ``pcs_clk``, the transmit
+framing, the decoder, the register bus round trip, the request crossing to
+``fab_clk``, at most 32 more words of the packet that is part-way out, and
+the output register.
 
-The interface document bounds the response time. We read its two figures as a
-sum, about 274 ns, and the worst case comes to about 241 ns:
+Counted stage by stage from the fabric's side, a read of a partition register
+takes at most 12 ``pcs_clk`` plus 38 ``fab_clk`` cycles (59.1 ns) with the
+transmit framing idle, of which 32 ``fab_clk`` cycles are the packet part-way
+out. A read of the top's own registers takes 4 ``pcs_clk`` cycles less. The
+rest of the bound covers a link packet that the transmit framing is still
+sending when the read arrives, whose blocks leave at the line's rate.
 
-.. list-table::
+.. list-table:: Response path, worst case
    :header-rows: 1
 
-   * - Step
-     - Worst case
-   * - decode, top register, partition response, top input register
-     - 7 pcs
-   * - waiting for the end of a receive packet of 35 blocks spanning two
-       pairs
-     - 60 pcs
-   * - waiting for the verdict of the pair holding that end block
-     - 70 pcs
-   * - commit walker and Gray pointer launch
-     - 2 pcs
-   * - pointer synchronization on the fabric side
-     - 3 fab
-   * - words committed ahead of it (at most 79), at one per cycle
-     - 79 fab
-   * - macro read, output queue and output register
-     - 3 fab
-   * - total
-     - 139 pcs + 85 fab, 241 ns
+   * - Stage
+     - ``pcs_clk``
+     - ``fab_clk``
+   * - input register to the buffer write and its pointer
+     -
+     - 1
+   * - write pointer through ``sync_2ff``, then Gray to binary
+     - 4
+     -
+   * - SRAM read into the head, transmit framing's request register
+     - 2
+     -
+   * - decoder's bus request register
+     - 1
+     -
+   * - partition's response and the top's input register
+     - 3
+     -
+   * - decoder's read data into the fields, request flop
+     - 2
+     -
+   * - request through ``sync_2ff``
+     -
+     - 3
+   * - rest of a packet part-way out, 32 payload words
+     -
+     - 32
+   * - response into the output register, taken by the fabric
+     -
+     - 2
 
 Reset handshake
 ~~~~~~~~~~~~~~~
 
 One handshake serves all eight buffers. Each domain has a ``reset_handshake``
 whose state is two bits, flush and cleared, which the other side reads
-through ``sync_2ff``. The states run in the order run (00), hold (10),
-cleared (11) and exit (01), so every step changes one bit. The state machine
-takes its domain's reset as an input rather than as a clear, which lets it
-step through the states while that domain is in reset. Transfers on a side
-run only in run with its reset released.
+through ``sync_2ff``. The states are run (00), hold (10), cleared (11) and
+exit (01), and every step changes one bit. The state machine takes its
+domain's reset as an input rather than as a clear, which lets it step
+through the states while that domain is in reset. Transfers on a side run
+only in run with its reset released.
 
-1. A side goes from run to hold when its own reset is asserted, or when it
-   sees the other side in hold. In hold it stops its transfers and keeps the
-   pointers it publishes.
-2. A side in hold goes to cleared when it sees the other side's flush bit.
-   In cleared it clears its published pointers of all eight buffers, and its
-   synchronized copies of the other side's pointers are cleared while it is
-   stopped. Half-read and half-written packets are dropped.
-3. A side in cleared goes to exit once its own reset is released and it sees
-   the other side's cleared bit.
-4. A side in exit returns to run when it sees that the other side has left
-   cleared, and its transfers resume.
+1. Run goes to hold on the side's own reset, or on any flush of the other
+   side (hold or cleared). In hold the side stops its transfers and keeps
+   the pointers it publishes.
+2. Hold goes to cleared once the other side flushes. In cleared the side
+   clears its published pointers of all eight buffers, and its synchronized
+   copies of the other side's pointers are cleared while it is stopped.
+   Half-read and half-written packets are dropped.
+3. Cleared goes to exit once the side is out of reset and the other side is
+   cleared (cleared or exit).
+4. Exit goes to run once the other side has left cleared, and the side's
+   transfers resume. Exit returns to cleared on the side's own reset, or when
+   the other side is back in hold.
 
-A side clears its pointers only after the other side has stopped using them,
-and neither side runs again before the other has passed through cleared.
-Each side therefore reads a settled zero when it reopens. A pin shorter than
-the minimum still completes the handshake, only later.
+The reset sets the flush bit in every state. From any power-up value, with
+both pins held for their minimum, both sides therefore pass through cleared
+before either opens its ports. After every reset, the fabric ports stay
+closed until both domains are out of reset and both sides have passed
+through cleared. A side clears its pointers only after the other side has
+stopped using them, and neither side runs again before the other has passed
+through cleared, so each side reads a settled zero when it reopens. A pin
+shorter than the minimum still completes the handshake, only later.
 
 Floorplan
 ---------
@@ -1435,8 +1489,8 @@ Sizes and margins
      - 6 cycles
      - interface minimum, 2.7 times
    * - configuration response
-     - about 241 ns
-     - about 274 ns
+     - the path of `Configuration decode and responses`_
+     - 200 ``pcs_clk`` plus 64 ``fab_clk`` cycles, 273.9 ns
    * - partition core
      - 4,807 µm² of scan netlist cells times 1.040, and 468 µm² of register
        files, at 52%
