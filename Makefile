@@ -15,7 +15,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 PORT_RESULTS = $(WORK)/results/asap7/pcs_port/base
 TOP_RESULTS = $(WORK)/results/asap7/pcs_top/base
 
-.PHONY: flat-timing flat-timing-port flat-timing-bad signoff check-layout check-layout-port check-layout-top check-layout-bad views port-scan port-scan-bad top-scan reset-x reset-x-bad reset-x-gates synth floorplan place port-synth port-floorplan port-place \
+.PHONY: flat-timing flat-timing-port flat-timing-bad signoff check-layout check-layout-port check-layout-top check-layout-bad views port-scan port-scan-bad top-scan reset-x reset-x-bad reset-x-gates reset-x-gates-bad synth floorplan place port-synth port-floorplan port-place \
   top-synth top-floorplan top-place port-abstract ci-flow check-floorplan \
   check-floorplan-bad port-gp port-timing check-constraints-bad port-image \
   top-timing top-image top-constraints top-sources prove-mutants top-cts top-route top-final top-eco port-cts port-route port-final port-eco ci ci-early-port ci-early-top \
@@ -35,7 +35,7 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_vie
 # worst paths are not written through $(MAKE), which make -n would run.
 signoff:
 	@[ -n "$(RUN)" ] || { echo "make signoff needs RUN=NAME, the run's name in runs/runs.csv"; exit 2; }
-	bash scripts/signoff.sh; status=$$?; \
+	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh; status=$$?; \
 	  WORK=$(WORK) bash scripts/handoff.sh --record $(RUN) || status=1; \
 	  $(WORST_PATHS) || status=1; \
 	  exit $$status
@@ -252,19 +252,45 @@ prove-mutants:
 	python3 tests/formal/prove_top_mutants.py --build build/proofs/pcs_top
 
 # Four-state reset simulation of both levels (Icarus): no control output is
-# unknown after reset, with FEC off and the ports disabled.
+# unknown after reset, with FEC off and the ports disabled. RESET_X_JOBS runs
+# go at a time, one thread each.
+RESET_X_JOBS ?= 4
+RESET_X_OUT ?= build/reset_x
+RESET_X_CASES ?= build/cases
+RESET_X = RESET_X_JOBS=$(RESET_X_JOBS) FLOW_HOME=$(FLOW_HOME) PORT_NETLIST=$(PORT_RESULTS)/1_2_yosys.v bash scripts/reset_x.sh
 reset-x:
-	bash scripts/reset_x.sh build/reset_x
+	$(RESET_X) $(RESET_X_OUT)
 
 # It must fail on a copy of the RTL whose training state has no reset.
 reset-x-bad:
-	mkdir -p build/cases
-	bash scripts/reset_x.sh --mutant build/cases/reset_x > build/cases/reset_x_bad.log; test $$? -eq 1
-	grep "tp_link_active .* ns, value" build/cases/reset_x_bad.log
+	mkdir -p $(RESET_X_CASES)
+	$(RESET_X) --mutant $(RESET_X_CASES)/reset_x > $(RESET_X_CASES)/reset_x_bad.log; test $$? -eq 1
+	grep "tp_link_active .* ns, value" $(RESET_X_CASES)/reset_x_bad.log
 
-# The same on the synthesized partition
-reset-x-gates: port-synth
-	bash scripts/reset_x.sh --gates build/reset_x_gates
+# The same on the synthesized netlists: the partition's, and the top's with
+# the partition's in each of its four instances
+reset-x-gates: port-synth top-synth
+	TOP_NETLIST=$(TOP_RESULTS)/1_2_yosys.v $(RESET_X) --gates $(RESET_X_OUT)_gates
+
+# It must fail on the top synthesized with release 1.5's reset handshake, whose
+# state has no defined start, so that every port's fabN_tx_ready stays unknown.
+# That top is mapped by scripts/reset_x_synth.tcl, since the flow's synthesis
+# of the top reads the views of a routed partition. The run is stopped after
+# 2,000 cycles, when every output has been sampled, because the bench's reads
+# then wait out their own limits and the run takes half an hour to reach its
+# usual limit.
+RESET_X_BAD_GATES = $(RESET_X_CASES)/reset_x_gates
+reset-x-gates-bad: port-synth
+	mkdir -p $(RESET_X_BAD_GATES)
+	FLOW_HOME=$(FLOW_HOME) PORT_NETLIST=$(PORT_RESULTS)/1_2_yosys.v NETLIST=$(RESET_X_BAD_GATES)/pcs_top_release15.v \
+	  SOURCES="$(filter-out %/reset_handshake.sv,$(TOP_RTL)) tests/cases/reset_handshake_release15.sv" \
+	  yosys -q -l $(RESET_X_BAD_GATES)/synth.log -c scripts/reset_x_synth.tcl
+	TOP_NETLIST=$(RESET_X_BAD_GATES)/pcs_top_release15.v RESET_X_LIMIT_CYCLES=2000 \
+	  $(RESET_X) --gates --level top --short $(RESET_X_BAD_GATES) \
+	  > $(RESET_X_BAD_GATES).log; test $$? -eq 1
+	cat $(RESET_X_BAD_GATES).log
+	for port in 0 1 2 3; do \
+	  grep -E "^OUTPUT fab$${port}_tx_ready .* ns, value" $(RESET_X_BAD_GATES)/top_netlist_zero_64.log || exit 1; done
 
 # Scan shift simulation of every chain, gate level; the broken copy must fail
 # on its chain.
@@ -286,7 +312,8 @@ top-scan:
 
 # The specification's manufacturability rules, utilization, SLVT share, clock
 # skew and insertion delay on the routed databases
-LAYOUT_CHECK = $(OPENROAD) -python -exit -no_init -no_splash -threads 4 scripts/check_layout.py
+CHECK_THREADS ?= 4
+LAYOUT_CHECK = $(OPENROAD) -python -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_layout.py
 
 check-layout: check-layout-port check-layout-top
 
@@ -315,37 +342,38 @@ check-layout-bad:
 	grep -E "^m6_reservation .* FAIL" build/cases/layout_top_reservation.log
 
 # Hand-off views of both levels with their checks and a manifest, in build/handoff (OUT
-# names another folder). REVISION picks the release: 0x7B05 (or 1.5), the default, is
-# the ECO, and 1.4 the base, written to build/handoff_1.4. It refuses a build whose
-# files differ from the digests of their runs in runs/digests.csv, and fails while a
-# manufacturability rule counts a violation, after writing what it can.
+# names another folder). REVISION 0x7B05 (or 1.6), the default, is release 1.6 from the
+# flow variant base. Releases 1.5 and 1.4 are handed off at their own commits, which
+# the script names. It refuses a build whose files differ from the digests of their
+# runs in runs/digests.csv, and fails while a manufacturability rule counts a violation
+# or a delivered SDC file does not load on its own, after writing what it can.
 PYTHON_EXE ?= python3
 handoff:
 	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) WORK=$(WORK) THREADS=4 REVISION=$(REVISION) \
 	  bash scripts/handoff.sh
 
 # It must refuse a copy of the build with one byte of the partition's database changed,
-# naming that file alone, a digest table whose run has a wrong digest and no others, a
-# table with a malformed line and an unknown revision. Release 1.4's copy is judged
-# against the run of its last make signoff. Revision 0x7B05's is judged against the
-# digests of the untouched build, recorded by --record into a scratch table, which
-# tests the record too. Each copy holds only the folders that its revision reads. The
-# cases of revision 0x7B05 name it in each of its three ways (none, 1.5 and 0x7B05).
+# naming that file alone, against the run of the last make signoff and against the
+# digests of the untouched build, recorded by --record into a scratch table, which tests
+# the record too. It must also refuse a digest table whose run has a wrong digest and no
+# others, a table with a malformed line, an unknown revision and the earlier releases.
+# The partition's SDC files must load from a folder with the reference file beside them
+# and fail without it, even with PROJECT_ROOT set. The cases of revision 0x7B05 name it
+# in each of its three ways (none, 1.6 and 0x7B05).
 .PHONY: handoff-bad worst-paths worst-paths-bad
 HANDOFF_CASES ?= build/cases/handoff
 handoff-bad:
 	rm -rf $(HANDOFF_CASES)
-	for variant in base eco; do copy=$(HANDOFF_CASES)/$$variant/results/asap7; \
-	  mkdir -p $$copy/pcs_port/$$variant $$copy/pcs_top && \
+	copy=$(HANDOFF_CASES)/base/results/asap7; \
+	  mkdir -p $$copy/pcs_port/base $$copy/pcs_top && \
 	  ln -s $(realpath $(WORK))/results/asap7/pcs_top/* $$copy/pcs_top/ || exit 1; \
-	  for file in $(WORK)/results/asap7/pcs_port/$$variant/*; do \
-	    ln -s "$$(realpath "$$file")" $$copy/pcs_port/$$variant/ || exit 1; done; \
-	  rm $$copy/pcs_port/$$variant/6_final.odb && \
-	  cp $(WORK)/results/asap7/pcs_port/$$variant/6_final.odb $$copy/pcs_port/$$variant/6_final.odb && \
+	  for file in $(WORK)/results/asap7/pcs_port/base/*; do \
+	    ln -s "$$(realpath "$$file")" $$copy/pcs_port/base/ || exit 1; done; \
+	  rm $$copy/pcs_port/base/6_final.odb && \
+	  cp $(WORK)/results/asap7/pcs_port/base/6_final.odb $$copy/pcs_port/base/6_final.odb && \
 	  python3 -c 'import sys; data = open(sys.argv[1], "r+b"); data.seek(4096); byte = data.read(1); \
-	    data.seek(4096); data.write(bytes([byte[0] ^ 1]))' $$copy/pcs_port/$$variant/6_final.odb || exit 1; \
-	done
-	REVISION=1.4 WORK=$(HANDOFF_CASES)/base OUT=$(HANDOFF_CASES)/byte bash scripts/handoff.sh > $(HANDOFF_CASES)/byte.log; \
+	    data.seek(4096); data.write(bytes([byte[0] ^ 1]))' $$copy/pcs_port/base/6_final.odb
+	REVISION=0x7B05 WORK=$(HANDOFF_CASES)/base OUT=$(HANDOFF_CASES)/byte bash scripts/handoff.sh > $(HANDOFF_CASES)/byte.log; \
 	  test $$? -eq 1
 	grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run \S+'s, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
 	  $(HANDOFF_CASES)/byte.log
@@ -353,19 +381,20 @@ handoff-bad:
 	grep "^HANDOFF REFUSED" $(HANDOFF_CASES)/byte.log
 	WORK=$(WORK) DIGESTS=$(HANDOFF_CASES)/digests.csv bash scripts/handoff.sh --record untouched "make handoff-bad" \
 	  > $(HANDOFF_CASES)/record.log
-	for level in pcs_port pcs_top pcs_port_eco pcs_top_eco; do \
+	for level in pcs_port pcs_top; do \
 	  grep -q "^untouched,$$level,6_final.odb," $(HANDOFF_CASES)/digests.csv || { echo "no $$level row recorded"; exit 1; }; done
-	REVISION= WORK=$(HANDOFF_CASES)/eco DIGESTS=$(HANDOFF_CASES)/digests.csv PORT_RUN=untouched TOP_RUN=untouched \
+	REVISION= WORK=$(HANDOFF_CASES)/base DIGESTS=$(HANDOFF_CASES)/digests.csv PORT_RUN=untouched TOP_RUN=untouched \
 	  OUT=$(HANDOFF_CASES)/recorded_byte bash scripts/handoff.sh > $(HANDOFF_CASES)/recorded_byte.log; test $$? -eq 1
-	grep -E "^FAIL digest pcs_port_eco 6_final.odb: .* differs from run untouched's, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
+	grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run untouched's, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
 	  $(HANDOFF_CASES)/recorded_byte.log
 	test "$$(grep -c "^FAIL digest" $(HANDOFF_CASES)/recorded_byte.log)" -eq 1
 	grep "^HANDOFF REFUSED" $(HANDOFF_CASES)/recorded_byte.log
-	REVISION=1.5 DIGESTS=tests/cases/handoff_digests.csv PORT_RUN=wrong-entry TOP_RUN=wrong-entry OUT=$(HANDOFF_CASES)/wrong \
-	  bash scripts/handoff.sh > $(HANDOFF_CASES)/wrong.log; test $$? -eq 1
-	grep -E "^FAIL digest pcs_port_eco 6_final.odb: .* differs from run wrong-entry's, recorded 0{64}, build [0-9a-f]{64}$$" \
+	sed 's/,pcs_port_eco,/,pcs_port,/' tests/cases/handoff_digests.csv > $(HANDOFF_CASES)/wrong_digests.csv
+	REVISION=1.6 DIGESTS=$(HANDOFF_CASES)/wrong_digests.csv PORT_RUN=wrong-entry TOP_RUN=wrong-entry \
+	  OUT=$(HANDOFF_CASES)/wrong bash scripts/handoff.sh > $(HANDOFF_CASES)/wrong.log; test $$? -eq 1
+	grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run wrong-entry's, recorded 0{64}, build [0-9a-f]{64}$$" \
 	  $(HANDOFF_CASES)/wrong.log
-	grep "^FAIL digest pcs_top_eco 6_final.odb: run 'wrong-entry' has no digest of it" $(HANDOFF_CASES)/wrong.log
+	grep "^FAIL digest pcs_top 6_final.odb: run 'wrong-entry' has no digest of it" $(HANDOFF_CASES)/wrong.log
 	! grep "^same " $(HANDOFF_CASES)/wrong.log
 	REVISION=0x7B05 DIGESTS=tests/cases/handoff_digests_unparsed.csv OUT=$(HANDOFF_CASES)/unparsed \
 	  bash scripts/handoff.sh > $(HANDOFF_CASES)/unparsed.log; test $$? -eq 1
@@ -373,11 +402,26 @@ handoff-bad:
 	REVISION=1.3 OUT=$(HANDOFF_CASES)/unknown bash scripts/handoff.sh > $(HANDOFF_CASES)/unknown.log; test $$? -eq 2
 	grep "^FAIL handoff: unknown revision '1.3'" $(HANDOFF_CASES)/unknown.log
 	test ! -e $(HANDOFF_CASES)/unknown
+	for release in 1.5:07ad7c5 1.4:032e293; do revision=$${release%:*}; \
+	  REVISION=$$revision OUT=$(HANDOFF_CASES)/release_$$revision bash scripts/handoff.sh > $(HANDOFF_CASES)/release_$$revision.log; \
+	  test $$? -eq 2 && grep "at its own commit $${release#*:}$$" $(HANDOFF_CASES)/release_$$revision.log && \
+	  test ! -e $(HANDOFF_CASES)/release_$$revision || exit 1; done
+	for folder in sdc sdc_unsourced; do mkdir -p $(HANDOFF_CASES)/$$folder/pcs_port && \
+	  cp constraints/pcs_port_func.sdc constraints/pcs_port_shift.sdc $(HANDOFF_CASES)/$$folder/pcs_port/ && \
+	  ln -s $(realpath $(PORT_RESULTS))/6_final.v $(HANDOFF_CASES)/$$folder/pcs_port/pcs_port.v || exit 1; done
+	cp constraints/port_reference.tcl $(HANDOFF_CASES)/sdc/pcs_port/
+	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) bash scripts/handoff.sh --check-sdc $(HANDOFF_CASES)/sdc pcs_port \
+	  > $(HANDOFF_CASES)/sdc.log
+	PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) \
+	  bash scripts/handoff.sh --check-sdc $(HANDOFF_CASES)/sdc_unsourced pcs_port > $(HANDOFF_CASES)/sdc_unsourced.log; \
+	  test $$? -eq 1
+	test "$$(grep -c "^sdc pcs_port \(func\|shift\) FAIL" $(HANDOFF_CASES)/sdc_unsourced.log)" -eq 2
+	test "$$(grep -c "couldn't read file \"constraints/port_reference.tcl\"" $(HANDOFF_CASES)/sdc_unsourced.log)" -eq 2
 
 # Worst setup (SS) and hold (FF) endpoints and path of each level and of the flat
 # timing in each mode, excerpted from the reports of make signoff
 WORST_PATHS = python3 scripts/worst_paths.py --run $(RUN) --signoff build/signoff --flat $(FLAT_OUT)/pcs_top/pcs_top \
-  --eco-flat $(FLAT_OUT)/pcs_top_eco/pcs_top --out runs/paths/$(RUN)
+  --out runs/paths/$(RUN)
 worst-paths:
 	@[ -n "$(RUN)" ] || { echo "make worst-paths needs RUN=NAME, the run's name in runs/runs.csv"; exit 2; }
 	$(WORST_PATHS)
@@ -407,7 +451,7 @@ worst-paths-bad:
 
 # The partition's abstract against its routed database, and three broken copies of it
 # that must each fail on their own line.
-PARTITION_LEF_CHECK = $(OPENROAD) -python -exit -no_init -no_splash -threads 4 scripts/check_partition_lef.py
+PARTITION_LEF_CHECK = $(OPENROAD) -python -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_partition_lef.py
 check-partition-lef:
 	$(PARTITION_LEF_CHECK) --lef $(PORT_RESULTS)/pcs_port.lef --odb $(PORT_RESULTS)/6_final.odb
 
@@ -649,7 +693,9 @@ clock-targets-bad:
 	  grep "^FAIL $$tool exited with [1-9]" $(CLOCK_CASES)/no_build.log || exit 1; done
 	grep "^CLOCK TARGETS FAIL: 5 of 6 figures not met, " $(CLOCK_CASES)/no_build.log
 include flow/spares.mk
-include eco/metal_trial.mk
-include eco/eco.mk
-include eco/eco_image.mk
-include scripts/release_digests.mk
+include tests/unit/defects.mk
+
+# The metal-only ECO of release 1.5, the trial of the straps and the digests of
+# release 1.4 (eco/*.mk, scripts/release_digests.mk) work on release 1.4's
+# routed databases, so they run from release 1.5's commit 07ad7c5, whose
+# Makefile includes them.

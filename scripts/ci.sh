@@ -46,24 +46,23 @@ run_reset_x_bad() { step reset_x_bad make reset-x-bad; }
 run_signoff_port_bench() { step signoff_port_bench signoff run signoff/pcs_port.toml --only lock,design,bench,coverage,mutants --out build/ci/so_port; }
 run_signoff_top_bench() { step signoff_top_bench signoff run signoff/pcs_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so_top; }
 run_proofs() { step proofs make prove-mutants; }
-run_eco_src() { step eco_src make eco-src; }
-run_eco_model() { step eco_model bash -c 'cd build/eco/src && python3 -m unittest discover -s tests/model -t .'; }
-run_eco_port_bench() { step eco_port_bench signoff run signoff/pcs_port_eco.toml --only lock,design,bench --out build/ci/so_port_eco; }
-run_eco_top_bench() { step eco_top_bench signoff run signoff/pcs_top_eco.toml --only lock,design,bench --out build/ci/so_top_eco; }
+# Release 1.5's run of the defect tests reads its RTL from the repository's
+# history, so it is left to make signoff.
+run_defect_tests() { step defect_tests make defect-tests; }
 run_flow() { step flow make ci-flow; }
 run_early_port() { step early_port make ci-early-port; }
 # The top's early run needs the partition's views only, so they come from its
 # clock tree database rather than a routed one.
 run_early_top() { step early_top make ci-early-top PORT_ABSTRACT_SOURCE=4_cts; }
 
-order="tools model cases unit_rs unit_lane unit_port unit_restart unit_top reset_x reset_x_bad proofs signoff_port_bench signoff_top_bench eco_src eco_model eco_port_bench eco_top_bench flow early_port early_top"
+order="tools model cases unit_rs unit_lane unit_port unit_restart unit_top reset_x reset_x_bad proofs signoff_port_bench signoff_top_bench defect_tests flow early_port early_top"
 
 group tools model cases
 if [ -z "$stopped" ]; then
   (group unit_rs unit_lane unit_port unit_restart unit_top reset_x reset_x_bad proofs) &
   (group signoff_port_bench) &
   (group signoff_top_bench) &
-  (group eco_src eco_model eco_port_bench eco_top_bench) &
+  (group defect_tests) &
   (group flow early_port early_top) &
   wait
 fi

@@ -29,8 +29,6 @@ header = ["run", "level", "file", "sha256", "recorded"]
 levels = {
     "pcs_port": ("pcs_port", "base", "signoff/pcs_port.toml"),
     "pcs_top": ("pcs_top", "base", "signoff/pcs_top.toml"),
-    "pcs_port_eco": ("pcs_port", "eco", "signoff/pcs_port_eco.toml"),
-    "pcs_top_eco": ("pcs_top", "eco", "signoff/pcs_top_eco.toml"),
 }
 
 def stop(message):
@@ -40,15 +38,14 @@ def stop(message):
 # Files of each level
 # Those that the sign-off configurations name under [files], the partition's views
 # that the top reads, and the netlists and clock arrivals that go out beside them.
-# A file goes by its name alone. The ECO top reads the synthesis netlist of release
-# 1.4, which the ECO does not build again, so a synthesis netlist may lie in base.
+# A file goes by its name alone.
 names = {level: {} for level in levels}
-def add(level, path, variants=()):
+def add(level, path):
     design, variant = levels[level][:2]
     folder = os.path.dirname(os.path.normpath(path))
-    allowed = sorted({f"build/orfs/results/asap7/{design}/{name}" for name in (variant, *variants)})
-    if folder not in allowed:
-        stop(f"{path} of {level} lies outside {' and '.join(allowed)}")
+    allowed = f"build/orfs/results/asap7/{design}/{variant}"
+    if folder != allowed:
+        stop(f"{path} of {level} lies outside {allowed}")
     name = os.path.basename(path)
     place = os.path.relpath(path, "build/orfs")
     if names[level].setdefault(name, place) != place:
@@ -61,7 +58,7 @@ for level, (design, variant, config) in levels.items():
     for key in ("odb", "gds", "synth"):
         if key not in files:
             stop(f"no {key} under [files] in {config}")
-        add(level, files[key], ("base",) if key == "synth" else ())
+        add(level, files[key])
     add(level, f"build/orfs/results/asap7/{design}/{variant}/6_final.v")
     if design != "pcs_top":
         continue
@@ -144,6 +141,74 @@ sys.exit(1 if refused else 0)
 PYTHON
 }
 
+# Each delivered SDC file must load on its own from the hand-off folder, as the chip
+# team reads it: in a fresh session with a working folder outside the project, on
+# the delivered netlist and views, and without the flow's variables.
+sdc_loads() {
+  local folder level=$2 platform=$FLOW_HOME/platforms/asap7 project=$PWD scratch status=0
+  folder=$(realpath "$1")
+  scratch=$(mktemp -d) || return 1
+  local lefs=$platform/lef/fakeregfile_64x64.lef libs=$platform/lib/NLDM/fakeregfile_64x64.lib
+  if [ "$level" = pcs_top ]; then
+    lefs="$platform/lef/fakeregfile_128x64.lef $folder/pcs_port/pcs_port.lef"
+    libs="$platform/lib/NLDM/fakeregfile_128x64.lib $folder/pcs_port/pcs_port_slow.lib"
+  fi
+  cat > "$scratch/load.tcl" <<'TCL'
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+source $::env(CORNER_LIBS)
+read_verilog $::env(NETLIST)
+link_design $::env(LEVEL)
+
+# Clocks propagate as after the tree, so that the port budgets take their reference registers.
+set ::clock_tree_built 1
+puts "Reading SDC $::env(SDC)"
+if {[catch {read_sdc $::env(SDC)} message]} {
+  puts "SDC ERROR $message"
+  exit 1
+}
+puts "SDC LOADED"
+TCL
+  mkdir -p "$folder/logs"
+  for mode in func shift; do
+    local sdc=$folder/$level/${level}_$mode.sdc log=$folder/logs/${level}_${mode}_sdc.log problems
+    (cd "$scratch" && env -u PROJECT_ROOT -u SCAN_EN_FREE -u TIMING_VIEW -u SCAN_IN_HOLD_ALLOWANCE \
+      PLATFORM_DIR="$platform" FLOW_HOME="$FLOW_HOME" CORNER_LIBS="$project/flow/scripts/read_corner_libs.tcl" \
+      LIB_CORNER=slow MACRO_LIBS="$libs" MACRO_LEFS="$lefs" LEVEL="$level" NETLIST="$folder/$level/$level.v" \
+      SDC="$sdc" "$OPENROAD" -exit -no_init -no_splash -threads 1 load.tcl) > "$log" 2>&1
+    local code=$?
+    # Any warning or error while the SDC is read counts, a name that matches nothing included.
+    problems=$(sed -n '/^Reading SDC /,$p' "$log" | grep -E "ERROR|WARNING|Error")
+    grep -E "^Port reference " "$log"
+    if [ $code -eq 0 ] && [ "$(tail -n 1 "$log")" = "SDC LOADED" ] && [ -z "$problems" ]; then
+      echo "sdc $level $mode PASS $sdc"
+    else
+      echo "sdc $level $mode FAIL $sdc (exit $code, logs/$(basename "$log"))"
+      [ -n "$problems" ] && sed 's/^/  /' <<< "$problems"
+      grep -q "^Reading SDC " "$log" || tail -n 5 "$log" | sed 's/^/  /'
+      status=1
+    fi
+  done
+  rm -rf "$scratch"
+  return $status
+}
+
+if [ "${1:-}" = --check-sdc ]; then
+  [ $# -ge 3 ] || { echo "usage: scripts/handoff.sh --check-sdc FOLDER LEVEL..."; exit 2; }
+  folder=$2
+  shift 2
+  status=0
+  for level in "$@"; do
+    sdc_loads "$folder" "$level" || status=1
+  done
+  exit $status
+fi
+
 if [ "${1:-}" = --record ]; then
   [ -n "${2:-}" ] || { echo "usage: scripts/handoff.sh --record RUN [NOTE]"; exit 2; }
   digests record "$DIGESTS" "$WORK" "$2" "${3:-make signoff}"
@@ -151,17 +216,22 @@ if [ "${1:-}" = --record ]; then
 fi
 
 # Revisions
-# Release 1.5 (0x7B05) is the metal-only ECO on release 1.4's routed partition, in
-# the flow variant eco. Its digests and sign-off runs go by the levels pcs_port_eco
-# and pcs_top_eco, those of release 1.4 (0x7B04) by pcs_port and pcs_top.
+# Release 1.6 builds revision 0x7B05 from its RTL in the flow variant base. The
+# earlier releases need their own flow and ECO scripts, so they are handed off
+# from their own commits.
 REVISION=${REVISION:-0x7B05}
 case $REVISION in
-  0x7B05 | 1.5) REVISION=0x7B05 RELEASE=1.5 VARIANT=eco SUFFIX=_eco OUT=${OUT:-build/handoff} ;;
-  1.4) REVISION=0x7B04 RELEASE=1.4 VARIANT=base SUFFIX= OUT=${OUT:-build/handoff_1.4} ;;
-  *) echo "FAIL handoff: unknown revision '$REVISION' (0x7B05 or 1.5 for release 1.5, 1.4 for release 1.4)"; exit 2 ;;
+  0x7B05 | 1.6) REVISION=0x7B05 RELEASE=1.6 OUT=${OUT:-build/handoff} ;;
+  1.5)
+    echo "Release 1.5 (revision 0x7B05 as a metal-only ECO, flow variant eco) is handed off by make handoff at its own commit 07ad7c5"
+    exit 2 ;;
+  1.4 | 0x7B04)
+    echo "Release 1.4 (revision 0x7B04) is handed off by make handoff at its own commit 032e293"
+    exit 2 ;;
+  *) echo "FAIL handoff: unknown revision '$REVISION' (0x7B05 or 1.6 for release 1.6)"; exit 2 ;;
 esac
-PORT_RESULTS=$WORK/results/asap7/pcs_port/$VARIANT
-TOP_RESULTS=$WORK/results/asap7/pcs_top/$VARIANT
+PORT_RESULTS=$WORK/results/asap7/pcs_port/base
+TOP_RESULTS=$WORK/results/asap7/pcs_top/base
 
 failed=()
 fail() {
@@ -170,14 +240,14 @@ fail() {
 }
 
 # The run of each level is, unless given, the last row of runs/runs.csv for it
-# (pcs_port_eco and pcs_top_eco for revision 0x7B05) that records a whole
-# `make signoff`, since the views are taken from the databases that such a run
-# builds (trial rows have no database here).
+# that records a whole `make signoff` of this release, since the views are taken
+# from the databases that such a run builds (trial rows have no database here).
 last_run() {
-  awk -F, -v level="$1" '$2 == level && $3 ~ /^make signoff/ { run = $1 } END { print run }' runs/runs.csv
+  awk -F, -v level="$1" -v release="release ${RELEASE//./\\.}(\$|[^.0-9])" \
+    '$2 == level && $3 ~ /^make signoff/ && $3 ~ release { run = $1 } END { print run }' runs/runs.csv
 }
-PORT_LEVEL=pcs_port$SUFFIX
-TOP_LEVEL=pcs_top$SUFFIX
+PORT_LEVEL=pcs_port
+TOP_LEVEL=pcs_top
 PORT_RUN=${PORT_RUN:-$(last_run "$PORT_LEVEL")}
 TOP_RUN=${TOP_RUN:-$(last_run "$TOP_LEVEL")}
 declare -A RUN=([pcs_port]=$PORT_RUN [pcs_top]=$TOP_RUN)
@@ -187,7 +257,7 @@ rm -rf "$OUT"
 mkdir -p "$OUT/pcs_port" "$OUT/pcs_top" "$OUT/logs"
 commit=$(git rev-parse HEAD 2>/dev/null) || { commit=unknown; fail commit "git rev-parse HEAD failed"; }
 echo "Hand-off of revision $REVISION (release $RELEASE), commit $commit: $PORT_LEVEL run ${PORT_RUN:-none}, $TOP_LEVEL run ${TOP_RUN:-none}"
-[ -n "$PORT_RUN" ] && [ -n "$TOP_RUN" ] || fail runs "no make signoff run of $PORT_LEVEL or $TOP_LEVEL in runs/runs.csv"
+[ -n "$PORT_RUN" ] && [ -n "$TOP_RUN" ] || fail runs "no make signoff run of release $RELEASE for $PORT_LEVEL or $TOP_LEVEL in runs/runs.csv"
 
 # The build must hold the databases of the runs that the manifest names.
 digest_lines=$(digests check "$DIGESTS" "$WORK" "$PORT_LEVEL" "$PORT_RUN" "$TOP_LEVEL" "$TOP_RUN")
@@ -234,7 +304,7 @@ for view in "$PORT_RESULTS"/pcs_port.lef "$PORT_RESULTS"/pcs_port_*.lib; do
     fail stale_views "$view is older than $port_odb (make port-abstract)"
   fi
 done
-if [ "$VARIANT" = base ] && [ -f "$TOP_RESULTS/1_synth.odb" ] && [ "$PORT_RESULTS/pcs_port.lef" -nt "$TOP_RESULTS/1_synth.odb" ]; then
+if [ -f "$TOP_RESULTS/1_synth.odb" ] && [ "$PORT_RESULTS/pcs_port.lef" -nt "$TOP_RESULTS/1_synth.odb" ]; then
   echo "NOTE: the partition's views are newer than the top's synthesis, so the top was built on an earlier copy of them"
   view_note="the partition views are newer than the top's synthesis (1_synth.odb), which read an earlier copy of them"
 fi
@@ -276,12 +346,19 @@ else
 fi
 
 # Constraints
-# They source the sign-off command's sdc.tcl for the mean clock arrival of the port budgets.
+# The partition's SDC files source the port budget reference beside them, and every
+# SDC file sources the sign-off command's sdc.tcl for the mean clock arrival.
+copy constraints/port_reference.tcl pcs_port/port_reference.tcl pcs_port constraints/port_reference.tcl \
+  "port budget reference of the partition's SDC files, sources /opt/signoff/sdc.tcl"
+declare -A SOURCES=([pcs_port]="port_reference.tcl beside it" [pcs_top]="/opt/signoff/sdc.tcl")
 for level in pcs_port pcs_top; do
   for mode in func shift; do
     copy "constraints/${level}_$mode.sdc" "$level/${level}_$mode.sdc" "$level" "constraints/${level}_$mode.sdc" \
-      "$mode mode, sources /opt/signoff/sdc.tcl"
+      "$mode mode, sources ${SOURCES[$level]}"
   done
+done
+for level in pcs_port pcs_top; do
+  sdc_loads "$OUT" "$level" || fail "sdc_$level" "an SDC file of $level does not load on its own from $OUT"
 done
 
 # Partition LEF against its database

@@ -1,11 +1,8 @@
 #!/bin/bash
-# Rebuilds both levels from the committed files to GDS, then runs the sign-off
-# command on each level, recording its figures in runs/signoff.csv, and the
-# project's own checks. Release 1.4 is built first; revision 0x7B05 of the
-# partition is then made from its routed database by the metal-only ECO
-# (eco/eco.mk), and both ECO levels are signed off and checked as well. The
-# partition's sign-off and checks run beside the top's build. Ends with one
-# summary line; each step's log is kept under build/signoff_logs/.
+# Rebuilds pcs_port and pcs_top from the committed files to GDS, then runs the
+# sign-off command on each level, recording its figures in runs/signoff.csv,
+# and the project's own checks. Ends with one summary line; each step's log is
+# kept under build/signoff_logs/.
 cd "$(dirname "$0")/.." || exit 2
 export TMPDIR=/tmp
 log=build/signoff_logs
@@ -13,108 +10,136 @@ mkdir -p "$log"
 results=$log/results
 : > "$results"
 
+for tool in flock nproc signoff; do
+  command -v $tool > /dev/null || { echo "ERROR missing tool $tool"; exit 2; }
+done
+cores=$(nproc)
+flow_threads=${NUM_CORES:-8}
+[[ $flow_threads =~ ^[1-9][0-9]*$ ]] || { echo "ERROR NUM_CORES must be a positive count"; exit 2; }
+
+# Steps beside the flow get the threads that it leaves, one to four
+side=$((cores - flow_threads))
+[ $side -le 4 ] || side=4
+[ $side -ge 1 ] || side=1
+
+# Every step names its threads and takes that many tokens from a pool of one
+# per core before it starts, so the steps running at once never ask for more
+# threads than the machine has. Takes go one at a time under a lock, so a
+# large step waits its turn rather than being passed by small ones.
+rm -f "$log/threads"
+mkfifo "$log/threads" || exit 2
+exec 3<> "$log/threads"
+rm "$log/threads"
+head -c "$cores" /dev/zero | tr '\0' t >&3
+
+take() {
+  local tokens
+  { flock 9 && read -r -N "$1" -u 3 tokens; } 9> "$log/threads.lock"
+}
+
+give() {
+  head -c "$1" /dev/zero | tr '\0' t >&3
+}
+
 step() {
-  local name=$1
-  shift
+  local name=$1 threads=$2
+  shift 2
+  [ "$threads" -le "$cores" ] || threads=$cores
+  take "$threads"
   local start=$SECONDS
   if "$@" > "$log/$name.log" 2>&1; then
-    echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$results"
+    echo "PASS $name ($((SECONDS - start)) s, $threads threads)" | tee -a "$results"
   else
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log/$name.log:" | tee -a "$results"
+    echo "FAIL $name ($((SECONDS - start)) s, $threads threads), last lines of $log/$name.log:" | tee -a "$results"
     tail -n 15 "$log/$name.log" | sed 's/^/    /'
   fi
+  give "$threads"
+}
+
+# The machine and the load, for the run's record
+machine=$log/machine
+load() {
+  echo "load $1 ($(date +%H:%M)): $(cut -d' ' -f1-3 /proc/loadavg)" >> "$machine"
+}
+{
+  echo "nproc $cores, flow threads (NUM_CORES) $flow_threads"
+  echo "$(signoff --version 2>&1 | head -n 1)"
+} > "$machine"
+load "at start"
+cat "$machine"
+
+signoff_level() {
+  load "at the start of signoff_$1"
+  signoff run "signoff/$1.toml" --record -j "$2"
 }
 
 # The partition to its views, beside the benches that read the RTL alone
-step fec_request make fec-request-bench &
-step port_build make views port-abstract
+{
+  step fec_request $side make fec-request-bench FEC_THREADS=$side
+  step reset_x $side make reset-x RESET_X_JOBS=$side
+  step reset_x_bad $side make reset-x-bad RESET_X_JOBS=$side
+} &
+step port_build "$flow_threads" make views port-abstract NUM_CORES="$flow_threads"
 wait
 
-# The partition's sign-off and the checks that need no flow stage, beside the
-# top's build
+# The top's build, beside the partition's sign-off, which the top's reads,
+# and the checks that the partition's abstract must pass
 {
-  step signoff_pcs_port signoff run signoff/pcs_port.toml --record -j 4
-  step layout_port make check-layout-port
-  step scan_port make port-scan
-  step scan_port_bad make port-scan-bad
-  step spares_port make check-spares-port
-  step spares_bad make check-spares-bad
-  step metal_trial make metal-trial
-  step metal_trial_bad make metal-trial-bad
+  step signoff_pcs_port $side signoff_level pcs_port $side
+  step layout_port $side make check-layout-port CHECK_THREADS=$side
+  step partition_lef $side make check-partition-lef CHECK_THREADS=$side
+  step partition_lef_bad $side make check-partition-lef-bad CHECK_THREADS=$side
+  step port_reference 1 make port-reference
+  step port_reference_bad 1 make port-reference-bad
 } &
-{
-  step fec_request_gates make fec-request-bench-gates
-  step fec_request_bad make fec-request-bench-bad
-  step port_reference make port-reference
-  step port_reference_bad make port-reference-bad
-  step reset_x make reset-x
-  step reset_x_bad make reset-x-bad
-  step partition_lef make check-partition-lef
-  step partition_lef_bad make check-partition-lef-bad
-} &
-# The ECO of revision 0x7B05 on the partition just built, with its sign-off
-# and checks, also beside the top's build
-{
-  step eco_port make eco-port-views
-  step eco_new_paths make eco-new-paths
-  step eco_wires_bad make eco-wires-bad
-  step eco_views make eco-views
-  step eco_views_bad make eco-views-bad
-  step signoff_pcs_port_eco signoff run signoff/pcs_port_eco.toml --record -j 4
-  step layout_port_eco make eco-check-layout-port
-  step scan_port_eco make eco-port-scan
-  step partition_lef_eco make eco-partition-lef
-  step reset_x_eco make eco-reset-x
-  step reset_x_gates_eco make eco-reset-x-gates
-} &
-step top_build make top-sources
+step top_build "$flow_threads" make top-sources NUM_CORES="$flow_threads"
 wait
 
-# Release 1.4 as rebuilt against the run that released it (clean-15)
-step release_digests make release-digests
-step release_digests_bad make release-digests-bad
-
-# The ECO top is release 1.4's database with the ECO partition's views and GDS
-step eco_top make eco-top
-
-# The top's sign-off reads the partition's, and the cases of the worst paths
-# and the integration tables read the top's.
+# The top's sign-off with its own six threads, beside three lanes of checks
+# that take at most four, four and one
+top_threads=6
+step signoff_pcs_top $top_threads signoff_level pcs_top $top_threads &
 {
-  step signoff_pcs_top signoff run signoff/pcs_top.toml --record -j 6
-  step worst_paths_bad make worst-paths-bad
-  step integration_tables_bad make integration-tables-bad
-} &
-step signoff_pcs_top_eco signoff run signoff/pcs_top_eco.toml --record -j 6 &
-{
-  step layout_top_eco make eco-check-layout-top
-  step scan_top_eco make eco-top-scan
+  step flat_timing 4 make flat-timing
+  step flat_timing_bad 4 make flat-timing-bad
+  step clock_targets 2 make clock-targets
+  step clock_targets_bad 2 make clock-targets-bad
+  step defect_tests 4 make defect-tests
+  step defect_tests_release15 4 make defect-tests-release15
 } &
 {
-  step reset_x_gates make reset-x-gates
-  step layout_top make check-layout-top
-  step layout_bad make check-layout-bad
-  step scan_top make top-scan
-  step spares_top make check-spares-top
-  step hold_classes make hold-classes
-  step hold_classes_bad make hold-classes-bad
+  step reset_x_gates 4 make reset-x-gates RESET_X_JOBS=4
+  step reset_x_gates_bad 1 make reset-x-gates-bad RESET_X_JOBS=1
+  step layout_top 4 make check-layout-top
+  step layout_bad 4 make check-layout-bad
+  step spares_port 4 make check-spares-port
+  step spares_top 4 make check-spares-top
+  step spares_bad 4 make check-spares-bad
+  step fec_request_gates 4 make fec-request-bench-gates FEC_THREADS=4
+  step fec_request_bad 4 make fec-request-bench-bad FEC_THREADS=4
 } &
-step flat_timing make flat-timing
-step flat_timing_eco make eco-flat-timing
-step flat_timing_bad make flat-timing-bad
-step clock_targets make clock-targets
-step clock_targets_eco make eco-clock-targets
-step clock_targets_bad make clock-targets-bad
-step gds_bad make check-gds-bad
-step power_breakdown_bad make power-breakdown-bad
+{
+  step scan_port 1 make port-scan
+  step scan_port_bad 1 make port-scan-bad
+  step scan_top 1 make top-scan
+  step hold_classes 1 make hold-classes
+  step hold_classes_bad 1 make hold-classes-bad
+  step gds_bad 1 make check-gds-bad
+  step power_breakdown_bad 1 make power-breakdown-bad
+} &
 wait
 
-# Each configuration's recorded figures equal its report's, since several
-# sign-off runs with --record finish side by side.
-step record_rows python3 -c '
+# The cases of the worst paths and the integration tables read the reports of
+# the top's sign-off, flat timing, scan and layout check.
+step worst_paths_bad 1 make worst-paths-bad
+step integration_tables_bad 2 make integration-tables-bad
+
+# Each level's recorded figures equal its report's
+step record_rows 1 python3 -c '
 import csv, json, sys
 rows = {(row["name"], row["figure"]): row["value"] for row in csv.DictReader(open("runs/signoff.csv"))}
 bad = 0
-for name in ("pcs_port", "pcs_top", "pcs_port_eco", "pcs_top_eco"):
+for name in ("pcs_port", "pcs_top"):
     figures = json.load(open(f"build/signoff/{name}/report.json"))["figures"]
     for figure in ("power_mw", "setup_slack_ns", "hold_slack_ns"):
         recorded = rows.get((name, figure))
@@ -123,6 +148,8 @@ for name in ("pcs_port", "pcs_top", "pcs_port_eco", "pcs_top_eco"):
             bad += 1
 sys.exit(1 if bad else 0)'
 
+load "at end"
+cat "$machine"
 passed=$(grep -c "^PASS" "$results")
 failed=$(grep -c "^FAIL" "$results")
 echo "SIGNOFF SCRIPTS: $passed passed, $failed failed"
