@@ -510,3 +510,112 @@ into the order.
      - minor
      - The trial moves all eight straps on release 1.4's partition.
      - ``make metal-trial`` (``ID`` reads ``0x7BFB``), ``runs/metal_trial.rst``.
+
+Release 1.6
+-----------
+
+Release 1.5 (commit 07ad7c5) showed five defects, each with a failing case:
+four in the function and one in the hand-off. Release 1.6 repairs them in the
+RTL of both levels and in the hand-off, and both levels are laid out again.
+D1 to D5 are those defects. d1 to d4 are hazards of the repairs themselves,
+found by working cases through the new response path and handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With ``pcs_rst_n`` falling 30 to 66 ns after ``fab_rst_n``, the
+       ``pcs_clk`` side waits in exit through its own reset, and
+       ``fabN_tx_ready`` is 1 for about three ``fab_clk`` cycles while
+       ``pcs_rst_n`` is low. A side that powers up in exit facing a peer in
+       cleared never clears its pointers, and stale buffer words are read
+       and carried out.
+     - serious
+     - Exit goes back to cleared on its own reset or when the peer is in
+       hold, and runs only once the peer has left cleared. Run goes to hold
+       on any flush of the peer. The reset sets the flush bit in every state,
+       so a start from any power-up value passes through cleared and
+       resolves in four-state logic.
+     - ``make defect-tests`` (``d1_overlap``: the pcs pin 24 to 66 ns behind
+       the fabric pin; ``d1_start``: all 16 pairs of start states, both pins
+       at their minimum, both release orders, with stale pointers and a
+       stale write in the buffer), ``make reset-x-gates`` (the top's
+       netlist).
+   * - D2
+     - A fabric reset during transmission costs every port one transmit
+       credit for good, because the first cycle of the flush masks the send
+       but not its credit. After about 28 resets a port sends nothing.
+     - serious
+     - A send masked by the flush costs no credit. The same pattern in the
+       configuration decoder (a top-counter write accepted in the flush's
+       first cycle) is closed too.
+     - ``make defect-tests`` (``d2_credits``: 40 fabric resets under full
+       load, no idle slot while packets wait), unit bench of the top (credits
+       after every reset).
+   * - D3
+     - A far end that leaves a packet open holds a read response back for
+       ever, because the response went into the receive buffer only between
+       packets on the line, and the port's transmit path waits behind the
+       read.
+     - serious
+     - Responses have their own path to ``fabN_rx``, put into the output
+       register between committed packets, which always end. The response
+       bound is counted from the pins and holds whatever the far end sends.
+     - ``make defect-tests`` (``d3_open_1`` to ``_6``, ``d3_start_alone``,
+       ``d3_start_inside``), top bench ``+test=response_bound``.
+   * - D4
+     - ``TRAIN_TIMEOUT`` written below the time already spent in training
+       stops the timer until its 16-bit count wraps (about 16.8 million
+       cycles).
+     - serious
+     - The timeout compares the count with ``>=``, so training restarts
+       within one unit of the write.
+     - ``make defect-tests`` (``d4_timeout``).
+   * - D5
+     - The partition's SDC files in the hand-off source
+       ``constraints/port_reference.tcl``, which is not delivered, so they
+       stop at their seventh line and every port budget is missing.
+     - serious
+     - The reference file is delivered beside the SDC files, which source
+       it from their own folder.
+     - ``make handoff`` (each delivered SDC read in a fresh session from
+       outside the repository), ``make handoff-bad`` (fails without the
+       reference file).
+   * - d1
+     - The response's header crosses from ``pcs_clk`` registers into the
+       ``fab_clk`` output register.
+     - minor
+     - The fields are held from before the request until the acknowledge
+       has fallen, and the output register loads them only behind the
+       synchronized request. The paths are bounded to 0.9 ns like the
+       pointers'.
+     - Sign-off's crossings check (qualified entry) and slack, unit bench
+       assertions (header unchanged while busy, a take only while busy).
+   * - d2
+     - A reset of one domain in the middle of the four-phase handshake can
+       leave request and acknowledge out of step.
+     - minor
+     - Both sides' flushes clear their own flop, and neither side runs again
+       before the other has passed through cleared, so both start from zero.
+     - Top bench ``+test=fab_reset`` (a response dropped by a fabric reset,
+       then reads answered) and ``+test=pcs_reset``.
+   * - d3
+     - A response no longer keeps its place among the packets from the line.
+     - minor
+     - Responses keep request order among themselves and never split a
+       packet. The interface states where a response goes: between two
+       packets, ahead of every committed packet that has not begun.
+     - Top bench (responses matched by tag).
+   * - d4
+     - Synthesis merged equal registers (``s1_length`` with bits of
+       ``s1_data``), which equivalence then has to recover.
+     - minor
+     - ``s1_length`` is gone from the RTL. The top's Gray pointers still
+       share their top bit with the binary count after synthesis.
+     - Sign-off's rtl and equiv checks.
