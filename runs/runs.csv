@@ -96,3 +96,7 @@ clean-17,pcs_port,make signoff from a clean clone of 07ad7c5 (release 1.4 as reb
 clean-17,pcs_top,make signoff from a clean clone of 07ad7c5 (release 1.4 as rebuilt for release 1.5); SIGNOFF PASS (29 passed); power 114.13 mW; IR 1.01%,155.7,0,8.7,0,0,3781.9,28628,63.02,signoff_run.rst
 clean-17,pcs_port_eco,make signoff from a clean clone of 07ad7c5 (release 1.5; revision 0x7B05 as a metal-only ECO); SIGNOFF PASS (29 passed); 0 cells added removed resized or moved; 22 nets rerouted; power 21.72 mW,78.8,0,5.5,0,0,5006.5,36545,51.90,eco_lock_lost.rst
 clean-17,pcs_top_eco,make signoff from a clean clone of 07ad7c5 (release 1.5); SIGNOFF PASS (30 passed); release 1.4's top with the ECO partition; 55 of 55 steps passed; power 114.13 mW,155.7,0,8.7,0,0,3781.9,28628,63.02,signoff_run.rst
+clean-18,pcs_port,make signoff from a clean clone of d8a268b (release 1.5) on a machine about twice as slow (about 350 minutes); sign-off passed; reset_x_gates FAIL on the script's 150 s limit; clean-17's figures and digests,78.8,0,5.4,0,0,5006.5,36545,51.90,slow_machine.rst
+clean-18,pcs_top,make signoff from a clean clone of d8a268b (release 1.5) on a machine about twice as slow; rtl FAIL under a load of about 12 (48 registers and 21 macro inputs differ and 36 points undecided) on clean-17's netlist; 51 of 55 steps passed,155.7,0,8.7,0,0,3781.9,28628,63.02,slow_machine.rst
+clean-18,pcs_port_eco,make signoff from a clean clone of d8a268b (release 1.5) on a machine about twice as slow; sign-off passed; reset_x_gates_eco FAIL on the script's 150 s limit,78.8,0,5.5,0,0,5006.5,36545,51.90,slow_machine.rst
+clean-18,pcs_top_eco,make signoff from a clean clone of d8a268b (release 1.5) on a machine about twice as slow; rtl FAIL under load as at pcs_top,155.7,0,8.7,0,0,3781.9,28628,63.02,slow_machine.rst
