@@ -523,9 +523,6 @@ with new cells.
      - 1
      - tie-high cell
 
-Revision ``0x7B05`` was made from ``0x7B04`` in this way. The net of bit 0 was
-moved to its tie-high cell, and the other seven bits are as they were.
-
 pcs_top
 -------
 

@@ -650,8 +650,7 @@ A ``CONTROL`` write takes effect when its response is registered.
 ``port_enable`` applies at once (see `Clock gating`_), and ``fec_enable``
 at a pair boundary (see `FEC setting`_).
 
-Release 1.4's RTL is revision ``0x7B04``, and release 1.5 is revision ``0x7B05``
-(see `Revision 0x7B05 in metal`_). ``ID`` reads ``PORT_ID_VALUE`` of
+The partition is revision ``0x7B05``. ``ID`` reads ``PORT_ID_VALUE`` of
 ``pcs_pkg``, whose high byte is a constant of the read multiplexer. Its low
 byte comes from ``revision_strap``, in which each bit has one
 ``TIEHIx1_ASAP7_75t_R`` and one ``TIELOx1_ASAP7_75t_R`` of the kit. The bit's
@@ -672,77 +671,33 @@ named by bit N (0 to 7):
      - Output
    * - ``u_port_regs/u_revision_strap/gen_bit[N].gen_pair.tie_high``
      - ``TIEHIx1_ASAP7_75t_R``
-     - ``H``, on ``u_port_regs/revision[N]`` for bit 2, on ``revision_open[N]``
-       for the others
+     - ``H``, on ``u_port_regs/revision[N]`` for bits 0 and 2, on
+       ``revision_open[N]`` for the others
    * - ``u_port_regs/u_revision_strap/gen_bit[N].gen_pair.tie_low``
      - ``TIELOx1_ASAP7_75t_R``
-     - ``L``, on ``u_port_regs/revision[N]`` for bits 0, 1 and 3 to 7, on
-       ``revision_open[2]`` for bit 2
+     - ``L``, on ``u_port_regs/revision[N]`` for bits 1 and 3 to 7, on
+       ``revision_open[N]`` for bits 0 and 2
 
 The flow must keep all sixteen cells under these names. Note that the
 floorplan's tie fanout repair would otherwise replace each loaded cell by a
 new one beside its load, so the cells and nets are dont_touch from the end of
 synthesis.
 
-Revision 0x7B05 in metal
-~~~~~~~~~~~~~~~~~~~~~~~~
+Lock loss flag
+~~~~~~~~~~~~~~
 
-Revision ``0x7B05`` adds ``STATUS.lock_lost`` and sets ``ID`` bit 0 on release
-1.4's routed partition without adding, removing, resizing or moving a cell. In
-the RTL (``eco/rtl.patch``) the change is one register in ``port_regs``:
+``STATUS.lock_lost`` is one register in ``port_regs``:
 
 .. code-block:: systemverilog
 
    lock_lost <= (lock_loss_step != '0) || (lock_lost && !read_status);
 
 with a synchronous reset, ``read_status`` the decoded read of ``STATUS``, and
-``lock_lost`` as bit 11 of the read multiplexer. Synthesis of the patched
-block restructures its whole read path, so we do not map synthesized gates.
-The change is written instead as a gate list on release 1.4's own nets
-(``eco/lock_lost_gates.tcl``) in the spare groups' cell types, and the
-equivalence check proves the final netlist against the synthesized patch.
-The gate list reuses three decode nets of release 1.4, which were found by
-simulating its netlist:
-
-.. list-table:: Release 1.4 nets that the gate list reads
-   :header-rows: 1
-
-   * - Net
-     - Function
-   * - ``u_port_regs/_206_``
-     - ``req_valid & !req_write & !rst``, a read out of reset
-   * - ``u_port_regs/_252_``
-     - ``req_addr[7:2] == 0``
-   * - ``u_port_regs/_296_``
-     - ``req_addr[1] & !req_addr[0]``
-   * - ``u_port_regs/_095_``
-     - the old next state of ``rsp_rdata[11]``
-   * - ``u_port_regs/net2217``
-     - ``rst``, buffered beside the register block
-   * - ``lock_loss_step[1:0]``
-     - the lanes' loss count, ahead of the counter hold
-
-The flag is a spare scan flop. Its ``QN`` is ``!lock_lost``, and its D logic
-holds the port's synchronous reset, since no scan flop has a reset pin. Ten
-gates make the change: one NAND2, three NOR2, two OAI21 and four inverters.
-The read term enters ``rsp_rdata[11]`` after the old cone's own read and reset
-gating, as ``OAI21(QN, !status_read, !old)``, so it needs its own qualifier
-``status_read``, a read of ``STATUS`` out of reset. The flop keeps its clock,
-``SE`` and ``SI``, and is one whose output feeds another flop's ``SI``, so the
-chains, the clock tree and every port's arcs stay as they were. ``ID`` bit 0's
-net moves to the tie-high cell of its pair.
-
-The ECO (``eco/spare_eco.tcl``) maps the gates in the list's order onto the
-free spare of each type nearest the mean of the gate's known pin places,
-lifts dont_touch on the cells and nets that it reconnects and sets it again,
-destroys the wiring of every net whose pins changed, and routes those nets
-again incrementally. Fill stays in place. The global route gets no capacity
-on M5 and M6, so the new guides lie on M1 to M4. The detailed router still
-spans M2 to M6, since it stops on the clock trunks' fixed wiring when its top
-layer is below theirs. ``eco/wire_compare.py`` then compares every net's
-wiring with release 1.4's and fails if a clock trunk changed. The run records
-(``runs/eco_lock_lost.rst``) give the cells taken, the nets routed again and
-the masks changed.
+``lock_lost`` as bit 11 of the read multiplexer. ``lock_loss_step`` is the
+lanes' loss count ahead of the counter hold, so a loss sets the flag whatever
+the hold. Release 1.5 made the same revision in metal alone on release 1.4's
+routed partition, from spare cells. Its scripts and patches are kept in
+``eco/`` and run at its own commit, 07ad7c5.
 
 Transport framing at the top
 ----------------------------
