@@ -230,14 +230,14 @@ The records of the closure are `runs/port_closure.rst`, `runs/top_power_grid.rst
 | `rtl/sim` | simulation models of the two register-file macros, with their LEF pin names |
 | `tb` | the self-checking benches of both levels |
 | `tests/formal` | equivalence proofs of the mutants that no test at the pins can show |
-| `tests/unit` | unit benches of the decoder, the lanes, the port units and the top's transport logic |
-| `tests/fec_request`, `tests/metal_trial` | the FEC request bench of the partition, and the ID read of the metal-only trial |
+| `tests/unit` | unit benches of the decoder, the lanes, the port units and the top's transport logic, and the tests of release 1.5's defects (`make defect-tests`) |
+| `tests/fec_request`, `tests/metal_trial` | the FEC request bench of the partition, and the ID read of release 1.5's metal-only trial |
 | `model`, `tests/model`, `tests/cases` | the Python reference model, its tests, and the cases it generates |
-| `constraints` | SDC for each level and mode (`func`, `shift`) |
-| `flow` | ORFS configurations and the project's floorplan, pin, macro, power-grid, padding, scan, clock-tree, ECO and abstract scripts |
-| `scripts` | CI and `make signoff` drivers, and the project's own checks: layout rules, scan shift, four-state reset, flat timing, floorplan |
+| `constraints` | SDC for each level and mode (`func`, `shift`), and the partition's port budget reference that its SDC files source |
+| `flow` | ORFS configurations and the project's floorplan, pin, macro, power-grid, padding, scan, clock-tree, spare-cell and abstract scripts |
+| `scripts` | CI and `make signoff` drivers, the hand-off, and the project's own checks: layout rules, scan shift, four-state reset, flat timing, floorplan |
 | `signoff` | sign-off configurations, the locked limits and the open items (`pending`) |
-| `eco` | revision `0x7B05`: the RTL, bench, model and unit-test patches, the gate list on release 1.4's nets, the metal-only ECO (`spare_eco.tcl`), the wiring comparison, the new paths' timing, the view comparison, the ECO picture, its make targets (`eco.mk`) and designs; the metal-only trial of all eight straps; release 1.3's functional-ECO scripts |
+| `eco` | release 1.5's metal-only ECO (revision `0x7B05` on release 1.4's routed partition) and release 1.3's functional ECO, with their patches, configurations and make targets; they run at release 1.5's commit, 07ad7c5, and are not part of this commit's build or CI |
 | `doc` | specification, interface, integration notes, and the design review table |
 | `runs` | the table of runs, their records and layout pictures |
 
@@ -247,61 +247,55 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model tests, the unit benches, the four-state reset simulation
-(and its failing case), the mutant equivalence proofs (`make prove-mutants`),
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the
-flow of `pcs_port` through global placement with its constraint and floorplan
-checks (spare groups and revision straps included), and `signoff run --early`
-at both levels, and the ECO's patched sources with `signoff run --only
-lock,design,bench` on both ECO configurations. Independent groups run side by
-side. It ends with a line
+It runs the model tests, the unit benches, the tests of release 1.5's
+defects, the four-state reset simulation (and its failing case), the mutant
+equivalence proofs (`make prove-mutants`), `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the flow of `pcs_port`
+through global placement with its constraint and floorplan checks (spare
+groups and revision straps included), and `signoff run --early` at both
+levels. Independent groups run side by side. It ends with a line
 `CI: N passed, N failed` and keeps its logs in `build/ci/`.
 
-`make signoff RUN=NAME` rebuilds release 1.4 at both levels from the
-committed files to GDS, makes revision `0x7B05` from its routed partition
-(`make eco`: patched sources, synthesis of the patch for the equivalence
-check, the metal-only ECO, the new views, and the top's GDS with the new
-partition), runs `signoff run --record` on all four configurations
-(`pcs_port`, `pcs_top`, `pcs_port_eco`, `pcs_top_eco`), and the project's own
-checks, each with the bad input it must fail on:
+`make signoff RUN=NAME` builds `pcs_port` and `pcs_top` from the committed
+files to GDS, runs `signoff run --record` on both, and the project's own
+checks, each with the bad input it must fail on. Every step takes its
+threads from a pool of `nproc`, so the steps running at once never ask for
+more threads than the machine has, and the run writes `nproc`, the load and
+the sign-off command's version to `build/signoff_logs/machine`.
 
 | Check | Targets |
 |---|---|
 | layout rules and figures | `check-layout-port`, `check-layout-top`, `check-layout-bad` |
 | partition LEF | `check-partition-lef`, `check-partition-lef-bad` |
 | scan shift through every chain | `port-scan`, `port-scan-bad`, `top-scan` |
-| four-state reset | `reset-x`, `reset-x-bad`, `reset-x-gates` |
+| four-state reset, RTL and synthesized netlists of both levels | `reset-x`, `reset-x-bad`, `reset-x-gates`, `reset-x-gates-bad` |
+| release 1.5's defects | `defect-tests`, `defect-tests-release15` (every test must fail on release 1.5's RTL, taken from commit 07ad7c5) |
 | flat timing | `flat-timing`, `flat-timing-bad` |
 | spare groups and revision straps | `check-spares-port`, `check-spares-top`, `check-spares-bad` |
-| metal-only trial | `metal-trial`, `metal-trial-bad` |
 | FEC request bench | `fec-request-bench` (RTL), `fec-request-bench-gates` (final netlist), `fec-request-bench-bad` |
 | port budget reference | `port-reference`, `port-reference-bad` |
 | hold buffers by class | `hold-classes`, `hold-classes-bad` |
 | clock and hold targets | `clock-targets`, `clock-targets-bad` |
 | top GDS, worst paths, power breakdown, integration tables | `check-gds-bad`, `worst-paths-bad`, `power-breakdown-bad`, `integration-tables-bad` |
-| release 1.4 against run clean-15 | `release-digests`, `release-digests-bad` |
-| the ECO: wiring, views, new paths | `eco-port` (trunk wiring), `eco-wires-bad`, `eco-views`, `eco-views-bad`, `eco-new-paths` |
-| the ECO levels' layout, scan, LEF, reset, flat timing, clock targets | `eco-check-layout-port`, `eco-check-layout-top`, `eco-port-scan`, `eco-top-scan`, `eco-partition-lef`, `eco-reset-x`, `eco-reset-x-gates`, `eco-flat-timing`, `eco-clock-targets` |
 
 Its steps and logs are in `build/signoff_logs/`. It then records the digests
 of the run's databases and views under NAME in `runs/digests.csv` and writes
-the worst paths to `runs/paths/NAME/`. `make handoff` collects revision
-`0x7B05`'s views of both levels for chip integration into `build/handoff`
-(`doc/integration.rst`), `make handoff REVISION=1.4` release 1.4's into
-`build/handoff_1.4`, and both refuse a build whose files differ from the
-digests of its run (`make handoff-bad` shows the refusal). `make eco` runs
-the ECO alone on an existing release 1.4 build. `make
-power-breakdown` tables the power of a run by group and unit
-(`runs/power_recovery.rst`), and `make integration-tables RUN=NAME` writes the
-run-dependent tables of the integration note and the specification from
-that run's build. `make views` writes the register files' sign-off views
-without the kit's placeholder power tables, so that the analysis takes the
-specification's SRAM power.
+the worst paths to `runs/paths/NAME/`. `make handoff` collects the views of
+both levels for chip integration into `build/handoff` (`doc/integration.rst`)
+and reads each delivered SDC file in a fresh session from outside the
+repository. It refuses a build whose files differ from the digests of its run
+(`make handoff-bad` shows the refusals). `make power-breakdown` tables the
+power of a run by group and unit (`runs/power_recovery.rst`), and `make
+integration-tables RUN=NAME` writes the run-dependent tables of the
+integration note and the specification from that run's build. `make views`
+writes the register files' sign-off views without the kit's placeholder
+power tables, so that the analysis takes the specification's SRAM power.
 
-Release 1.3 (revision `0x7B04` as a functional ECO on release 1.2's routed
-partition) and release 1.2 are rebuilt from their own commits, b0d918a and
-ba7c053, with `make signoff` there; main's build makes release 1.4 and
-revision `0x7B05`.
+Each earlier release is rebuilt, handed off and signed off from its own
+commit, with the copies of the locked files that it holds: release 1.5 at
+07ad7c5 (its `make signoff` builds release 1.4 and makes revision `0x7B05`
+from it by the ECO in `eco/`), release 1.4 at 032e293, release 1.3 at b0d918a
+and release 1.2 at ba7c053.
 
 Build results go to `build/` (keep it a link to a cache folder if you like).
 Flow runs use `NUM_CORES` threads (eight by default).
