@@ -268,8 +268,11 @@ reset-x-bad:
 	grep "tp_link_active .* ns, value" $(RESET_X_CASES)/reset_x_bad.log
 
 # The same on the synthesized netlists: the partition's, and the top's with
-# the partition's in each of its four instances
-reset-x-gates: port-synth top-synth
+# the partition's in each of its four instances. It reads the netlists of a
+# build and makes no flow target: through top-synth the flow wrote the
+# partition's GDS again after its sign-off, which then failed the top's levels
+# check (run clean-22).
+reset-x-gates:
 	TOP_NETLIST=$(TOP_RESULTS)/1_2_yosys.v $(RESET_X) --gates $(RESET_X_OUT)_gates
 
 # It must fail on the top synthesized with release 1.5's reset handshake, whose

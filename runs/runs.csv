@@ -100,3 +100,8 @@ clean-18,pcs_port,make signoff from a clean clone of d8a268b (release 1.5) on a 
 clean-18,pcs_top,make signoff from a clean clone of d8a268b (release 1.5) on a machine about twice as slow; rtl FAIL under a load of about 12 (48 registers and 21 macro inputs differ and 36 points undecided) on clean-17's netlist; 51 of 55 steps passed,155.7,0,8.7,0,0,3781.9,28628,63.02,slow_machine.rst
 clean-18,pcs_port_eco,make signoff from a clean clone of d8a268b (release 1.5) on a machine about twice as slow; sign-off passed; reset_x_gates_eco FAIL on the script's 150 s limit,78.8,0,5.5,0,0,5006.5,36545,51.90,slow_machine.rst
 clean-18,pcs_top_eco,make signoff from a clean clone of d8a268b (release 1.5) on a machine about twice as slow; rtl FAIL under load as at pcs_top,155.7,0,8.7,0,0,3781.9,28628,63.02,slow_machine.rst
+clean-19,pcs_top,stopped: make signoff from a clean clone of c44c07f (release 1.6); stopped at the top's floorplan (STA-0560: the response exceptions written back with empty pin lists after the scan swap); the partition built in 29 minutes,,,,,,,,,signoff_run.rst
+clean-20,pcs_port,stopped: make signoff from a clean clone of 8739a4c (release 1.6); stopped by hand in the partition's build after a development run of its netlist failed the top's spare groups (FLW-0972),,,,,,,,,signoff_run.rst
+clean-21,pcs_port,stopped: make signoff from a clean clone of b8b0c34 (release 1.6); stopped by hand after a few minutes when the hard channel blockage failed the detailed placement check in a development run (DPL-0004),,,,,,,,,signoff_run.rst
+clean-22,pcs_port,make signoff from a clean clone of 547e3cc (release 1.6); SIGNOFF PASS (28 passed); power 21.71 mW; IR 0.266%; 36 of 37 steps passed,95.2,0,8.0,0,0,5012.4,36607,51.96,signoff_run.rst
+clean-22,pcs_top,make signoff from a clean clone of 547e3cc (release 1.6); SIGNOFF FAIL (26 passed; lvs and routing on one M6 short of a signal net against a fab_clk trunk via pad; levels because make reset-x-gates wrote the partition's GDS again after its sign-off); IR 0.912%,174.9,0,6.1,0,1,3830.4,29392,63.08,signoff_run.rst
