@@ -10,107 +10,96 @@ packets.
 
 ![pcs_port after routing](runs/pcs_port_route.png)
 
-The picture shows the routed partition of release 1.4 (run clean-15, which
-run clean-17 rebuilt with the same netlist, placement and wiring), its cells
-coloured by unit, with each lane's register file at its outer edge, the 24
-spare groups outlined in white and the eight revision straps in magenta near
-the register block. Release 1.5's metal-only change on it, with the spare
-cells it took and the nets routed again, is in `runs/pcs_port_eco_route.png`
-and `runs/pcs_port_eco_zoom.png` (run clean-17, `make eco-image`). The top,
-with the four partitions along the south edge, each port's packet buffers
-and framing above it, and its 82 spare groups, is in `runs/pcs_top_route.png`.
+The picture shows the routed partition of release 1.6 (run clean-22), its
+cells coloured by unit, with each lane's register file at its outer edge, the
+24 spare groups outlined in white and the eight revision straps in magenta
+near the register block. The top of the same run, with the four partitions
+along the south edge and each port's packet buffers and framing above it, is
+in `runs/pcs_top_route.png`.
 
 ## Status
 
-**Release 1.5 is commit 07ad7c5, run clean-17, and is signed off.** It is
-revision `0x7B05` of the partition: `STATUS` bit 11, `lock_lost`, is set by
-any loss of block or codeword lock, whatever the counter hold, and cleared
-by a read of `STATUS`, and `ID` reads `0x7B05` (*Interface of gemsbok-pcs*,
-Lock loss flag). It is made in metal alone on release 1.4's routed
-partition, which the same run rebuilds from release 1.4's committed files.
-Ten spare gates and one spare flop are wired to release 1.4's own nets, bit
-0's revision strap moves to its tie-high cell, and no cell is added,
-removed, resized or moved (`runs/eco_lock_lost.rst`). The top's own database
-is release 1.4's, with the new partition's views and GDS.
+**Release 1.6 is commit 547e3cc, run clean-22, and is not signed off at the top.** It is revision `0x7B05`
+built from its RTL at both levels, a new layout of both, with five defects of
+release 1.5 repaired (design review, rows D1 to D5):
 
-The clean `make signoff RUN=clean-17` of 07ad7c5 ran as one uninterrupted
-run on twelve threads (169 minutes; `runs/signoff_run.rst`) and gives:
+- D1, reset handshake: the fabric ports stay closed until both domains are out
+  of reset and both sides have passed through cleared, from any power-up state.
+- D2, transmit credits: a fabric reset during transmission no longer costs a
+  credit of every port.
+- D3, read responses: they reach `fabN_rx` on their own path, between
+  committed packets, whatever the far end sends, and a packet left open no
+  longer stops the port's transmit path.
+- D4, training timeout: `TRAIN_TIMEOUT` written below the time already spent
+  in training restarts training within one unit.
+- D5, hand-off: the partition's SDC files load from the hand-off folder, with
+  the port budget reference delivered beside them.
 
-- SIGNOFF PASS on all four configurations: release 1.4 as rebuilt,
-  `pcs_port` (28 checks passed) and `pcs_top` (29), and revision `0x7B05`,
-  `pcs_port_eco` (29) and `pcs_top_eco` (30), the lock check included;
-- all 55 project steps passing, every bad case among them;
-- release 1.4's final netlists and views with clean-15's digests, and its
-  GDS, synthesis netlists and databases equal to clean-15's once dates,
-  source paths and the access point numbering of global routing are left
-  out (`make release-digests`, `runs/release_digests.csv`).
+`STATUS.lock_lost` is synthesized logic, `ID` reads `0x7B05` from the revision
+straps, and the spare groups and straps keep the base ready for a metal-only
+change. `make defect-tests` runs a test of each defect, and every test fails
+on release 1.5's RTL (`make defect-tests-release15`).
 
-`signoff run --release` gives SIGNOFF PASS on `pcs_port_eco` (30 checks
-passed) and on `pcs_top_eco` (31), run in clean-17's clone with its records,
-which commit 290c1fc holds. In the same clone, `make handoff`
-collects revision `0x7B05` from clean-17's build (HANDOFF PASS, 21 files,
-run clean-17 at both ECO levels), and its refusal case, `make handoff-bad`,
-fails as it should. `make handoff REVISION=1.4` collects release 1.4; it was
-tried on a development build only. `signoff/pending` is empty.
-CI on a clean clone of 50dac08 (the benches and patches of 07ad7c5) gave 20
-passed, 0 failed in 16 minutes.
+The clean `make signoff RUN=clean-22` of 547e3cc ran as one uninterrupted run
+on twelve threads (155 minutes; `runs/signoff_run.rst`):
 
-### Targets and results of release 1.5
+- `pcs_port`: SIGNOFF PASS (28 checks passed), the lock check included.
+- `pcs_top`: SIGNOFF FAIL (26 passed; failed: lvs, routing, levels). One
+  signal net, `u_transport0/u_tx_buffer/net3022`, runs on M6 through a via
+  pad of the `fab_clk` trunk, a short that the router does not see because
+  the trunks are fixed wiring. Routing that net again cleared `lvs` and
+  `routing` on a copy of the database (development run, by hand with the
+  commands of `flow/scripts/reroute_nets.tcl`); the stage is not in the flow yet, and
+  `signoff/pending` lists the short. `levels` failed because `make
+  reset-x-gates` made the flow write the partition's GDS again after the
+  partition's sign-off; it no longer makes flow targets.
+- 36 of 37 project steps passed, every bad case among them: the top's
+  netlist four-state run, the defect tests and their failure on release
+  1.5's RTL, flat timing, the clock targets, layout, scan and spares.
 
-The figures are from run clean-17 at the ECO levels, `pcs_port_eco` and
-`pcs_top_eco`, unless the row says otherwise. Power, IR drop and every path
-into a register file rest on the register files' typical-only views, so they
-are estimates.
+`make handoff` and `signoff run --release` were not run on release 1.6.
+Release 1.5 stays the signed-off release (commit 07ad7c5, run clean-17).
+
+### Targets and results of release 1.6
+
+The figures are from run clean-22. Power, IR drop and every path into a
+register file rest on the register files' typical-only views, so they are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-17 benches |
-| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-17 (`pcs_port_eco` bench) |
-| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns) | 183.8 ns worst | clean-17 (`pcs_top_eco` bench) |
-| power on the workload run, `pcs_port` (estimate) | at most 23.5 mW | 21.72 mW (release 1.4: 21.72) | clean-17 |
-| power on the workload run, whole die (estimate) | at most 122.0 mW | 114.13 mW (release 1.4: 114.13) | clean-17 |
-| setup, `pcs_port` | met at SS | +78.8 ps SS, +235.6 TT, +289.6 FF | clean-17 |
-| hold, `pcs_port` | met at FF | +5.5 ps FF, +13.2 TT, +23.7 SS (release 1.4: +5.4 FF) | clean-17 |
-| setup, `pcs_top` | met at SS | +155.7 ps SS, +306.9 TT, +363.5 FF | clean-17 |
-| hold, `pcs_top` | met at FF | +8.7 ps FF, +18.6 TT, +29.1 SS | clean-17 |
-| shift setup, `pcs_port` / `pcs_top` | met | +5,724.4 / +558.7 ps at SS | clean-17 |
-| static IR drop, `pcs_port` | at most 0.5% | 0.262% | clean-17 |
-| static IR drop, `pcs_top` | at most 2.5% | 1.01% | clean-17 |
-| DRC, LVS, router violations | clean, no class beyond a stock block's | pass, pass, 0 at both levels | clean-17 |
-| clock slew at registers, TT | at most 60 ps | 40.9 ps (`pcs_port`), 44.7 ps (`pcs_top`) | clean-17 |
-| `pcs_port` outline | 9,500 to 11,500 um2, about 2:1 | die 147.744 x 75.060 um (11,090 um2), core 145.584 x 72.900 um | clean-17 |
-| `pcs_port` utilization | 52% (plus or minus 0.5%), padding not counted | 51.90% | clean-17, `make eco-check-layout-port` |
-| `pcs_top` outline | at most 85,000 um2 | die 610.848 x 133.920 um (81,805 um2), core 608.688 x 131.760 um | clean-17 |
-| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 35,716 after synthesis of the patch (release 1.4: 35,705), 36,545 placed, spares included; `pcs_top` 21,494 own cells after synthesis, 28,628 placed | clean-17 |
-| spare cells | within 25 um of every cell | 624 in 24 groups (`pcs_port`), 2,132 in 82 (`pcs_top`); 11 used by revision `0x7B05` | clean-17, `make check-spares-port`, `check-spares-top` |
-| hold buffers, all / ending on a scan input | at most 2,100 (`pcs_port`), 4,000 (`pcs_top`) | 1,695 / 73; 3,314 / 144 | clean-17, `make eco-clock-targets` |
-| SLVT share of cells | at most 35% | 30.83% (`pcs_port`), 27.76% (`pcs_top`) | clean-17, `make eco-check-layout-port`, `-top` |
-| clock trunks on M5-M6 / M6-M7 | zero violations | 0.00 um off-layer at both levels (115 and 70 trunk nets) | clean-17 |
-| cell padding, M6 reservation | zero violations | 0 and 0 at both levels | clean-17 |
-| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass | clean-17, `make eco-partition-lef` |
-| insertion delay of the partition, views (mean arrival) | within 1 ps of release 1.4's | 293.9 ps SS, 223.8 TT, 184.2 FF, +0.00 against release 1.4 | clean-17, `make eco-views` |
-| partition insertion delay and skew, SS | at most 330 ps and 45 ps; gated branches within 20 ps | 315.9 ps (midpoint), 36.5 ps, branches within 10.4 ps | clean-17, `make eco-clock-targets` |
-| top clock skew, SS | | 43.4 ps (`pcs_clk`), 40.6 ps (`fab_clk`) | clean-17, `make eco-check-layout-top` |
-| flat timing with the ECO partition, both modes and corners | met, every register clocked; hold at FF at least +4.8 ps | func SS setup +77.1 / FF hold +5.5 ps; shift SS setup +558.7, FF hold +5.5 ps; 0 of 23,976 clock pins unclocked | clean-17, `make eco-flat-timing` |
-| scan shift through every chain | all chains | 8 of 8 (`pcs_port`, the used spare flop at position 129 of chain 7), 40 of 40 (`pcs_top`) | clean-17 |
-| four-state reset, FEC off, ports disabled | no unknown control output; `lock_lost` known | pass at both levels and on the patched partition's netlist | clean-17, `make eco-reset-x`, `eco-reset-x-gates` |
-| coverage, lines and branches | 90% | 99.7% / 98.5% (`pcs_port`), pass at 90% or more (`pcs_top`) | clean-17 |
-| mutants caught (general / control draw) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (`pcs_port`), 27 of 30 / 19 of 20 (`pcs_top`) | clean-17 |
-| `make signoff` run time | | 169 minutes on twelve threads, one uninterrupted run (release 1.4, clean-15: 127) | clean-17 |
-
-### The ECO's own targets
-
-| Target | Goal | clean-17 |
-|---|---|---|
-| cells added, removed, resized, moved (`[frozen]`) | 0 at both levels | 0, 0, 0, 0 at both levels |
-| nets rerouted | at most 100 in the partition, 0 at the top | 22 in the partition (21 with wiring and the strap's open net), 0 at the top |
-| kept items and layers | partition: base layers, placement, clock tree, ports, pins, pin order, outline, and V6 to V9, M7 to M9; top: every item and layer | every item kept: 14 of 14 frozen items in the partition, 29 of 29 at the top |
-| clock trunks' wiring | unchanged | unchanged, all 115 trunk nets (`eco/wire_compare.py`) |
-| nets moved that the ECO did not take out | | 1 signal net, `u_port_regs/_172_`, on M1 to M4 (release 1.3's ECO: 26) |
-| masks changed | aim: M1 to M4, V1 to V3 | M1 to M4, V1 to V3, and V4 and M5 for one segment of `eco_no_loss` |
-| insertion delay in the views | within 1 ps of release 1.4's at each corner | +0.00 ps at SS, TT and FF |
-| boundary arcs in the views | within 2 ps | within 0.05 ps |
-| new paths | met | +372.9 ps setup at SS, +32.6 ps hold at FF (`make eco-new-paths`) |
+| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-22 benches |
+| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-22 (`pcs_port` bench) |
+| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns), from the pins | 56.2 ns worst (release 1.5: 183.8 ns) | clean-22 (`pcs_top` bench) |
+| power on the workload run, `pcs_port` (estimate) | at most 23.5 mW | 21.71 mW | clean-22 |
+| power on the workload run, whole die (estimate) | at most 122.0 mW | 27.59 mW, which leaves out the four partitions (4 x 21.71 mW by their own run) in this run, where `levels` failed (release 1.5: 114.13 mW in all) | clean-22 |
+| setup, `pcs_port` | met at SS | +95.2 ps SS, +235.3 TT, +289.5 FF | clean-22 |
+| hold, `pcs_port` | met at FF | +8.0 ps FF, +14.5 TT, +21.1 SS | clean-22 |
+| setup, `pcs_top` | met at SS | +174.9 ps SS, +308.3 TT, +372.7 FF | clean-22 |
+| hold, `pcs_top` | met at FF | +6.1 ps FF, +18.0 TT, +29.6 SS | clean-22 |
+| shift setup, `pcs_port` / `pcs_top` | met | +5,724.3 / +526.4 ps at SS | clean-22 |
+| static IR drop, `pcs_port` | at most 0.5% | 0.266% | clean-22 |
+| static IR drop, `pcs_top` | at most 2.5% | 0.912% | clean-22 |
+| DRC, LVS, router violations | clean, no class beyond a stock block's | `pcs_port` pass, pass, 0; `pcs_top` DRC pass, LVS fail (1 short), 1 router violation (the same short) | clean-22 |
+| clock slew at registers, TT | at most 60 ps | 43.6 ps (`pcs_port`), 55.8 ps (`pcs_top`) | clean-22 |
+| `pcs_port` outline | 9,500 to 11,500 um2, about 2:1 | die 147.744 x 75.060 um (11,090 um2), core 145.584 x 72.900 um | clean-22 |
+| `pcs_port` utilization | 52% (plus or minus 0.5%), padding not counted | 51.96% | clean-22, `make check-layout-port` |
+| `pcs_top` outline | at most 85,000 um2 | die 610.848 x 133.920 um (81,805 um2) | clean-22 |
+| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 35,750 after synthesis, 36,607 placed; `pcs_top` 21,207 own cells after synthesis (19,718 logic), 29,392 placed | clean-22 |
+| spare cells | within 25 um of every cell | pass at both levels | clean-22, `make check-spares-port`, `check-spares-top` |
+| hold buffers, all / ending on a scan input | at most 2,100 (`pcs_port`), 4,000 (`pcs_top`) | 1,646 / 76; 3,833 / 188 | clean-22, `make clock-targets` |
+| SLVT share of cells | at most 35% | 30.96% (`pcs_port`), 25.19% (`pcs_top`) | clean-22, `make check-layout-port`, `-top` |
+| clock trunks on M5-M6 / M6-M7 | zero violations | 0.00 um off-layer at both levels (115 and 70 trunk nets) | clean-22 |
+| cell padding, M6 reservation | zero violations | 0 and 0 at both levels | clean-22 |
+| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass | clean-22, `make check-partition-lef` |
+| partition insertion delay and skew, SS | at most 330 ps and 45 ps; gated branches within 20 ps | 317.5 ps (midpoint), 45.0 ps, branches within 9.8 ps | clean-22, `make clock-targets` |
+| flat timing, both modes and corners | met, every register clocked; hold at FF at least +4.8 ps | func SS setup +93.2 / FF hold +5.4 ps; shift SS setup +526.4, FF hold +5.4 ps; 0 of 24,016 clock pins unclocked | clean-22, `make flat-timing` |
+| scan shift through every chain | all chains | 8 of 8 (`pcs_port`, 4,985 flops), 40 of 40 (`pcs_top`, 23,854 flops) | clean-22 |
+| four-state reset, FEC off, ports disabled | no unknown control output | pass on the RTL of both levels and on both levels' synthesized netlists (the top's: 29 outputs, none unknown, in 4 runs); the top mapped with release 1.5's handshake fails, with every `fabN_tx_ready` unknown | clean-22, `make reset-x`, `reset-x-gates`, `reset-x-gates-bad` |
+| release 1.5's defects | each test passes, and fails on release 1.5's RTL | 12 of 12 pass; 12 of 12 fail on release 1.5 | clean-22, `make defect-tests`, `defect-tests-release15` |
+| coverage, lines and branches | 90% | 99.7% / 98.5% (`pcs_port`), 97.8% / 97.2% (`pcs_top`) | clean-22 |
+| mutants caught (general / control draw) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 at both levels | clean-22 |
+| `make signoff` run time | | 155 minutes on twelve threads, one uninterrupted run | clean-22 |
 
 ### Worst paths
 
@@ -118,69 +107,69 @@ are estimates.
 views under the run's name in `runs/digests.csv`, and `make handoff` refuses
 a build whose files differ from them. It then writes the five worst
 endpoints and the worst path in full, setup at SS and hold at FF in both
-modes, of each level, the ECO levels and the flat timing of both revisions,
-to `runs/paths/NAME/` (`summary.txt` lists the worst slack of each).
+modes, of each level and of the flat timing, to `runs/paths/NAME/`
+(`summary.txt` lists the worst slack of each).
 
-| Timing, clean-17 | func setup, SS (ps) | hold, FF (ps) | shift setup, SS (ps) |
+| Timing, clean-22 | func setup, SS (ps) | hold, FF (ps) | shift setup, SS (ps) |
 |---|---|---|---|
-| `pcs_port_eco` | +78.8 `u_tx_stripe/lane1_data[1]` | +5.5 `g_lane[1].u_rx_lane/u_ring/wr_addr[3]` (SI) | +5,724.4 `phy_rx_word[13]` |
-| `pcs_top_eco` | +155.7 `u_transport3/u_rx_buffer` register file, `wdata_in[46]` | +8.7 `u_transport3/u_tx_buffer` register file, `wdata_in[46]` | +558.7 `u_transport2/u_tx_buffer/head_end` |
-| flat, ECO partition | +77.1 `u_port1/u_tx_stripe/lane1_data[1]` | +5.5 `u_port3/g_lane[1].u_rx_lane/u_ring/wr_addr[3]` (SI) | +558.7, as `pcs_top_eco` |
-
-Release 1.4's levels in the same run give the same endpoints and slacks,
-with hold +5.4 ps in the partition and the flat run. The ECO's paths are far
-from these: its worst new path has +372.9 ps of setup and +32.6 ps of hold.
-Hold in shift mode is the same as in func mode at every level.
+| `pcs_port` | +95.2 | +8.0 `g_lane[0].u_rx_lane/arriving_base[0]` (SI) | +5,724.3 `phy_rx_word[2]` |
+| `pcs_top` | +174.9 `u_transport0/u_config/response_data[2]` | +6.1 `u_transport3/u_tx_buffer` register file, `wdata_in[37]` | +526.4 `u_transport0/u_rx_buffer/fab_rx_data[6]` |
+| flat | +93.2 `u_port3/g_lane[0].u_rx_lane/u_gearbox/u_head_gate/u_icg/ENA` | +5.4 `u_port3/u_tx_stripe/entry_data[1][15]` (SI) | +526.4, as `pcs_top` |
 
 Thin places and known limits:
 
-- The ECO's mapping takes the gate list's order, which is part of the
-  patch. The router took one M5 segment for the long lock loss net, and it
-  can't be held below M5 on this database: with its top layer at M4 it stops
-  on the clock trunks' fixed wiring (DRT-0415).
-- The new wiring sits next to one signal net that the router moved,
-  `u_port_regs/_172_`. The check lists such nets but fails only on a trunk.
-- The top has no metal-only change of its own. Its strip spare flops are
-  clocked over leaf nets of 80 to 115 um from a buffer beside the nearest
-  leaf of the tree above the partitions.
-- The partition bench sets the clearing read's boundary from the pins with a
-  sweep (the flip is seen three cycles after the end of the fourth bad
-  codeword); the exact cycle at the register block is tested by the unit
-  bench only. The top bench does not test that a fabric reset alone leaves a
-  set bit set, and its dropped response rests on a 1.5 us wait beside a
-  control case.
-- The bench treats bit 11 as unknown after a port disable, a lane outage or
-  a marker run, since the documents do not say whether these lose lock.
-- Only the partition's SDC counts its budgets from the registers' mean late
-  and early arrivals. The top's SDC still counts from the register nearest
-  the mean midpoint (`at_mean_arrival`).
-- The chains' stages of the partition's branch balance are `BUFx24`, like
-  the trunk buffers, since a smaller buffer's two via stacks break the M4
-  end-of-line rule.
-- The FEC request bench reads the documents in three places where they are
-  not explicit: `STATUS` bit 10 keeps its value through a training restart,
-  a code 3 block updates it in every training state, and the latest block is
-  the later one in bonded order. The RTL agrees with all three.
-- The partition bench tests the counter hold's boundary at the pins only for
-  `ERROR_BLOCKS`, its `counters_hold` test is not among the twelve sign-off
-  runs, and it models a fabric reset as a pause of its traffic. The restart
-  unit tests leave ten gate and reset faults unseen at the pins
-  (`runs/mutants.rst`).
-- The ECO configuration's mutant draw, over the patched RTL, leaves three
-  survivors in release 1.4's logic that no test answers yet:
-  `rx_descrambler.sv` line 49 (bit 43 of the state's reset constant),
-  `link_training.sv` line 133 (`counted[1]` stuck at 0) and line 86 (the
-  timeout case that `tests/formal/prove_mutants.py` already lists). None of
-  the draw falls on the changed lines; 13 mutants of those lines, built by
-  hand in a scratch copy, were all caught by `+test=lock_lost` and the unit
-  bench, which is not repeatable from the repository.
-- Power and IR drop rest on the typical-only views of the register files,
-  as in every release, so they are estimates.
+- Run clean-18 of release 1.5, on a machine about twice as slow, failed the
+  top's `rtl` check under a load of about 12 on 15 cores, on a netlist that
+  had passed before (`runs/slow_machine.rst`). On this machine the check
+  passed on release 1.5's netlist with a third of two cores, with a patience
+  of 0.1 and with two runs at once, so its cause was not found. The points
+  that the check leaves to its random runs are the header checks' XOR trees
+  (37 of 13,350 points in clean-22: bits of `tp_tx_data[7:0]` and `s1_hec_ok` of each port, and one or two HEC bits of each fabric output register). `make signoff` now keeps the machine within `nproc` and
+  runs one top sign-off; whether the verdict depends on load can only be seen
+  on a slower machine.
+- The flow reads the top's SDC at synthesis and writes it back after the scan
+  swap, which drops the pins of replaced flops. The transmit buffer's end-mark
+  exception has lost its endpoints that way in every release, so from
+  synthesis on the flow holds a 0.9 ns bound and no hold check on every path
+  from `fab_clk`. Sign-off, flat timing and the hand-off read the committed
+  SDC and are not affected. The response crossing's exceptions are set only
+  once their registers are scan flops, so the flow's first stages time those
+  paths as ordinary ones between the two clocks.
+- A soft placement blockage fills each channel between partitions, so global
+  placement keeps out of them, but a buffer added later could still be
+  legalized into one; `make check-spares-top` would fail on it.
+- The locked top bench passes on release 1.5's RTL as well. The five defects
+  are caught by the project's own tests (`make defect-tests`), which set
+  internal start states and read internal names.
+- The interface keeps its response bound of 200 `pcs_clk` plus 64 `fab_clk`
+  cycles (273.9 ns). The design's stage count is 12 plus 38 cycles (59.1 ns)
+  with the transmit framing idle.
+- The bad case of the top's netlist reset run maps today's top with release
+  1.5's handshake by a yosys script of the project's own; release 1.5's own
+  flow netlist failed the same run in a development run (24 outputs unknown:
+  `phyN_tx_data`, `fabN_tx_ready`, `fabN_rx_valid`, `_start`, `_end`,
+  `_error`).
+- Mutant survivors: in the partition, `rx_descrambler.sv` line 49 and
+  `link_training.sv` line 133 have no better test yet, and line 86 of
+  `link_training.sv` (control draw) is proved equivalent by
+  `tests/formal/prove_mutants.py`. At the top, `rx_bond.sv` line 244,
+  `rs_chien_forney.sv` line 75 and `rx_ring.sv` line 137 are proved
+  equivalent by `tests/formal/prove_top_mutants.py`.
+- Power and IR drop rest on the typical-only views of the register files, as
+  in every release, so they are estimates.
 - Every `global_connect` warns (ODB-0383) that it skips the dont_touch spare
   and strap cells; their supplies are connected once after they are placed.
-- The release digest of a database depends on OpenROAD's file format and
-  leaves out the access points' types and vias, which the Python API does not
-  expose (`runs/release_digests.csv`).
+
+### Release 1.5
+
+Release 1.5 is commit 07ad7c5, run clean-17: revision `0x7B05` made in metal
+alone on release 1.4's routed partition (`STATUS.lock_lost` from ten spare
+gates and a spare flop, `ID` bit 0 by strap), with SIGNOFF PASS on all four
+configurations, 55 of 55 project steps, `signoff run --release` PASS on both
+ECO levels and HANDOFF PASS (`runs/eco_lock_lost.rst`). Its figures: setup
++78.8 / +155.7 ps at SS, hold +5.5 / +8.7 ps at FF, flat +77.1 / +5.5 ps,
+21.72 and 114.13 mW (estimates). Its ECO scripts and configurations are in
+`eco/` and run at that commit.
 
 ### Release 1.4
 
