@@ -29,6 +29,14 @@ routing (``runs/trunk_stacks.rst``). The open items are listed at the end.
 Hand-off set
 ------------
 
+Release 1.6 (commit 547e3cc, run ``clean-22``) repairs five defects of
+release 1.5 in the RTL of both levels and in the hand-off (the design review,
+rows D1 to D5), and is laid out anew. Its partition signs off, but its top
+does not yet (one short between a signal net and a clock trunk, see
+``runs/signoff_run.rst``), so the hand-off set stays release 1.5's, collected
+by ``make handoff`` at commit 07ad7c5. The rest of this section and the
+tables describe release 1.5.
+
 The hand-off is release 1.5: revision ``0x7B05`` of the partition
 (``STATUS.lock_lost`` and ``ID`` = ``0x7B05``, *Interface of gemsbok-pcs*,
 Lock loss flag), made in the metal layers alone on release 1.4's routed
