@@ -34,8 +34,11 @@ release 1.5 in the RTL of both levels and in the hand-off (the design review,
 rows D1 to D5), and is laid out anew. Its partition signs off, but its top
 does not yet (one short between a signal net and a clock trunk, see
 ``runs/signoff_run.rst``), so the hand-off set stays release 1.5's, collected
-by ``make handoff`` at commit 07ad7c5. The rest of this section and the
-tables describe release 1.5.
+by ``make handoff`` at commit 07ad7c5. Its partition SDC files source
+``constraints/port_reference.tcl``, which that hand-off does not deliver
+(D5), so that file must be copied from the same commit into a
+``constraints`` folder under the folder from which the SDC files are read.
+The rest of this section and the tables describe release 1.5.
 
 The hand-off is release 1.5: revision ``0x7B05`` of the partition
 (``STATUS.lock_lost`` and ``ID`` = ``0x7B05``, *Interface of gemsbok-pcs*,
