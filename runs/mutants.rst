@@ -301,3 +301,18 @@ a loss in the same cycle, the hold term stuck, a lost reset, the read bit
 stuck at 0 and 1) were built by hand in a scratch copy, and
 ``+test=lock_lost`` and the unit bench caught each one. That check is not a
 make target, so it can't be repeated from the repository.
+
+Release 1.6
+-----------
+
+In run clean-22 (commit 547e3cc) the benches catch 28 of 30 and 19 of 20 at
+both levels. The survivors are the same changes as before under new numbers.
+In the partition, ``rx_descrambler.sv`` line 49 (survivor 1) and
+``link_training.sv`` line 133 (survivor 2) have no better test yet, and line
+86 of ``link_training.sv`` (survivor 100 of the control draw) is the timeout
+case that ``tests/formal/prove_mutants.py`` proves equivalent; with the
+timeout's ``>=`` the count is held at zero while active, so the change still
+shows nowhere. At the top, ``rx_bond.sv`` line 244 (2), ``rs_chien_forney.sv``
+line 75 (14) and ``rx_ring.sv`` line 137 (109) are the changes that
+``tests/formal/prove_top_mutants.py`` proves equivalent. ``make
+prove-mutants`` passed on this RTL.
