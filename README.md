@@ -58,7 +58,8 @@ on twelve threads (155 minutes; `runs/signoff_run.rst`):
   1.5's RTL, flat timing, the clock targets, layout, scan and spares.
 
 `make handoff` and `signoff run --release` were not run on release 1.6.
-Release 1.5 stays the signed-off release (commit 07ad7c5, run clean-17).
+Release 1.5 stays the signed-off release (commit 07ad7c5, run clean-17). CI
+on a clean clone of 5d78be8 gave 17 passed, 0 failed in 20 minutes.
 
 ### Targets and results of release 1.6
 
