@@ -48,9 +48,10 @@ on twelve threads (155 minutes; `runs/signoff_run.rst`):
   signal net, `u_transport0/u_tx_buffer/net3022`, runs on M6 through a via
   pad of the `fab_clk` trunk, a short that the router does not see because
   the trunks are fixed wiring. Routing that net again cleared `lvs` and
-  `routing` on a copy of the database (development run, by hand with the
-  commands of `flow/scripts/reroute_nets.tcl`); the stage is not in the flow yet, and
-  `signoff/pending` lists the short. `levels` failed because `make
+  `routing` on a copy of the database (development run, by hand). The top's
+  ECO stage now checks the routed block with the router's own checker and
+  routes again every signal net named in a short (`route_fixed_shorts` in
+  `flow/scripts/route_drc.tcl`); a clean run has yet to show it. `levels` failed because `make
   reset-x-gates` made the flow write the partition's GDS again after the
   partition's sign-off; it no longer makes flow targets.
 - 36 of 37 project steps passed, every bad case among them: the top's
