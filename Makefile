@@ -697,6 +697,7 @@ clock-targets-bad:
 	grep "^CLOCK TARGETS FAIL: 5 of 6 figures not met, " $(CLOCK_CASES)/no_build.log
 include flow/spares.mk
 include tests/unit/defects.mk
+include tests/unit/survivors.mk
 
 # The metal-only ECO of release 1.5, the trial of the straps and the digests of
 # release 1.4 (eco/*.mk, scripts/release_digests.mk) work on release 1.4's

@@ -308,7 +308,7 @@ Release 1.6
 In run clean-22 (commit 547e3cc) the benches catch 28 of 30 and 19 of 20 at
 both levels. The survivors are the same changes as before under new numbers.
 In the partition, ``rx_descrambler.sv`` line 49 (survivor 1) and
-``link_training.sv`` line 133 (survivor 2) have no better test yet, and line
+``link_training.sv`` line 133 (survivor 2) survive the sign-off benches, and line
 86 of ``link_training.sv`` (survivor 100 of the control draw) is the timeout
 case that ``tests/formal/prove_mutants.py`` proves equivalent; with the
 timeout's ``>=`` the count is held at zero while active, so the change still
@@ -316,3 +316,33 @@ shows nowhere. At the top, ``rx_bond.sv`` line 244 (2), ``rs_chien_forney.sv``
 line 75 (14) and ``rx_ring.sv`` line 137 (109) are the changes that
 ``tests/formal/prove_top_mutants.py`` proves equivalent. ``make
 prove-mutants`` passed on this RTL.
+
+Tests for the partition's two survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``link_training.sv`` line 133 (``counted[1]`` stuck at 0, so only lane 0's
+training blocks count) now has a unit test, ``tests/unit/train_count_tb.sv``.
+It checks the counts of the Link training table of the interface document
+in each state: lock is kept after 7 training blocks and left after the 8th,
+lane-identification blocks with a wrong lane number or code are not counted,
+blocks on lane 1 count like lane 0's, and FEC needs 8 of code 3 received and
+16 sent. ``make survivor-tests`` runs it on the RTL (11 of 11 cases pass), and
+``make survivor-tests-mutants`` applies the mutant to a copy of the RTL and
+requires the bench to fail (10 of 11 cases fail; the case of a non-training
+block after one of code 3 does not use the count). Both run in CI. The
+project's ``tests/unit/port_units_tb.sv`` also fails on this mutant. Neither
+bench is one of the sign-off command's benches, so the mutant still survives
+the command's mutation check.
+
+``rx_descrambler.sv`` line 49 (bit 43 of the state's reset value) has no test.
+The state is loaded from every payload block's received bits, so the reset
+value reaches only payload bit 14 of the first payload block that a lane
+descrambles after its reset. That block is the first after codeword lock is
+gained (every lane reset clears lock), and the decoder marks it errored
+whatever it holds (Specification, Descrambler and decoder), so its payload
+reaches no pin and its count in ``ERROR_BLOCKS`` is the same. The
+specification gives no start state for the receive descrambler, so a unit
+test would rest on the RTL alone. In a development run of the loopback bench
+at lane delays 3/10 and 3/35, the mutant's first block on each lane differed
+in bit 14 only, was errored in both, and every port output matched the RTL's
+in every cycle. This argument is not a proof, and the mutant stays listed.

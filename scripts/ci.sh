@@ -49,20 +49,21 @@ run_proofs() { step proofs make prove-mutants; }
 # Release 1.5's run of the defect tests reads its RTL from the repository's
 # history, so it is left to make signoff.
 run_defect_tests() { step defect_tests make defect-tests; }
+run_survivor_tests() { step survivor_tests make survivor-tests survivor-tests-mutants; }
 run_flow() { step flow make ci-flow; }
 run_early_port() { step early_port make ci-early-port; }
 # The top's early run needs the partition's views only, so they come from its
 # clock tree database rather than a routed one.
 run_early_top() { step early_top make ci-early-top PORT_ABSTRACT_SOURCE=4_cts; }
 
-order="tools model cases unit_rs unit_lane unit_port unit_restart unit_top reset_x reset_x_bad proofs signoff_port_bench signoff_top_bench defect_tests flow early_port early_top"
+order="tools model cases unit_rs unit_lane unit_port unit_restart unit_top reset_x reset_x_bad proofs signoff_port_bench signoff_top_bench defect_tests survivor_tests flow early_port early_top"
 
 group tools model cases
 if [ -z "$stopped" ]; then
   (group unit_rs unit_lane unit_port unit_restart unit_top reset_x reset_x_bad proofs) &
   (group signoff_port_bench) &
   (group signoff_top_bench) &
-  (group defect_tests) &
+  (group defect_tests survivor_tests) &
   (group flow early_port early_top) &
   wait
 fi

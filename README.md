@@ -151,8 +151,11 @@ Thin places and known limits:
   flow netlist failed the same run in a development run (24 outputs unknown:
   `phyN_tx_data`, `fabN_tx_ready`, `fabN_rx_valid`, `_start`, `_end`,
   `_error`).
-- Mutant survivors: in the partition, `rx_descrambler.sv` line 49 and
-  `link_training.sv` line 133 have no better test yet, and line 86 of
+- Mutant survivors: in the partition, `link_training.sv` line 133 now fails
+  the project's `tests/unit/train_count_tb.sv` (`make survivor-tests-mutants`,
+  in CI), but still survives the sign-off benches. `rx_descrambler.sv` line 49
+  changes a bit of a block that the decoder always marks errored, so no test
+  at the pins was found; this is argued, not proved (`runs/mutants.rst`). Line 86 of
   `link_training.sv` (control draw) is proved equivalent by
   `tests/formal/prove_mutants.py`. At the top, `rx_bond.sv` line 244,
   `rs_chien_forney.sv` line 75 and `rx_ring.sv` line 137 are proved
