@@ -97,9 +97,19 @@ port-eco: port-final
 	  RESULTS_DIR=$(PORT_RESULTS) SDC=constraints/pcs_port_func.sdc FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow \
 	    HOLD_MARGIN=8 HOLD_TARGET=5 ECO_SIGNAL_LAYERS=M2-M6 ECO_CLOCK_LAYERS=M5-M6 MACRO_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/eco_slew.tcl > $(WORK)/pcs_port_eco.log 2>&1 && \
+	  $(call eco_shorts,$(PORT_RESULTS)) && \
 	  cp $(PORT_RESULTS)/7_eco.odb $(PORT_RESULTS)/6_1_fill.odb && \
 	  $(call orfs,pcs_port) do-6_report do-gds; \
 	fi
+
+# Shorts against the trunks' fixed wiring, checked on the ECO's database in a
+# session of its own for each pass, with the nets named in a short routed again
+# (flow/scripts/fix_shorts.tcl)
+eco_shorts = { for pass in 0 1 2 3; do \
+    ODB=$(1)/7_eco.odb RESULTS_DIR=$(1) FLOW_DIR=$(CURDIR)/flow PASS=$$pass LAST_PASS=3 \
+      $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/fix_shorts.tcl > $(1)/7_eco_shorts_$$pass.log 2>&1 || exit 1; \
+    if grep -q "^SHORTS 0 " $(1)/7_eco_shorts_$$pass.log; then break; fi; \
+  done; grep -q "^SHORTS 0 " $(1)/7_eco_shorts_$$pass.log; }
 
 # The views are made by a second make, which sees the database's new date
 # after the flow has run.
@@ -159,6 +169,7 @@ top-eco: top-final
 	    HOLD_MARGIN=10 HOLD_TARGET=5 SCAN_IN_HOLD_ALLOWANCE=25 ECO_SIGNAL_LAYERS=M2-M7 ECO_CLOCK_LAYERS=M6-M7 PARTITION_LIB_DIR=$(PORT_RESULTS) \
 	    MACRO_LIBS="$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" \
 	    $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/eco_slew.tcl > $(WORK)/pcs_top_eco.log 2>&1 && \
+	  $(call eco_shorts,$(TOP_RESULTS)) && \
 	  cp $(TOP_RESULTS)/7_eco.odb $(TOP_RESULTS)/6_1_fill.odb && \
 	  $(call orfs,pcs_top) do-6_report do-gds; \
 	fi
