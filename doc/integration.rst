@@ -9,52 +9,41 @@ against the four PHYs and its fabric edge (north) towards the fabric. This note
 gives what the chip team needs to place, clock, reset, test and power the block.
 The ports and registers themselves are specified in *Interface of gemsbok-pcs*.
 
-The measured figures here are from run ``clean-15``, the ``make signoff`` run
-of commit 032e293 on a clean checkout (release 1.4), where a table or sentence
-says so, and otherwise from the earlier runs named there: ``clean-10``
-(commit ba7c053, release 1.2), ``clean-6`` (commit abe84e8, release 1.1) and
-``clean-3`` (commit 0b4999b). Run ``clean-15`` gives SIGNOFF PASS at both
-levels (27 checks passed at ``pcs_port``, 28 at ``pcs_top``) with every project check
-passing, flat timing included, and the three layout rules at zero at both
-levels. ``scripts/integration_tables.py`` writes the tables that name a run
-from that run's routed databases, LEF, reports and sign-off results. Release
-1.4 adds spare groups at both levels and revision straps in the partition,
-whose outline grew by 0.432 um in x; it rebalances the clock trees and counts
-the partition's port budgets from its registers' mean arrivals. Release 1.2
-added register clock gates inside the lanes and a clock tree of small
-buffers (``runs/power_recovery.rst``). Between ``clean-3`` and ``clean-6``
-only the clock trunks changed: they are laid as fixed wiring before detailed
-routing (``runs/trunk_stacks.rst``). The open items are listed at the end.
+The measured figures here are from run ``clean-24``, the ``make signoff`` run
+of commit 2e0a38b on a clean checkout (release 1.6), where a table or sentence
+says so, and otherwise from the earlier runs named there: ``clean-15``
+(commit 032e293, release 1.4), ``clean-10`` (commit ba7c053, release 1.2),
+``clean-6`` (commit abe84e8, release 1.1) and ``clean-3`` (commit 0b4999b).
+Run ``clean-24`` gives SIGNOFF PASS at both levels (28 checks passed at
+``pcs_port``, 29 at ``pcs_top``) with every project check passing, flat
+timing included, and the three layout rules at zero at both levels.
+``scripts/integration_tables.py`` writes the tables that name a run from that
+run's routed databases, LEF, reports and sign-off results. Release 1.6 lays
+out both levels anew from the RTL with five defects of release 1.5 repaired.
+Release 1.4 added spare groups at both levels and revision straps in the
+partition, rebalanced the clock trees and counted the partition's port
+budgets from its registers' mean arrivals. Release 1.2 added register clock
+gates inside the lanes and a clock tree of small buffers
+(``runs/power_recovery.rst``). Between ``clean-3`` and ``clean-6`` only the
+clock trunks changed: they are laid as fixed wiring before detailed routing
+(``runs/trunk_stacks.rst``). The open items are listed at the end.
 
 Hand-off set
 ------------
 
-Release 1.6 (commit 547e3cc, run ``clean-22``) repairs five defects of
-release 1.5 in the RTL of both levels and in the hand-off (the design review,
-rows D1 to D5), and is laid out anew. Its partition signs off, but its top
-does not yet (one short between a signal net and a clock trunk, see
-``runs/signoff_run.rst``), so the hand-off set stays release 1.5's, collected
-by ``make handoff`` at commit 07ad7c5. Its partition SDC files source
-``constraints/port_reference.tcl``, which that hand-off does not deliver
-(D5), so that file must be copied from the same commit into a
-``constraints`` folder under the folder from which the SDC files are read.
-The rest of this section and the tables describe release 1.5.
-
-The hand-off is release 1.5: revision ``0x7B05`` of the partition
-(``STATUS.lock_lost`` and ``ID`` = ``0x7B05``, *Interface of gemsbok-pcs*,
-Lock loss flag), made in the metal layers alone on release 1.4's routed
-partition. Its cells, placement, pins, clock tree and outline are release
-1.4's, and its views are within 0.05 ps of release 1.4's on every boundary
-arc, with the same clock arrival (``runs/eco_lock_lost.rst``). The top's own
-database is release 1.4's, with the new partition inside its GDS. Release 1.4
-is revision ``0x7B04`` (``CONTROL.counters_hold``) built from its RTL at both
-levels, with spare groups at both levels and revision straps for ``ID[7:0]``
-in the partition (*Interface of gemsbok-pcs*, Revision straps). Later
-revisions can again be made in metal alone: a strap's net moves to the other
-cell of its pair, and a small logic change is wired from the spare gates and
-flops of the nearest groups, of which revision ``0x7B05`` took eleven cells.
-The tables below are from release 1.4's databases, which revision ``0x7B05``
-shares at the top and changes only in those cells' wiring in the partition.
+The hand-off is release 1.6 (commit 2e0a38b, run ``clean-24``): revision
+``0x7B05`` of the partition (``STATUS.lock_lost`` and ``ID`` = ``0x7B05``,
+*Interface of gemsbok-pcs*, Lock loss flag) built from its RTL at both levels
+and laid out anew, with five defects of release 1.5 repaired in the RTL and in
+the hand-off (the design review, rows D1 to D5). The partition's SDC files
+now find the port budget procedures beside them. The partition keeps its spare
+groups and its revision straps for ``ID[7:0]`` (*Interface of gemsbok-pcs*,
+Revision straps), so later revisions can again be made in the metal layers
+alone: a strap's net moves to the other cell of its pair, and a small logic
+change is wired from the spare gates and flops of the nearest groups. Release
+1.5 made revision ``0x7B05`` that way from eleven such cells; release 1.6
+builds the same function from its RTL. The tables below are from
+``clean-24``'s databases.
 
 ``make handoff`` (``scripts/handoff.sh``) collects the views into
 ``build/handoff`` from the routed databases of both levels and writes
@@ -135,7 +124,7 @@ edge, on an M5 track.
 
 .. generated by scripts/integration_tables.py: outlines
 
-.. list-table:: Outlines (run ``clean-15``)
+.. list-table:: Outlines (run ``clean-24``)
    :header-rows: 1
 
    * - Level
@@ -161,7 +150,7 @@ Partition
 
 .. generated by scripts/integration_tables.py: port-pins
 
-.. list-table:: Pins of ``pcs_port`` (pin centres, x from the partition's west edge, run ``clean-15``)
+.. list-table:: Pins of ``pcs_port`` (pin centres, x from the partition's west edge, run ``clean-24``)
    :header-rows: 1
 
    * - Edge
@@ -210,7 +199,7 @@ except for the power via pads, which the abstract carries as obstructions.
 
 .. generated by scripts/integration_tables.py: port-abstract
 
-.. list-table:: Abstract of ``pcs_port`` (``pcs_port.lef``, run ``clean-15``)
+.. list-table:: Abstract of ``pcs_port`` (``pcs_port.lef``, run ``clean-24``)
    :header-rows: 1
    :widths: 40 60
 
@@ -270,7 +259,7 @@ are tracks of the top's own M6 grid.
 
 .. generated by scripts/integration_tables.py: top-pins
 
-.. list-table:: Pins of ``pcs_top`` (pin centres, x from the die's west edge, run ``clean-15``)
+.. list-table:: Pins of ``pcs_top`` (pin centres, x from the die's west edge, run ``clean-24``)
    :header-rows: 1
 
    * - Edge
@@ -350,7 +339,7 @@ block on these layers until one is written.
 
 .. generated by scripts/integration_tables.py: top-wire
 
-.. list-table:: Wire of ``pcs_top`` on M6 and M7 over the partitions (run ``clean-15``)
+.. list-table:: Wire of ``pcs_top`` on M6 and M7 over the partitions (run ``clean-24``)
    :header-rows: 1
 
    * - Over
@@ -358,19 +347,19 @@ block on these layers until one is written.
      - M7 (µm)
    * - ``u_port0``
      - 0.0
-     - 375.3
+     - 600.5
    * - ``u_port1``
      - 0.0
-     - 300.2
+     - 450.4
    * - ``u_port2``
      - 0.0
-     - 525.4
+     - 600.5
    * - ``u_port3``
      - 0.0
-     - 450.4
+     - 300.2
    * - whole die
-     - 29,817.9
-     - 4,396.0
+     - 33,666.8
+     - 5,406.6
 
 .. end of generated table top-wire
 
@@ -386,15 +375,15 @@ corner.
 
 .. generated by scripts/integration_tables.py: top-insertion
 
-.. list-table:: Insertion delay of ``pcs_top`` (mean of early and late arrival at its own registers, run ``clean-15``)
+.. list-table:: Insertion delay of ``pcs_top`` (mean of early and late arrival at its own registers, run ``clean-24``)
    :header-rows: 1
 
    * - Clock
      - slow, typical, fast
    * - ``pcs_clk``
-     - 480.4 ps, 379.2 ps, 322.3 ps (mean over the top's own registers)
+     - 485.5 ps, 387.3 ps, 332.7 ps (mean over the top's own registers)
    * - ``fab_clk``
-     - 250.2 ps, 193.8 ps, 161.4 ps
+     - 256.4 ps, 198.4 ps, 164.9 ps
 
 .. end of generated table top-insertion
 
@@ -425,21 +414,21 @@ with that corner's delay beside it.
 
 .. generated by scripts/integration_tables.py: partition-clock-pin
 
-.. list-table:: Partition clock pin, wanted and measured (run ``clean-15``)
+.. list-table:: Partition clock pin, wanted and measured (run ``clean-24``)
    :header-rows: 1
 
    * - Corner
      - Partition insertion delay
      - Partition registers against the top's (``make flat-timing``)
    * - slow
-     - 293.9 ps
-     - -13.7 to -11.5 ps
+     - 295.1 ps
+     - 6.3 to 11.2 ps
    * - typical
-     - 223.8 ps
+     - 224.8 ps
      - not timed flat
    * - fast
-     - 184.2 ps
-     - -9.0 to -7.1 ps
+     - 185.0 ps
+     - 1.2 to 5.3 ps
 
 .. end of generated table partition-clock-pin
 
@@ -615,32 +604,36 @@ first stages of the synchronizers. ``scan_en`` opens every clock gate.
 
 .. generated by scripts/integration_tables.py: chains
 
-.. list-table:: Chains (``make port-scan`` and ``make top-scan``, run ``clean-15``)
+.. list-table:: Chains (``make port-scan`` and ``make top-scan``, run ``clean-24``)
    :header-rows: 1
 
    * - Chains (``scan_in`` and ``scan_out`` bits)
      - Clock
      - Flops
      - Output
-   * - ``8N`` to ``8N+7`` (partition N's first chain)
+   * - ``8N`` to ``8N+6`` (partition N's first chain)
      - ``pcs_clk``
      - 623 each
      - inverted
+   * - ``8N+7``
+     - ``pcs_clk``
+     - 624
+     - not inverted
    * - 32
      - ``pcs_clk``
-     - 602
-     - not inverted
+     - 605
+     - inverted
    * - 33 to 35
      - ``pcs_clk``
-     - 603 each
-     - inverted
+     - 606 each
+     - not inverted
    * - 36
      - ``fab_clk``
-     - 368
+     - 372
      - not inverted
    * - 37 to 39
      - ``fab_clk``
-     - 369 each
+     - 373 each
      - inverted
 
 .. end of generated table chains
@@ -692,7 +685,7 @@ sign-off configuration from the routed database.
 
 .. generated by scripts/integration_tables.py: power
 
-.. list-table:: Power and static drop, run ``clean-15`` (estimates, the register files have typical-only views)
+.. list-table:: Power and static drop, run ``clean-24`` (estimates, the register files have typical-only views)
    :header-rows: 1
 
    * - Level
@@ -701,13 +694,13 @@ sign-off configuration from the routed database.
      - VSS drop
      - Limit
    * - ``pcs_port``
-     - 21.72 mW (3.15 mW clock)
-     - 0.256% (1.79 mV)
-     - 0.262% (1.83 mV)
+     - 21.71 mW (3.16 mW clock)
+     - 0.266% (1.86 mV)
+     - 0.246% (1.72 mV)
      - 0.5%
    * - ``pcs_top``, whole die
-     - 114.1 mW (4.10 mW clock)
-     - 1.01% (7.04 mV)
+     - 114.4 mW (4.42 mW clock)
+     - 0.902% (6.31 mV)
      - 0.971% (6.80 mV)
      - 2.5%
 

@@ -134,3 +134,18 @@ clean-22,pcs_top,6_final.odb,e4aa913be4deeb9099b2d0c9db5c7b6a23b06feb5472d8e8284
 clean-22,pcs_top,6_final.gds,d0ea8b52b94d5e82e9938912e31de255f004ea940ea2977b5d4d948ff24095fb,make signoff
 clean-22,pcs_top,1_2_yosys.v,358d605ef70f91fdf1a4dc95a5f37cabca6be8f25ec3bed266bdb2840d63581d,make signoff
 clean-22,pcs_top,6_final.v,51b2b98747747afb1df968e50195a7641eb9408940e971581370ee43ef44453a,make signoff
+clean-24,pcs_port,6_final.odb,6c40ac7436ae054e47e307fedb4dab07ff2d3efcc77369e7ebaad7bd8532783b,make signoff
+clean-24,pcs_port,6_final.gds,65467a599fc3ee1aba983452d1ef10ac04c09f9b5a539df6ded59fef33cd344c,make signoff
+clean-24,pcs_port,1_2_yosys.v,ca9cee4277e3b33adcb60270ad0a8cf74d98c4d4da269f3b143181fbf3d72660,make signoff
+clean-24,pcs_port,6_final.v,9b5965511b5c9f421c7ed116819c44b43245e8cc9bbb3ae6cf33d959bc8d325a,make signoff
+clean-24,pcs_port,pcs_port.lef,9bb493048a5e8dbb94dcea05db9bb622c343dbce463697ec19bb1f4780828b96,make signoff
+clean-24,pcs_port,pcs_port_slow.lib,3c812b017b6d9d27acb781407a60934d4a022f1df8d98608cfeb201b3985ef32,make signoff
+clean-24,pcs_port,pcs_port_typical.lib,27cd09ef103ea17fc4db97bde55eea9366a4ce3c486725d8ec3652fc0ef19e75,make signoff
+clean-24,pcs_port,pcs_port_fast.lib,0960cb4a4b03d85dc133332d56aa92136362c1a45ac6b7ebb20c4ad1d149b5cd,make signoff
+clean-24,pcs_port,pcs_port_slow_insertion.tcl,635eaeb627f7c7a916ec0c30c9477c15e71f9e0a790bd2c22bad445a274a5d93,make signoff
+clean-24,pcs_port,pcs_port_typical_insertion.tcl,7609f7a3dffe3be50f5f7919385a75cf3ed193114d34b0c67760a7abf830ac9d,make signoff
+clean-24,pcs_port,pcs_port_fast_insertion.tcl,75ee66bd67b4f2c98e160773c8f6c44124d4e2916ccf97af6823a93c7ca38389,make signoff
+clean-24,pcs_top,6_final.odb,7237eaa860a361e3a0b7838531609da839d6ee581bfc137524044a1352ea2372,make signoff
+clean-24,pcs_top,6_final.gds,4b212a88d161c787ec5c0333c222c1d39a9b2abd0bf0cb24605a4bfb9a0b7fbc,make signoff
+clean-24,pcs_top,1_2_yosys.v,c3a30c7beb3b621516216c124784482842fc805fd36eb3e6102eeaf768afec7a,make signoff
+clean-24,pcs_top,6_final.v,51b2b98747747afb1df968e50195a7641eb9408940e971581370ee43ef44453a,make signoff

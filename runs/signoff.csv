@@ -39,11 +39,11 @@ pcs_top,exceptions,17
 pcs_top,hold_slack_ns,0.006065
 pcs_top,max_delays_ns,0.9
 pcs_top,period_ns,0.969697
-pcs_top,power_mw,27.5884
+pcs_top,power_mw,114.428
 pcs_top,setup_slack_ns,0.17495
 pcs_top,synth_cells,21207
 pcs_top,timed_endpoints,18614
-pcs_top,wire_length_um,174284
+pcs_top,wire_length_um,174283
 pcs_top_eco,bench_line_bits_per_cycle,40
 pcs_top_eco,bench_response_ns,183.8
 pcs_top_eco,cell_area_um2,3781.89

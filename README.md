@@ -10,7 +10,7 @@ packets.
 
 ![pcs_port after routing](runs/pcs_port_route.png)
 
-The picture shows the routed partition of release 1.6 (run clean-22), its
+The picture shows the routed partition of release 1.6 (run clean-24), its
 cells coloured by unit, with each lane's register file at its outer edge, the
 24 spare groups outlined in white and the eight revision straps in magenta
 near the register block. The top of the same run, with the four partitions
@@ -19,7 +19,7 @@ in `runs/pcs_top_route.png`.
 
 ## Status
 
-**Release 1.6 is commit 547e3cc, run clean-22, and is not signed off at the top.** It is revision `0x7B05`
+**Release 1.6 is commit 2e0a38b, run clean-24, signed off at both levels.** It is revision `0x7B05`
 built from its RTL at both levels, a new layout of both, with five defects of
 release 1.5 repaired (design review, rows D1 to D5):
 
@@ -40,68 +40,72 @@ straps, and the spare groups and straps keep the base ready for a metal-only
 change. `make defect-tests` runs a test of each defect, and every test fails
 on release 1.5's RTL (`make defect-tests-release15`).
 
-The clean `make signoff RUN=clean-22` of 547e3cc ran as one uninterrupted run
-on twelve threads (155 minutes; `runs/signoff_run.rst`):
+The clean `make signoff RUN=clean-24` of 2e0a38b ran as one uninterrupted run
+on twelve threads (203 minutes; `runs/signoff_run.rst`):
 
 - `pcs_port`: SIGNOFF PASS (28 checks passed), the lock check included.
-- `pcs_top`: SIGNOFF FAIL (26 passed; failed: lvs, routing, levels). One
-  signal net, `u_transport0/u_tx_buffer/net3022`, runs on M6 through a via
-  pad of the `fab_clk` trunk, a short that the router does not see because
-  the trunks are fixed wiring. Routing that net again cleared `lvs` and
-  `routing` on a copy of the database (development run, by hand). The top's
-  ECO stage now checks the routed block with the router's own checker and
-  routes again every signal net named in a short (`route_fixed_shorts` in
-  `flow/scripts/route_drc.tcl`); a clean run has yet to show it. `levels` failed because `make
-  reset-x-gates` made the flow write the partition's GDS again after the
-  partition's sign-off; it no longer makes flow targets.
-- 36 of 37 project steps passed, every bad case among them: the top's
+- `pcs_top`: SIGNOFF PASS (29 checks passed), the lock and levels checks
+  included.
+- 37 of 37 project steps passed, every bad case among them: the top's
   netlist four-state run, the defect tests and their failure on release
   1.5's RTL, flat timing, the clock targets, layout, scan and spares.
 
-`make handoff` and `signoff run --release` were not run on release 1.6.
-Release 1.5 stays the signed-off release (commit 07ad7c5, run clean-17). CI
-on a clean clone of 5d78be8 gave 17 passed, 0 failed in 20 minutes.
+The runs before it, clean-22 and clean-23, failed the top's `lvs` and
+`routing` on one short. The top's hold ECO loses the fixed wiring of one
+`fab_clk` trunk in its second route and lays it again, and the signal net
+`u_transport0/u_tx_buffer/net3022` stays on M6 across one of its via pads.
+The router counts no violation there. Its checker finds the short only in a
+session that reads the routed database afresh. The ECO stage now ends with
+such a check at both levels (`flow/scripts/fix_shorts.tcl`), which routes
+the nets named in a short again. In clean-24 it found this short at the top
+and cleared it in one pass, and found none in the partition. The levels
+failure of clean-22 (the partition's GDS written again after its sign-off)
+is gone.
+
+`make handoff` was not run on release 1.6 in this session. `signoff run --release` was not run on release 1.6. CI on a
+clean clone of 2e0a38b gave 18 passed, 0 failed in 23 minutes (at low
+priority beside the clean run's partition build).
 
 ### Targets and results of release 1.6
 
-The figures are from run clean-22. Power, IR drop and every path into a
+The figures are from run clean-24. Power, IR drop and every path into a
 register file rest on the register files' typical-only views, so they are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-22 benches |
-| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-22 (`pcs_port` bench) |
-| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns), from the pins | 56.2 ns worst (release 1.5: 183.8 ns) | clean-22 (`pcs_top` bench) |
-| power on the workload run, `pcs_port` (estimate) | at most 23.5 mW | 21.71 mW | clean-22 |
-| power on the workload run, whole die (estimate) | at most 122.0 mW | 27.59 mW, which leaves out the four partitions (4 x 21.71 mW by their own run) in this run, where `levels` failed (release 1.5: 114.13 mW in all) | clean-22 |
-| setup, `pcs_port` | met at SS | +95.2 ps SS, +235.3 TT, +289.5 FF | clean-22 |
-| hold, `pcs_port` | met at FF | +8.0 ps FF, +14.5 TT, +21.1 SS | clean-22 |
-| setup, `pcs_top` | met at SS | +174.9 ps SS, +308.3 TT, +372.7 FF | clean-22 |
-| hold, `pcs_top` | met at FF | +6.1 ps FF, +18.0 TT, +29.6 SS | clean-22 |
-| shift setup, `pcs_port` / `pcs_top` | met | +5,724.3 / +526.4 ps at SS | clean-22 |
-| static IR drop, `pcs_port` | at most 0.5% | 0.266% | clean-22 |
-| static IR drop, `pcs_top` | at most 2.5% | 0.912% | clean-22 |
-| DRC, LVS, router violations | clean, no class beyond a stock block's | `pcs_port` pass, pass, 0; `pcs_top` DRC pass, LVS fail (1 short), 1 router violation (the same short) | clean-22 |
-| clock slew at registers, TT | at most 60 ps | 43.6 ps (`pcs_port`), 55.8 ps (`pcs_top`) | clean-22 |
-| `pcs_port` outline | 9,500 to 11,500 um2, about 2:1 | die 147.744 x 75.060 um (11,090 um2), core 145.584 x 72.900 um | clean-22 |
-| `pcs_port` utilization | 52% (plus or minus 0.5%), padding not counted | 51.96% | clean-22, `make check-layout-port` |
-| `pcs_top` outline | at most 85,000 um2 | die 610.848 x 133.920 um (81,805 um2) | clean-22 |
-| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 35,750 after synthesis, 36,607 placed; `pcs_top` 21,207 own cells after synthesis (19,718 logic), 29,392 placed | clean-22 |
-| spare cells | within 25 um of every cell | pass at both levels | clean-22, `make check-spares-port`, `check-spares-top` |
-| hold buffers, all / ending on a scan input | at most 2,100 (`pcs_port`), 4,000 (`pcs_top`) | 1,646 / 76; 3,833 / 188 | clean-22, `make clock-targets` |
-| SLVT share of cells | at most 35% | 30.96% (`pcs_port`), 25.19% (`pcs_top`) | clean-22, `make check-layout-port`, `-top` |
-| clock trunks on M5-M6 / M6-M7 | zero violations | 0.00 um off-layer at both levels (115 and 70 trunk nets) | clean-22 |
-| cell padding, M6 reservation | zero violations | 0 and 0 at both levels | clean-22 |
-| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass | clean-22, `make check-partition-lef` |
-| partition insertion delay and skew, SS | at most 330 ps and 45 ps; gated branches within 20 ps | 317.5 ps (midpoint), 45.0 ps, branches within 9.8 ps | clean-22, `make clock-targets` |
-| flat timing, both modes and corners | met, every register clocked; hold at FF at least +4.8 ps | func SS setup +93.2 / FF hold +5.4 ps; shift SS setup +526.4, FF hold +5.4 ps; 0 of 24,016 clock pins unclocked | clean-22, `make flat-timing` |
-| scan shift through every chain | all chains | 8 of 8 (`pcs_port`, 4,985 flops), 40 of 40 (`pcs_top`, 23,854 flops) | clean-22 |
-| four-state reset, FEC off, ports disabled | no unknown control output | pass on the RTL of both levels and on both levels' synthesized netlists (the top's: 29 outputs, none unknown, in 4 runs); the top mapped with release 1.5's handshake fails, with every `fabN_tx_ready` unknown | clean-22, `make reset-x`, `reset-x-gates`, `reset-x-gates-bad` |
-| release 1.5's defects | each test passes, and fails on release 1.5's RTL | 12 of 12 pass; 12 of 12 fail on release 1.5 | clean-22, `make defect-tests`, `defect-tests-release15` |
-| coverage, lines and branches | 90% | 99.7% / 98.5% (`pcs_port`), 97.8% / 97.2% (`pcs_top`) | clean-22 |
-| mutants caught (general / control draw) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 at both levels | clean-22 |
-| `make signoff` run time | | 155 minutes on twelve threads, one uninterrupted run | clean-22 |
+| line bits per cycle, each port and direction | 40 | 40.0 at both levels | clean-24 benches |
+| receive latency with FEC on, less skew | at most 100 cycles | 98 cycles | clean-24 (`pcs_port` bench) |
+| configuration response | 200 pcs_clk + 64 fab_clk cycles (273.9 ns), from the pins | 56.2 ns worst (release 1.5: 183.8 ns) | clean-24 (`pcs_top` bench) |
+| power on the workload run, `pcs_port` (estimate) | at most 23.5 mW | 21.71 mW | clean-24 |
+| power on the workload run, whole die (estimate) | at most 122.0 mW | 114.43 mW (release 1.5: 114.13 mW) | clean-24 |
+| setup, `pcs_port` | met at SS | +95.2 ps SS, +235.3 TT, +289.5 FF | clean-24 |
+| hold, `pcs_port` | met at FF | +8.0 ps FF, +14.5 TT, +21.1 SS | clean-24 |
+| setup, `pcs_top` | met at SS | +174.9 ps SS, +308.3 TT, +372.7 FF | clean-24 |
+| hold, `pcs_top` | met at FF | +6.1 ps FF, +18.0 TT, +29.6 SS | clean-24 |
+| shift setup, `pcs_port` / `pcs_top` | met | +5,724.3 / +526.4 ps at SS | clean-24 |
+| static IR drop, `pcs_port` | at most 0.5% | 0.266% | clean-24 |
+| static IR drop, `pcs_top` | at most 2.5% | 0.971% | clean-24 |
+| DRC, LVS, router violations | clean, no class beyond a stock block's | pass, pass, 0 at both levels | clean-24 |
+| clock slew at registers, TT | at most 60 ps | 43.6 ps (`pcs_port`), 55.8 ps (`pcs_top`) | clean-24 |
+| `pcs_port` outline | 9,500 to 11,500 um2, about 2:1 | die 147.744 x 75.060 um (11,090 um2), core 145.584 x 72.900 um | clean-24 |
+| `pcs_port` utilization | 52% (plus or minus 0.5%), padding not counted | 51.96% | clean-24, `make check-layout-port` |
+| `pcs_top` outline | at most 85,000 um2 | die 610.848 x 133.920 um (81,805 um2) | clean-24 |
+| cells | `pcs_port` about 25,000 (ceiling 50,000); `pcs_top` about 12,000 (24,000) | 35,750 after synthesis, 36,607 placed; `pcs_top` 21,207 own cells after synthesis (19,718 logic), 29,392 placed | clean-24 |
+| spare cells | within 25 um of every cell | pass at both levels | clean-24, `make check-spares-port`, `check-spares-top` |
+| hold buffers, all / ending on a scan input | at most 2,100 (`pcs_port`), 4,000 (`pcs_top`) | 1,646 / 76; 3,833 / 188 | clean-24, `make clock-targets` |
+| SLVT share of cells | at most 35% | 30.96% (`pcs_port`), 25.19% (`pcs_top`) | clean-24, `make check-layout-port`, `-top` |
+| clock trunks on M5-M6 / M6-M7 | zero violations | 0.00 um off-layer at both levels (115 and 70 trunk nets) | clean-24 |
+| cell padding, M6 reservation | zero violations | 0 and 0 at both levels | clean-24 |
+| partition LEF: reserved M6 tracks open, M7 only via pads | no other shape | pass | clean-24, `make check-partition-lef` |
+| partition insertion delay and skew, SS | at most 330 ps and 45 ps; gated branches within 20 ps | 317.5 ps (midpoint), 45.0 ps, branches within 9.8 ps | clean-24, `make clock-targets` |
+| flat timing, both modes and corners | met, every register clocked; hold at FF at least +4.8 ps | func SS setup +93.2 / FF hold +5.4 ps; shift SS setup +526.4, FF hold +5.4 ps; 0 of 24,016 clock pins unclocked | clean-24, `make flat-timing` |
+| scan shift through every chain | all chains | 8 of 8 (`pcs_port`, 4,985 flops), 40 of 40 (`pcs_top`, 23,854 flops) | clean-24 |
+| four-state reset, FEC off, ports disabled | no unknown control output | pass on the RTL of both levels and on both levels' synthesized netlists (the top's: 29 outputs, none unknown, in 4 runs); the top mapped with release 1.5's handshake fails, with every `fabN_tx_ready` unknown | clean-24, `make reset-x`, `reset-x-gates`, `reset-x-gates-bad` |
+| release 1.5's defects | each test passes, and fails on release 1.5's RTL | 12 of 12 pass; 12 of 12 fail on release 1.5 | clean-24, `make defect-tests`, `defect-tests-release15` |
+| coverage, lines and branches | 90% | 99.7% / 98.5% (`pcs_port`), 97.8% / 97.2% (`pcs_top`) | clean-24 |
+| mutants caught (general / control draw) | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 at both levels | clean-24 |
+| `make signoff` run time | | 203 minutes on twelve threads, one uninterrupted run (a low-priority CI run beside its first 23 minutes) | clean-24 |
 
 ### Worst paths
 
@@ -112,7 +116,7 @@ endpoints and the worst path in full, setup at SS and hold at FF in both
 modes, of each level and of the flat timing, to `runs/paths/NAME/`
 (`summary.txt` lists the worst slack of each).
 
-| Timing, clean-22 | func setup, SS (ps) | hold, FF (ps) | shift setup, SS (ps) |
+| Timing, clean-24 | func setup, SS (ps) | hold, FF (ps) | shift setup, SS (ps) |
 |---|---|---|---|
 | `pcs_port` | +95.2 | +8.0 `g_lane[0].u_rx_lane/arriving_base[0]` (SI) | +5,724.3 `phy_rx_word[2]` |
 | `pcs_top` | +174.9 `u_transport0/u_config/response_data[2]` | +6.1 `u_transport3/u_tx_buffer` register file, `wdata_in[37]` | +526.4 `u_transport0/u_rx_buffer/fab_rx_data[6]` |
