@@ -62,7 +62,7 @@ and cleared it in one pass, and found none in the partition. The levels
 failure of clean-22 (the partition's GDS written again after its sign-off)
 is gone.
 
-`make handoff` was not run on release 1.6 in this session. `signoff run --release` was not run on release 1.6. CI on a
+`make handoff` on clean-24's build, in a clone of 4b253b4, gives HANDOFF PASS (22 files, each delivered SDC read in a fresh session). `signoff run --release` was not run on release 1.6. CI on a
 clean clone of 2e0a38b gave 18 passed, 0 failed in 23 minutes (at low
 priority beside the clean run's partition build).
 
