@@ -921,8 +921,9 @@ before either opens its ports. After every reset, the fabric ports stay
 closed until both domains are out of reset and both sides have passed
 through cleared. A side clears its pointers only after the other side has
 stopped using them, and neither side runs again before the other has passed
-through cleared, so each side reads a settled zero when it reopens. A pin
-shorter than the minimum still completes the handshake, only later.
+through cleared, so each side reads a settled zero when it reopens. Each pin
+must be held for its minimum. A shorter pulse is not allowed, and the
+handshake's guarantees do not hold for it.
 
 Floorplan
 ---------
