@@ -28,13 +28,20 @@ views: $(VIEWS)
 build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_views.py
 	python3 scripts/macro_views.py build/views $<
 
+# The run's name, as runs/runs.csv records it. Without RUN=NAME it is named
+# after the checkout's commit, local-<12 hex digits>, or local outside a Git
+# checkout, so that a plain make signoff runs.
+ifeq ($(origin RUN),undefined)
+RUN := local$(shell git -C $(CURDIR) rev-parse --short=12 HEAD 2>/dev/null | sed 's/^/-/')
+endif
+
 # Every level from a clean checkout to GDS, the sign-off command on each, and
-# the project's own checks (hours; outside CI). RUN is the run's name in
-# runs/runs.csv: the digests of its databases go to runs/digests.csv and its
-# worst paths to runs/paths/RUN (make worst-paths), whatever the result. The
-# worst paths are not written through $(MAKE), which make -n would run.
+# the project's own checks (hours; outside CI). The digests of the run's
+# databases go to runs/digests.csv and its worst paths to runs/paths/RUN
+# (make worst-paths), whatever the result. The worst paths are not written
+# through $(MAKE), which make -n would run.
 signoff:
-	@[ -n "$(RUN)" ] || { echo "make signoff needs RUN=NAME, the run's name in runs/runs.csv"; exit 2; }
+	@[ -n "$(RUN)" ] || { echo "make signoff needs a run name: RUN=NAME, or none to name it after the commit"; exit 2; }
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh; status=$$?; \
 	  WORK=$(WORK) bash scripts/handoff.sh --record $(RUN) || status=1; \
 	  $(WORST_PATHS) || status=1; \

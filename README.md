@@ -109,7 +109,7 @@ estimates.
 
 ### Worst paths
 
-`make signoff RUN=NAME` records the digests of every level's databases and
+`make signoff` records the digests of every level's databases and
 views under the run's name in `runs/digests.csv`, and `make handoff` refuses
 a build whose files differ from them. It then writes the five worst
 endpoints and the worst path in full, setup at SS and hold at FF in both
@@ -254,7 +254,7 @@ groups and revision straps included), and `signoff run --early` at both
 levels. Independent groups run side by side. It ends with a line
 `CI: N passed, N failed` and keeps its logs in `build/ci/`.
 
-`make signoff RUN=NAME` builds `pcs_port` and `pcs_top` from the committed
+`make signoff` builds `pcs_port` and `pcs_top` from the committed
 files to GDS, runs `signoff run --record` on both, and the project's own
 checks, each with the bad input it must fail on. Every step takes its
 threads from a pool of `nproc`, so the steps running at once never ask for
@@ -277,8 +277,11 @@ the sign-off command's version to `build/signoff_logs/machine`.
 | top GDS, worst paths, power breakdown, integration tables | `check-gds-bad`, `worst-paths-bad`, `power-breakdown-bad`, `integration-tables-bad` |
 
 Its steps and logs are in `build/signoff_logs/`. It then records the digests
-of the run's databases and views under NAME in `runs/digests.csv` and writes
-the worst paths to `runs/paths/NAME/`. `make handoff` collects the views of
+of the run's databases and views under the run's name NAME in
+`runs/digests.csv` and writes the worst paths to `runs/paths/NAME/`. The name
+is given as `RUN=NAME`; without it the run is named after the checkout's
+commit, `local-` and the commit's first 12 hex digits (`local` outside a Git
+checkout). `make handoff` collects the views of
 both levels for chip integration into `build/handoff` (`doc/integration.rst`)
 and reads each delivered SDC file in a fresh session from outside the
 repository. It refuses a build whose files differ from the digests of its run
