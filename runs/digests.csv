@@ -149,3 +149,18 @@ clean-24,pcs_top,6_final.odb,7237eaa860a361e3a0b7838531609da839d6ee581bfc1375240
 clean-24,pcs_top,6_final.gds,4b212a88d161c787ec5c0333c222c1d39a9b2abd0bf0cb24605a4bfb9a0b7fbc,make signoff
 clean-24,pcs_top,1_2_yosys.v,c3a30c7beb3b621516216c124784482842fc805fd36eb3e6102eeaf768afec7a,make signoff
 clean-24,pcs_top,6_final.v,51b2b98747747afb1df968e50195a7641eb9408940e971581370ee43ef44453a,make signoff
+local-0e337c48776e,pcs_port,6_final.odb,6c40ac7436ae054e47e307fedb4dab07ff2d3efcc77369e7ebaad7bd8532783b,make signoff
+local-0e337c48776e,pcs_port,6_final.gds,4412fb1a9f1a2bc99241344e7f6d71cb9464c8cd577022811951391408832a47,make signoff
+local-0e337c48776e,pcs_port,1_2_yosys.v,82708a901317cb2a96652ea0697f19fd4a8bd2c0139e71d0c32ce6b4e7ce9b87,make signoff
+local-0e337c48776e,pcs_port,6_final.v,9b5965511b5c9f421c7ed116819c44b43245e8cc9bbb3ae6cf33d959bc8d325a,make signoff
+local-0e337c48776e,pcs_port,pcs_port.lef,9bb493048a5e8dbb94dcea05db9bb622c343dbce463697ec19bb1f4780828b96,make signoff
+local-0e337c48776e,pcs_port,pcs_port_slow.lib,3c812b017b6d9d27acb781407a60934d4a022f1df8d98608cfeb201b3985ef32,make signoff
+local-0e337c48776e,pcs_port,pcs_port_typical.lib,27cd09ef103ea17fc4db97bde55eea9366a4ce3c486725d8ec3652fc0ef19e75,make signoff
+local-0e337c48776e,pcs_port,pcs_port_fast.lib,0960cb4a4b03d85dc133332d56aa92136362c1a45ac6b7ebb20c4ad1d149b5cd,make signoff
+local-0e337c48776e,pcs_port,pcs_port_slow_insertion.tcl,635eaeb627f7c7a916ec0c30c9477c15e71f9e0a790bd2c22bad445a274a5d93,make signoff
+local-0e337c48776e,pcs_port,pcs_port_typical_insertion.tcl,7609f7a3dffe3be50f5f7919385a75cf3ed193114d34b0c67760a7abf830ac9d,make signoff
+local-0e337c48776e,pcs_port,pcs_port_fast_insertion.tcl,75ee66bd67b4f2c98e160773c8f6c44124d4e2916ccf97af6823a93c7ca38389,make signoff
+local-0e337c48776e,pcs_top,6_final.odb,7237eaa860a361e3a0b7838531609da839d6ee581bfc137524044a1352ea2372,make signoff
+local-0e337c48776e,pcs_top,6_final.gds,bccdf9c4126782d6bc1fbc9736d71a822726efc0e02774601efec3d5fea32678,make signoff
+local-0e337c48776e,pcs_top,1_2_yosys.v,975daf8104776620d5d7c593b252dd5a5de1a23a3dfa5453c46e6a9d3358dc6a,make signoff
+local-0e337c48776e,pcs_top,6_final.v,51b2b98747747afb1df968e50195a7641eb9408940e971581370ee43ef44453a,make signoff

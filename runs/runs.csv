@@ -108,3 +108,5 @@ clean-22,pcs_top,make signoff from a clean clone of 547e3cc (release 1.6); SIGNO
 clean-23,pcs_top,stopped: make signoff from a clean clone of dc122c8 (release 1.6); stopped by hand during the top's sign-off after its final database read afresh showed clean-22's short again (the in-session check had found none); pcs_port SIGNOFF PASS (28 passed) before the stop,,,,,,,,,signoff_run.rst
 clean-24,pcs_port,make signoff from a clean clone of 2e0a38b (release 1.6); SIGNOFF PASS (28 passed); power 21.71 mW; IR 0.266%; 37 of 37 steps passed,95.2,0,8.0,0,0,5012.4,36607,51.96,signoff_run.rst
 clean-24,pcs_top,make signoff from a clean clone of 2e0a38b (release 1.6); SIGNOFF PASS (29 passed); power 114.43 mW; IR 0.971%; 37 of 37 steps passed,174.9,0,6.1,0,0,3830.4,29392,63.08,signoff_run.rst
+local-0e337c48776e,pcs_port,make signoff from a clean clone of 0e337c4 (release 1.6) without RUN; SIGNOFF PASS (28 passed); power 21.71 mW; IR 0.266%; 37 of 37 steps passed,95.2,0,8.0,0,0,5012.4,36607,51.96,signoff_run.rst
+local-0e337c48776e,pcs_top,make signoff from a clean clone of 0e337c4 (release 1.6) without RUN; SIGNOFF PASS (29 passed); power 114.43 mW; IR 0.971%; 37 of 37 steps passed,174.9,0,6.1,0,0,3830.4,29392,63.08,signoff_run.rst

@@ -62,6 +62,14 @@ and cleared it in one pass, and found none in the partition. The levels
 failure of clean-22 (the partition's GDS written again after its sign-off)
 is gone.
 
+A plain `make signoff` (no `RUN`, twelve threads) of 0e337c4, whose design,
+constraint and flow files are 2e0a38b's but for the Makefile's default run
+name, ran as run local-0e337c48776e in 177
+minutes: SIGNOFF PASS at both levels (28 and 29 checks passed), 37 of 37
+project steps, and clean-24's figures and worst paths. `make handoff` on its
+build gives HANDOFF PASS (22 files); it is now the last run of release 1.6 in
+`runs/runs.csv`, so `make handoff` checks a build against its digests.
+
 `make handoff` on clean-24's build, in a clone of 4b253b4, gives HANDOFF PASS (22 files, each delivered SDC read in a fresh session). `signoff run --release` was not run on release 1.6. CI on a
 clean clone of 2e0a38b gave 18 passed, 0 failed in 23 minutes (at low
 priority beside the clean run's partition build).
