@@ -35,16 +35,29 @@ ifeq ($(origin RUN),undefined)
 RUN := local$(shell git -C $(CURDIR) rev-parse --short=12 HEAD 2>/dev/null | sed 's/^/-/')
 endif
 
+# The run that made the build, whose name make signoff writes to $(WORK)/signoff_run.
+# The commands that read a run's build (handoff, worst-paths, integration-tables)
+# take it from there, unless RUN is given on the command line or in the environment.
+BUILD_RUN = $(if $(filter file,$(origin RUN)),$(shell head -n 1 $(WORK)/signoff_run 2>/dev/null),$(RUN))
+
+# The record of a run: the digests of the build's databases and views under the
+# run's name in runs/digests.csv (DIGESTS names another table), and the name in
+# $(WORK)/signoff_run.
+RECORD_DIGESTS = WORK=$(WORK) bash scripts/handoff.sh --record $(RUN)
+record-digests:
+	@[ -n "$(RUN)" ] || { echo "make record-digests needs a run name: RUN=NAME, or none to name it after the commit"; exit 2; }
+	$(RECORD_DIGESTS)
+
 # Every level from a clean checkout to GDS, the sign-off command on each, and
-# the project's own checks (hours; outside CI). The digests of the run's
-# databases go to runs/digests.csv and its worst paths to runs/paths/RUN
-# (make worst-paths), whatever the result. The worst paths are not written
-# through $(MAKE), which make -n would run.
+# the project's own checks (hours; outside CI). The run's record (make
+# record-digests) and its worst paths in runs/paths/RUN (make worst-paths) are
+# written whatever the result. Neither is made through $(MAKE), which make -n
+# would run.
 signoff:
 	@[ -n "$(RUN)" ] || { echo "make signoff needs a run name: RUN=NAME, or none to name it after the commit"; exit 2; }
 	NUM_CORES=$(NUM_CORES) bash scripts/signoff.sh; status=$$?; \
-	  WORK=$(WORK) bash scripts/handoff.sh --record $(RUN) || status=1; \
-	  $(WORST_PATHS) || status=1; \
+	  $(RECORD_DIGESTS) || status=1; \
+	  $(call WORST_PATHS,$(RUN)) || status=1; \
 	  exit $$status
 
 # Continuous integration: the test command of the README
@@ -374,14 +387,76 @@ handoff:
 	  bash scripts/handoff.sh
 
 # It must refuse a copy of the build with one byte of the partition's database changed,
-# naming that file alone, against the run of the last make signoff and against the
+# naming that file alone, against the run that made the build and against the
 # digests of the untouched build, recorded by --record into a scratch table, which tests
 # the record too. It must also refuse a digest table whose run has a wrong digest and no
 # others, a table with a malformed line, an unknown revision and the earlier releases.
 # The partition's SDC files must load from a folder with the reference file beside them
 # and fail without it, even with PROJECT_ROOT set. The cases of revision 0x7B05 name it
 # in each of its three ways (none, 1.6 and 0x7B05).
-.PHONY: handoff-bad worst-paths worst-paths-bad
+.PHONY: handoff-bad worst-paths worst-paths-bad record-digests handoff-stand-in check-levels check-levels-bad
+
+# make signoff's record and a plain make handoff on a build of stand-in files, one
+# for each file whose digest is recorded (tests/cases/handoff_stand_in.txt), with a
+# copy of runs/digests.csv; it needs no build, so CI runs it. The record, made as
+# make signoff makes it with no run named, must name the run after the commit and
+# write that name into the build. A plain make handoff must then check the build
+# against that run and find every file the same, and with one byte of the
+# partition's database changed it must refuse the build, naming that file alone.
+# The stand-ins are not databases, so OPENROAD and PYTHON_EXE are false and only
+# the hand-off's run and digest lines are judged: the rest of it fails on them.
+STAND_IN = build/cases/handoff_stand_in
+STAND_IN_MAKE = env -u RUN -u MAKEFLAGS -u MAKELEVEL -u PORT_RUN -u TOP_RUN $(MAKE) --no-print-directory \
+  WORK=$(CURDIR)/$(STAND_IN)/orfs DIGESTS=$(STAND_IN)/digests.csv OPENROAD=false PYTHON_EXE=false
+handoff-stand-in:
+	rm -rf $(STAND_IN)
+	while read -r level name; do mkdir -p $(STAND_IN)/orfs/results/asap7/$$level/base && \
+	  echo "stand-in for $$level $$name" > $(STAND_IN)/orfs/results/asap7/$$level/base/$$name || exit 1; \
+	  done < tests/cases/handoff_stand_in.txt
+	test "$$(find $(STAND_IN)/orfs -type f | wc -l)" -eq 15
+	cp runs/digests.csv $(STAND_IN)/digests.csv
+	run=local$$(git rev-parse --short=12 HEAD 2>/dev/null | sed 's/^/-/'); \
+	  $(STAND_IN_MAKE) record-digests > $(STAND_IN)/record.log 2>&1 || { cat $(STAND_IN)/record.log; exit 1; }; \
+	  grep -x "Digests of run $$run: 15 files in $(STAND_IN)/digests.csv" $(STAND_IN)/record.log && \
+	  test "$$(cat $(STAND_IN)/orfs/signoff_run)" = "$$run" && \
+	  test "$$(grep -c "^$$run,pcs_\(port\|top\)," $(STAND_IN)/digests.csv)" -eq 15 || exit 1; \
+	  $(STAND_IN_MAKE) handoff OUT=$(STAND_IN)/handoff > $(STAND_IN)/handoff.log 2>&1; \
+	  grep -E "^Hand-off of revision 0x7B05 .*: pcs_port run $$run, pcs_top run $$run$$" $(STAND_IN)/handoff.log && \
+	  test "$$(grep -c "^same pcs_\(port\|top\) .* run $$run$$" $(STAND_IN)/handoff.log)" -eq 15 && \
+	  ! grep -E "^FAIL digest|^HANDOFF REFUSED" $(STAND_IN)/handoff.log && \
+	  grep "^Manifest: $(STAND_IN)/handoff/MANIFEST" $(STAND_IN)/handoff.log || exit 1; \
+	  python3 -c 'import sys; data = open(sys.argv[1], "r+b"); byte = data.read(1); data.seek(0); \
+	    data.write(bytes([byte[0] ^ 1]))' $(STAND_IN)/orfs/results/asap7/pcs_port/base/6_final.odb; \
+	  $(STAND_IN_MAKE) handoff OUT=$(STAND_IN)/byte > $(STAND_IN)/byte.log 2>&1; test $$? -ne 0 || exit 1; \
+	  grep -E "^FAIL digest pcs_port 6_final.odb: .* differs from run $$run's, recorded [0-9a-f]{64}, build [0-9a-f]{64}$$" \
+	    $(STAND_IN)/byte.log && \
+	  test "$$(grep -c "^FAIL digest" $(STAND_IN)/byte.log)" -eq 1 && \
+	  grep "^HANDOFF REFUSED" $(STAND_IN)/byte.log
+
+# Every level that runs/signoff.csv records and signoff/ configures is signed off by
+# make signoff, and no other (scripts/check_levels.py). It must fail on a record that
+# holds release 1.5's ECO levels, on a configuration of a level that make signoff does
+# not sign off, and on a driver that leaves out the top.
+LEVELS_CASES = build/cases/levels
+check-levels:
+	python3 scripts/check_levels.py
+check-levels-bad:
+	rm -rf $(LEVELS_CASES)
+	mkdir -p $(LEVELS_CASES)/signoff
+	! python3 scripts/check_levels.py --record tests/cases/levels_record_eco.csv > $(LEVELS_CASES)/record.log
+	grep "^FAIL levels: tests/cases/levels_record_eco.csv records level pcs_port_eco, which make signoff" $(LEVELS_CASES)/record.log
+	grep "^FAIL levels: tests/cases/levels_record_eco.csv records level pcs_top_eco, which make signoff" $(LEVELS_CASES)/record.log
+	test "$$(grep -c "^FAIL" $(LEVELS_CASES)/record.log)" -eq 2
+	cp signoff/*.toml $(LEVELS_CASES)/signoff/
+	cp tests/cases/levels_eco_config.toml $(LEVELS_CASES)/signoff/pcs_port_eco.toml
+	! python3 scripts/check_levels.py --configs $(LEVELS_CASES)/signoff > $(LEVELS_CASES)/config.log
+	grep "^FAIL levels: $(LEVELS_CASES)/signoff/pcs_port_eco.toml configures level pcs_port_eco, " $(LEVELS_CASES)/config.log
+	test "$$(grep -c "^FAIL" $(LEVELS_CASES)/config.log)" -eq 1
+	sed '/signoff_level pcs_top /d' scripts/signoff.sh > $(LEVELS_CASES)/signoff.sh
+	! python3 scripts/check_levels.py --driver $(LEVELS_CASES)/signoff.sh > $(LEVELS_CASES)/driver.log
+	grep "^FAIL levels: runs/signoff.csv records level pcs_top, which make signoff" $(LEVELS_CASES)/driver.log
+	grep "^FAIL levels: signoff/pcs_top.toml configures level pcs_top, which make signoff" $(LEVELS_CASES)/driver.log
+	test "$$(grep -c "^FAIL" $(LEVELS_CASES)/driver.log)" -eq 2
 HANDOFF_CASES ?= build/cases/handoff
 handoff-bad:
 	rm -rf $(HANDOFF_CASES)
@@ -390,6 +465,7 @@ handoff-bad:
 	  ln -s $(realpath $(WORK))/results/asap7/pcs_top/* $$copy/pcs_top/ || exit 1; \
 	  for file in $(WORK)/results/asap7/pcs_port/base/*; do \
 	    ln -s "$$(realpath "$$file")" $$copy/pcs_port/base/ || exit 1; done; \
+	  cp $(WORK)/signoff_run $(HANDOFF_CASES)/base/signoff_run && \
 	  rm $$copy/pcs_port/base/6_final.odb && \
 	  cp $(WORK)/results/asap7/pcs_port/base/6_final.odb $$copy/pcs_port/base/6_final.odb && \
 	  python3 -c 'import sys; data = open(sys.argv[1], "r+b"); data.seek(4096); byte = data.read(1); \
@@ -441,11 +517,11 @@ handoff-bad:
 
 # Worst setup (SS) and hold (FF) endpoints and path of each level and of the flat
 # timing in each mode, excerpted from the reports of make signoff
-WORST_PATHS = python3 scripts/worst_paths.py --run $(RUN) --signoff build/signoff --flat $(FLAT_OUT)/pcs_top/pcs_top \
-  --out runs/paths/$(RUN)
+WORST_PATHS = python3 scripts/worst_paths.py --run $(1) --signoff build/signoff --flat $(FLAT_OUT)/pcs_top/pcs_top \
+  --out runs/paths/$(1)
 worst-paths:
-	@[ -n "$(RUN)" ] || { echo "make worst-paths needs RUN=NAME, the run's name in runs/runs.csv"; exit 2; }
-	$(WORST_PATHS)
+	@[ -n "$(BUILD_RUN)" ] || { echo "make worst-paths: $(WORK)/signoff_run names no run (make signoff writes it); RUN=NAME names one"; exit 2; }
+	$(call WORST_PATHS,$(BUILD_RUN))
 
 # It must fail on a truncated report, a missing one and a setup report in place of a
 # hold report, and on nothing else.
@@ -577,8 +653,8 @@ TABLES_SOURCES = --port-results $(PORT_RESULTS) --top-results $(TOP_RESULTS) --s
   --flat $(FLAT_OUT)/pcs_top/pcs_top
 INTEGRATION_TABLES = $(OPENROAD) -python -exit -no_init -no_splash -threads 2 scripts/integration_tables.py
 integration-tables:
-	@[ -n "$(RUN)" ] || { echo "make integration-tables needs RUN=NAME, the run whose build is read"; exit 2; }
-	$(INTEGRATION_TABLES) --run $(RUN) --integration doc/integration.rst --specification doc/specification.rst \
+	@[ -n "$(BUILD_RUN)" ] || { echo "make integration-tables: $(WORK)/signoff_run names no run (make signoff writes it); RUN=NAME names one"; exit 2; }
+	$(INTEGRATION_TABLES) --run $(BUILD_RUN) --integration doc/integration.rst --specification doc/specification.rst \
 	  $(TABLES_SOURCES) --scan-top $(TABLES_SCAN)/pcs_top/scan_shift.rpt
 
 # It must fail, leaving both documents as they were, on a truncated scan report, a

@@ -47,19 +47,20 @@ builds the same function from its RTL. The tables below are from
 without a run name of commit 0e337c4 (release 1.6, with the design,
 constraint and flow files of 2e0a38b but for the Makefile's default run
 name), gives the same verdicts, figures and
-worst paths. It is the last run of release 1.6 in ``runs/runs.csv``, so
-``make handoff`` checks a build against its digests.
+worst paths.
 
 ``make handoff`` (``scripts/handoff.sh``) collects the views into
 ``build/handoff`` from the routed databases of both levels and writes
 ``build/handoff/MANIFEST``, which names the revision and each file's source
 database, its sha256, the run and the commit. It hands off revision ``0x7B05``
-as built for release 1.6, from the flow's ``base`` results of both levels, and
-checks them against the digests of the last ``make signoff`` run of release
-1.6 at levels ``pcs_port`` and ``pcs_top``. Releases 1.5 and 1.4 are handed off
-by ``make handoff`` at their own commits, 07ad7c5 and 032e293. ``make signoff``
-records the digests of both levels in ``runs/digests.csv``, and a build whose
-files differ from those of its run is refused. The manifest also lists the
+as built for release 1.6, from the flow's ``base`` results of both levels.
+``make signoff`` records the digests of both levels' files in
+``runs/digests.csv`` under the run's name and writes that name into the build,
+to ``build/orfs/signoff_run``. ``make handoff`` checks the build against the
+digests of the run that the build names (``PORT_RUN`` and ``TOP_RUN`` name
+other runs of ``runs/digests.csv``), and refuses a build that names no run or
+whose files differ from those of its run. Releases 1.5 and 1.4 are handed off
+by ``make handoff`` at their own commits, 07ad7c5 and 032e293. The manifest also lists the
 hashes that the last sign-off run of each level recorded for its inputs, so
 that a reader can see that the views are those that were judged. The target
 fails while any of the three manufacturability rules counts a violation at

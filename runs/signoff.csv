@@ -14,21 +14,6 @@ pcs_port,setup_slack_ns,0.09517
 pcs_port,synth_cells,35750
 pcs_port,timed_endpoints,20381
 pcs_port,wire_length_um,157803
-pcs_port_eco,bench_line_bits_per_cycle,40
-pcs_port_eco,bench_rx_latency_cycles,98
-pcs_port_eco,cell_area_um2,5006.49
-pcs_port_eco,core_area_um2,10613.1
-pcs_port_eco,die_area_um2,11089.7
-pcs_port_eco,excepted_endpoints,2
-pcs_port_eco,exceptions,5
-pcs_port_eco,hold_slack_ns,0.005477
-pcs_port_eco,max_delays_ns,0.9
-pcs_port_eco,period_ns,0.969697
-pcs_port_eco,power_mw,21.7186
-pcs_port_eco,setup_slack_ns,0.078776
-pcs_port_eco,synth_cells,35716
-pcs_port_eco,timed_endpoints,20379
-pcs_port_eco,wire_length_um,158473
 pcs_top,bench_line_bits_per_cycle,40
 pcs_top,bench_response_ns,56.2
 pcs_top,cell_area_um2,3830.4
@@ -44,18 +29,3 @@ pcs_top,setup_slack_ns,0.17495
 pcs_top,synth_cells,21207
 pcs_top,timed_endpoints,18614
 pcs_top,wire_length_um,174283
-pcs_top_eco,bench_line_bits_per_cycle,40
-pcs_top_eco,bench_response_ns,183.8
-pcs_top_eco,cell_area_um2,3781.89
-pcs_top_eco,core_area_um2,80200.7
-pcs_top_eco,die_area_um2,81804.8
-pcs_top_eco,excepted_endpoints,560
-pcs_top_eco,exceptions,13
-pcs_top_eco,hold_slack_ns,0.008723
-pcs_top_eco,max_delays_ns,0.9
-pcs_top_eco,period_ns,0.969697
-pcs_top_eco,power_mw,114.131
-pcs_top_eco,setup_slack_ns,0.155708
-pcs_top_eco,synth_cells,21494
-pcs_top_eco,timed_endpoints,18518
-pcs_top_eco,wire_length_um,164143

@@ -36,6 +36,8 @@ group() {
 run_tools() { step tools bash -c 'for tool in signoff verilator iverilog yosys yosys-abc sby openroad sta python3 make; do command -v $tool || { echo "missing: $tool"; exit 1; }; done'; }
 run_model() { step model python3 -m unittest discover -s tests/model -t .; }
 run_cases() { step cases python3 model/make_cases.py --check; }
+run_levels() { step levels make check-levels check-levels-bad; }
+run_handoff_stand_in() { step handoff_stand_in make handoff-stand-in; }
 run_unit_rs() { step unit_rs bash tests/unit/run_rs.sh build/ci/unit_rs 1; }
 run_unit_lane() { step unit_lane bash tests/unit/run_lane.sh build/ci/unit_lane 1; }
 run_unit_port() { step unit_port env BUILD_DIR=build/ci/unit_port bash tests/unit/run_port.sh; }
@@ -56,9 +58,9 @@ run_early_port() { step early_port make ci-early-port; }
 # clock tree database rather than a routed one.
 run_early_top() { step early_top make ci-early-top PORT_ABSTRACT_SOURCE=4_cts; }
 
-order="tools model cases unit_rs unit_lane unit_port unit_restart unit_top reset_x reset_x_bad proofs signoff_port_bench signoff_top_bench defect_tests survivor_tests flow early_port early_top"
+order="tools model cases levels handoff_stand_in unit_rs unit_lane unit_port unit_restart unit_top reset_x reset_x_bad proofs signoff_port_bench signoff_top_bench defect_tests survivor_tests flow early_port early_top"
 
-group tools model cases
+group tools model cases levels handoff_stand_in
 if [ -z "$stopped" ]; then
   (group unit_rs unit_lane unit_port unit_restart unit_top reset_x reset_x_bad proofs) &
   (group signoff_port_bench) &

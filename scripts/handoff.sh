@@ -209,10 +209,18 @@ if [ "${1:-}" = --check-sdc ]; then
   exit $status
 fi
 
+# The record of a run: the digests of the build's files under the run's name in the
+# digest table, and the name in WORK/signoff_run, so that the build names the run that
+# made it. The name is written even when a file is missing, which the check then refuses.
+RUN_FILE=$WORK/signoff_run
 if [ "${1:-}" = --record ]; then
   [ -n "${2:-}" ] || { echo "usage: scripts/handoff.sh --record RUN [NOTE]"; exit 2; }
   digests record "$DIGESTS" "$WORK" "$2" "${3:-make signoff}"
-  exit
+  status=$?
+  if [[ $2 =~ ^[A-Za-z0-9_.-]+$ ]]; then
+    printf '%s\n' "$2" > "$RUN_FILE" && echo "Run $2 named in $RUN_FILE" || status=1
+  fi
+  exit $status
 fi
 
 # Revisions
@@ -239,17 +247,16 @@ fail() {
   failed+=("$1")
 }
 
-# The run of each level is, unless given, the last row of runs/runs.csv for it
-# that records a whole `make signoff` of this release, since the views are taken
-# from the databases that such a run builds (trial rows have no database here).
-last_run() {
-  awk -F, -v level="$1" -v release="release ${RELEASE//./\\.}(\$|[^.0-9])" \
-    '$2 == level && $3 ~ /^make signoff/ && $3 ~ release { run = $1 } END { print run }' runs/runs.csv
-}
+# The run of each level is, unless PORT_RUN or TOP_RUN names another, the make signoff
+# run that made the build, as WORK/signoff_run names it.
+built_run=
+if [ -f "$RUN_FILE" ]; then
+  built_run=$(head -n 1 "$RUN_FILE")
+fi
 PORT_LEVEL=pcs_port
 TOP_LEVEL=pcs_top
-PORT_RUN=${PORT_RUN:-$(last_run "$PORT_LEVEL")}
-TOP_RUN=${TOP_RUN:-$(last_run "$TOP_LEVEL")}
+PORT_RUN=${PORT_RUN:-$built_run}
+TOP_RUN=${TOP_RUN:-$built_run}
 declare -A RUN=([pcs_port]=$PORT_RUN [pcs_top]=$TOP_RUN)
 declare -A RESULTS=([pcs_port]=$PORT_RESULTS [pcs_top]=$TOP_RESULTS)
 
@@ -257,7 +264,13 @@ rm -rf "$OUT"
 mkdir -p "$OUT/pcs_port" "$OUT/pcs_top" "$OUT/logs"
 commit=$(git rev-parse HEAD 2>/dev/null) || { commit=unknown; fail commit "git rev-parse HEAD failed"; }
 echo "Hand-off of revision $REVISION (release $RELEASE), commit $commit: $PORT_LEVEL run ${PORT_RUN:-none}, $TOP_LEVEL run ${TOP_RUN:-none}"
-[ -n "$PORT_RUN" ] && [ -n "$TOP_RUN" ] || fail runs "no make signoff run of release $RELEASE for $PORT_LEVEL or $TOP_LEVEL in runs/runs.csv"
+for run in "$PORT_RUN" "$TOP_RUN"; do
+  if ! [[ $run =~ ^[A-Za-z0-9_.-]+$ ]]; then
+    echo "FAIL handoff: no make signoff run named for the build in $WORK ($RUN_FILE, which make signoff writes, is missing or holds '$run'; PORT_RUN and TOP_RUN name runs of $DIGESTS)"
+    echo "HANDOFF REFUSED: the build names no run whose digests it could be checked against"
+    exit 1
+  fi
+done
 
 # The build must hold the databases of the runs that the manifest names.
 digest_lines=$(digests check "$DIGESTS" "$WORK" "$PORT_LEVEL" "$PORT_RUN" "$TOP_LEVEL" "$TOP_RUN")

@@ -134,13 +134,18 @@ wait
 step worst_paths_bad 1 make worst-paths-bad
 step integration_tables_bad 2 make integration-tables-bad
 
-# Each level's recorded figures equal its report's
+# Each recorded level has this run's report, and its recorded figures equal the report's
 step record_rows 1 python3 -c '
-import csv, json, sys
+import csv, json, os, sys
 rows = {(row["name"], row["figure"]): row["value"] for row in csv.DictReader(open("runs/signoff.csv"))}
-bad = 0
-for name in ("pcs_port", "pcs_top"):
-    figures = json.load(open(f"build/signoff/{name}/report.json"))["figures"]
+bad = 0 if rows else print("FAIL runs/signoff.csv records no figures") or 1
+for name in sorted({name for name, figure in rows}):
+    report = f"build/signoff/{name}/report.json"
+    if not os.path.exists(report):
+        print(f"FAIL {name}: runs/signoff.csv records it, and this run wrote no {report}")
+        bad += 1
+        continue
+    figures = json.load(open(report))["figures"]
     for figure in ("power_mw", "setup_slack_ns", "hold_slack_ns"):
         recorded = rows.get((name, figure))
         if recorded is None or abs(float(recorded) - figures[figure]) > 5e-4 * max(0.01, abs(figures[figure])):

@@ -67,8 +67,7 @@ constraint and flow files are 2e0a38b's but for the Makefile's default run
 name, ran as run local-0e337c48776e in 177
 minutes: SIGNOFF PASS at both levels (28 and 29 checks passed), 37 of 37
 project steps, and clean-24's figures and worst paths. `make handoff` on its
-build gives HANDOFF PASS (22 files); it is now the last run of release 1.6 in
-`runs/runs.csv`, so `make handoff` checks a build against its digests.
+build gives HANDOFF PASS (22 files).
 
 `make handoff` on clean-24's build, in a clone of 4b253b4, gives HANDOFF PASS (22 files, each delivered SDC read in a fresh session). `signoff run --release` was not run on release 1.6. CI on a
 clean clone of 2e0a38b gave 18 passed, 0 failed in 23 minutes (at low
@@ -185,8 +184,13 @@ gates and a spare flop, `ID` bit 0 by strap), with SIGNOFF PASS on all four
 configurations, 55 of 55 project steps, `signoff run --release` PASS on both
 ECO levels and HANDOFF PASS (`runs/eco_lock_lost.rst`). Its figures: setup
 +78.8 / +155.7 ps at SS, hold +5.5 / +8.7 ps at FF, flat +77.1 / +5.5 ps,
-21.72 and 114.13 mW (estimates). Its ECO scripts and configurations are in
-`eco/` and run at that commit.
+21.72 and 114.13 mW (estimates). Its ECO scripts, patches and make files
+are in `eco/`, outside this commit's build and CI, and run at that commit.
+Its ECO levels' sign-off configurations (`pcs_port_eco`, `pcs_top_eco` and
+`pcs_port_metal_trial`), their limits and their figures in
+`runs/signoff.csv` stay at that commit: this commit configures and records
+only the levels that its `make signoff` signs off, `pcs_port` and `pcs_top`
+(`make check-levels`).
 
 ### Release 1.4
 
@@ -242,8 +246,8 @@ The records of the closure are `runs/port_closure.rst`, `runs/top_power_grid.rst
 | `constraints` | SDC for each level and mode (`func`, `shift`), and the partition's port budget reference that its SDC files source |
 | `flow` | ORFS configurations and the project's floorplan, pin, macro, power-grid, padding, scan, clock-tree, spare-cell and abstract scripts |
 | `scripts` | CI and `make signoff` drivers, the hand-off, and the project's own checks: layout rules, scan shift, four-state reset, flat timing, floorplan |
-| `signoff` | sign-off configurations, the locked limits and the open items (`pending`) |
-| `eco` | release 1.5's metal-only ECO (revision `0x7B05` on release 1.4's routed partition) and release 1.3's functional ECO, with their patches, configurations and make targets; they run at release 1.5's commit, 07ad7c5, and are not part of this commit's build or CI |
+| `signoff` | the sign-off configurations of `pcs_port` and `pcs_top`, the locked limits and the open items (`pending`) |
+| `eco` | release 1.5's metal-only ECO (revision `0x7B05` on release 1.4's routed partition) and release 1.3's functional ECO, with their patches, scripts and make targets; they run at release 1.5's commit, 07ad7c5, which also holds their sign-off configurations, and are not part of this commit's build or CI |
 | `doc` | specification, interface, integration notes, and the design review table |
 | `runs` | the table of runs, their records and layout pictures |
 
@@ -253,8 +257,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model tests, the unit benches, the tests of release 1.5's
-defects, the four-state reset simulation (and its failing case), the mutant
+It runs the model tests, the check that `runs/signoff.csv` and `signoff/`
+hold only the levels that `make signoff` signs off (`make check-levels`,
+`check-levels-bad`), the hand-off's record and digest check on a build of
+stand-in files (`make handoff-stand-in`: a plain `make handoff` takes the run
+that recorded the build, and refuses it with one byte changed), the unit
+benches, the tests of release 1.5's defects, the four-state reset simulation (and its failing case), the mutant
 equivalence proofs (`make prove-mutants`), `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the flow of `pcs_port`
 through global placement with its constraint and floorplan checks (spare
@@ -284,19 +292,28 @@ the sign-off command's version to `build/signoff_logs/machine`.
 | clock and hold targets | `clock-targets`, `clock-targets-bad` |
 | top GDS, worst paths, power breakdown, integration tables | `check-gds-bad`, `worst-paths-bad`, `power-breakdown-bad`, `integration-tables-bad` |
 
-Its steps and logs are in `build/signoff_logs/`. It then records the digests
-of the run's databases and views under the run's name NAME in
-`runs/digests.csv` and writes the worst paths to `runs/paths/NAME/`. The name
+Its steps and logs are in `build/signoff_logs/`. It signs off every level
+that `runs/signoff.csv` records, and its step `record_rows` fails on a
+recorded level without a report of the run. It then records the digests of
+the run's databases and views under the run's name NAME in
+`runs/digests.csv`, writes NAME to `build/orfs/signoff_run` (`make
+record-digests`) and writes the worst paths to `runs/paths/NAME/`. The name
 is given as `RUN=NAME`; without it the run is named after the checkout's
 commit, `local-` and the commit's first 12 hex digits (`local` outside a Git
-checkout). `make handoff` collects the views of
-both levels for chip integration into `build/handoff` (`doc/integration.rst`)
-and reads each delivered SDC file in a fresh session from outside the
-repository. It refuses a build whose files differ from the digests of its run
-(`make handoff-bad` shows the refusals). `make power-breakdown` tables the
-power of a run by group and unit (`runs/power_recovery.rst`), and `make
-integration-tables RUN=NAME` writes the run-dependent tables of the
-integration note and the specification from that run's build. `make views`
+checkout). `make handoff` collects the views of both levels for chip
+integration into `build/handoff` (`doc/integration.rst`) and reads each
+delivered SDC file in a fresh session from outside the repository. It checks
+the build against the digests of the run that made it, as
+`build/orfs/signoff_run` names it, so a plain `make handoff` after a plain
+`make signoff` in the same checkout needs no run name; `PORT_RUN=NAME` and
+`TOP_RUN=NAME` check the build against other runs of `runs/digests.csv`
+instead. It refuses a build that names no run, and a build whose files differ
+from the digests of its run (`make handoff-bad` shows the refusals). `make
+power-breakdown` tables the power of a run by group and unit
+(`runs/power_recovery.rst`). `make integration-tables` writes the
+run-dependent tables of the integration note and the specification from the
+build, and `make worst-paths` writes its worst paths, each under the run that
+made the build (`RUN=NAME` names another). `make views`
 writes the register files' sign-off views without the kit's placeholder
 power tables, so that the analysis takes the specification's SRAM power.
 
