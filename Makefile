@@ -378,22 +378,15 @@ check-layout-bad:
 # Hand-off views of both levels with their checks and a manifest, in build/handoff (OUT
 # names another folder). REVISION 0x7B05 (or 1.6), the default, is release 1.6 from the
 # flow variant base. Releases 1.5 and 1.4 are handed off at their own commits, which
-# the script names. It refuses a build whose files differ from the digests of their
-# runs in runs/digests.csv, and fails while a manufacturability rule counts a violation
+# the script names. It refuses a build whose files differ from the digests in
+# runs/digests.csv of the run that made it, as $(WORK)/signoff_run names it (PORT_RUN
+# and TOP_RUN name other runs), and fails while a manufacturability rule counts a violation
 # or a delivered SDC file does not load on its own, after writing what it can.
 PYTHON_EXE ?= python3
 handoff:
 	FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) WORK=$(WORK) THREADS=4 REVISION=$(REVISION) \
 	  bash scripts/handoff.sh
 
-# It must refuse a copy of the build with one byte of the partition's database changed,
-# naming that file alone, against the run that made the build and against the
-# digests of the untouched build, recorded by --record into a scratch table, which tests
-# the record too. It must also refuse a digest table whose run has a wrong digest and no
-# others, a table with a malformed line, an unknown revision and the earlier releases.
-# The partition's SDC files must load from a folder with the reference file beside them
-# and fail without it, even with PROJECT_ROOT set. The cases of revision 0x7B05 name it
-# in each of its three ways (none, 1.6 and 0x7B05).
 .PHONY: handoff-bad worst-paths worst-paths-bad record-digests handoff-stand-in check-levels check-levels-bad
 
 # make signoff's record and a plain make handoff on a build of stand-in files, one
@@ -457,6 +450,16 @@ check-levels-bad:
 	grep "^FAIL levels: runs/signoff.csv records level pcs_top, which make signoff" $(LEVELS_CASES)/driver.log
 	grep "^FAIL levels: signoff/pcs_top.toml configures level pcs_top, which make signoff" $(LEVELS_CASES)/driver.log
 	test "$$(grep -c "^FAIL" $(LEVELS_CASES)/driver.log)" -eq 2
+
+# It must refuse a copy of the build with one byte of the partition's database changed,
+# naming that file alone, against the run that made the build and against the
+# digests of the untouched build, recorded by --record into a scratch table, which tests
+# the record too; the record is made on a view of the build, whose own run name
+# stays as it was. It must also refuse a digest table whose run has a wrong digest and no
+# others, a table with a malformed line, an unknown revision and the earlier releases.
+# The partition's SDC files must load from a folder with the reference file beside them
+# and fail without it, even with PROJECT_ROOT set. The cases of revision 0x7B05 name it
+# in each of its three ways (none, 1.6 and 0x7B05).
 HANDOFF_CASES ?= build/cases/handoff
 handoff-bad:
 	rm -rf $(HANDOFF_CASES)
@@ -476,8 +479,11 @@ handoff-bad:
 	  $(HANDOFF_CASES)/byte.log
 	test "$$(grep -c "^FAIL digest" $(HANDOFF_CASES)/byte.log)" -eq 1
 	grep "^HANDOFF REFUSED" $(HANDOFF_CASES)/byte.log
-	WORK=$(WORK) DIGESTS=$(HANDOFF_CASES)/digests.csv bash scripts/handoff.sh --record untouched "make handoff-bad" \
-	  > $(HANDOFF_CASES)/record.log
+	mkdir -p $(HANDOFF_CASES)/untouched && ln -s $(realpath $(WORK))/results $(HANDOFF_CASES)/untouched/results
+	WORK=$(HANDOFF_CASES)/untouched DIGESTS=$(HANDOFF_CASES)/digests.csv bash scripts/handoff.sh --record untouched \
+	  "make handoff-bad" > $(HANDOFF_CASES)/record.log
+	test "$$(cat $(HANDOFF_CASES)/untouched/signoff_run)" = untouched
+	cmp $(WORK)/signoff_run $(HANDOFF_CASES)/base/signoff_run
 	for level in pcs_port pcs_top; do \
 	  grep -q "^untouched,$$level,6_final.odb," $(HANDOFF_CASES)/digests.csv || { echo "no $$level row recorded"; exit 1; }; done
 	REVISION= WORK=$(HANDOFF_CASES)/base DIGESTS=$(HANDOFF_CASES)/digests.csv PORT_RUN=untouched TOP_RUN=untouched \
