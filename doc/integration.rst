@@ -43,11 +43,10 @@ alone: a strap's net moves to the other cell of its pair, and a small logic
 change is wired from the spare gates and flops of the nearest groups. Release
 1.5 made revision ``0x7B05`` that way from eleven such cells; release 1.6
 builds the same function from its RTL. The tables below are from
-``clean-24``'s databases. Run ``local-0e337c48776e``, a ``make signoff``
-without a run name of commit 0e337c4 (release 1.6, with the design,
-constraint and flow files of 2e0a38b but for the Makefile's default run
-name), gives the same verdicts, figures and
-worst paths.
+``clean-24``'s databases. Run ``local-185f61aca8c4``, a ``make signoff``
+without a run name of commit 185f61a (release 1.6, with the design,
+constraint and flow files of 2e0a38b), gives the same verdicts, figures and
+worst paths, and a plain ``make handoff`` of its build gives HANDOFF PASS.
 
 ``make handoff`` (``scripts/handoff.sh``) collects the views into
 ``build/handoff`` from the routed databases of both levels and writes

@@ -164,3 +164,18 @@ local-0e337c48776e,pcs_top,6_final.odb,7237eaa860a361e3a0b7838531609da839d6ee581
 local-0e337c48776e,pcs_top,6_final.gds,bccdf9c4126782d6bc1fbc9736d71a822726efc0e02774601efec3d5fea32678,make signoff
 local-0e337c48776e,pcs_top,1_2_yosys.v,975daf8104776620d5d7c593b252dd5a5de1a23a3dfa5453c46e6a9d3358dc6a,make signoff
 local-0e337c48776e,pcs_top,6_final.v,51b2b98747747afb1df968e50195a7641eb9408940e971581370ee43ef44453a,make signoff
+local-185f61aca8c4,pcs_port,6_final.odb,6c40ac7436ae054e47e307fedb4dab07ff2d3efcc77369e7ebaad7bd8532783b,make signoff
+local-185f61aca8c4,pcs_port,6_final.gds,b4af2c05e328d794b3f97ec3c8b5f3eb3947403e9b0585aa6017540db85846a3,make signoff
+local-185f61aca8c4,pcs_port,1_2_yosys.v,b6a0f8162bc431985d14fa404bf1f4f3d82a49186dcb8d9b07a815dff1a5ab98,make signoff
+local-185f61aca8c4,pcs_port,6_final.v,9b5965511b5c9f421c7ed116819c44b43245e8cc9bbb3ae6cf33d959bc8d325a,make signoff
+local-185f61aca8c4,pcs_port,pcs_port.lef,9bb493048a5e8dbb94dcea05db9bb622c343dbce463697ec19bb1f4780828b96,make signoff
+local-185f61aca8c4,pcs_port,pcs_port_slow.lib,3c812b017b6d9d27acb781407a60934d4a022f1df8d98608cfeb201b3985ef32,make signoff
+local-185f61aca8c4,pcs_port,pcs_port_typical.lib,27cd09ef103ea17fc4db97bde55eea9366a4ce3c486725d8ec3652fc0ef19e75,make signoff
+local-185f61aca8c4,pcs_port,pcs_port_fast.lib,0960cb4a4b03d85dc133332d56aa92136362c1a45ac6b7ebb20c4ad1d149b5cd,make signoff
+local-185f61aca8c4,pcs_port,pcs_port_slow_insertion.tcl,635eaeb627f7c7a916ec0c30c9477c15e71f9e0a790bd2c22bad445a274a5d93,make signoff
+local-185f61aca8c4,pcs_port,pcs_port_typical_insertion.tcl,7609f7a3dffe3be50f5f7919385a75cf3ed193114d34b0c67760a7abf830ac9d,make signoff
+local-185f61aca8c4,pcs_port,pcs_port_fast_insertion.tcl,75ee66bd67b4f2c98e160773c8f6c44124d4e2916ccf97af6823a93c7ca38389,make signoff
+local-185f61aca8c4,pcs_top,6_final.odb,7237eaa860a361e3a0b7838531609da839d6ee581bfc137524044a1352ea2372,make signoff
+local-185f61aca8c4,pcs_top,6_final.gds,93a15b7b48de6216d2d77d64ca2f97f18088ea0cd3f45e829a8c7533ee204b29,make signoff
+local-185f61aca8c4,pcs_top,1_2_yosys.v,3ef269450ae5f1acc774f6d61613c9a515588ae4fc9e4d5e6dc3b1d7f995d783,make signoff
+local-185f61aca8c4,pcs_top,6_final.v,51b2b98747747afb1df968e50195a7641eb9408940e971581370ee43ef44453a,make signoff

@@ -110,3 +110,5 @@ clean-24,pcs_port,make signoff from a clean clone of 2e0a38b (release 1.6); SIGN
 clean-24,pcs_top,make signoff from a clean clone of 2e0a38b (release 1.6); SIGNOFF PASS (29 passed); power 114.43 mW; IR 0.971%; 37 of 37 steps passed,174.9,0,6.1,0,0,3830.4,29392,63.08,signoff_run.rst
 local-0e337c48776e,pcs_port,make signoff from a clean clone of 0e337c4 (release 1.6) without RUN; SIGNOFF PASS (28 passed); power 21.71 mW; IR 0.266%; 37 of 37 steps passed,95.2,0,8.0,0,0,5012.4,36607,51.96,signoff_run.rst
 local-0e337c48776e,pcs_top,make signoff from a clean clone of 0e337c4 (release 1.6) without RUN; SIGNOFF PASS (29 passed); power 114.43 mW; IR 0.971%; 37 of 37 steps passed,174.9,0,6.1,0,0,3830.4,29392,63.08,signoff_run.rst
+local-185f61aca8c4,pcs_port,make signoff from a clean clone of 185f61a (release 1.6) without RUN; SIGNOFF PASS (28 passed); power 21.71 mW; IR 0.266%; 37 of 37 steps passed; every level of runs/signoff.csv signed off; plain make handoff: HANDOFF PASS,95.2,0,8.0,0,0,5012.4,36607,51.96,signoff_run.rst
+local-185f61aca8c4,pcs_top,make signoff from a clean clone of 185f61a (release 1.6) without RUN; SIGNOFF PASS (29 passed); power 114.43 mW; IR 0.971%; 37 of 37 steps passed; every level of runs/signoff.csv signed off; plain make handoff: HANDOFF PASS,174.9,0,6.1,0,0,3830.4,29392,63.08,signoff_run.rst

@@ -62,12 +62,13 @@ and cleared it in one pass, and found none in the partition. The levels
 failure of clean-22 (the partition's GDS written again after its sign-off)
 is gone.
 
-A plain `make signoff` (no `RUN`, twelve threads) of 0e337c4, whose design,
-constraint and flow files are 2e0a38b's but for the Makefile's default run
-name, ran as run local-0e337c48776e in 177
-minutes: SIGNOFF PASS at both levels (28 and 29 checks passed), 37 of 37
-project steps, and clean-24's figures and worst paths. `make handoff` on its
-build gives HANDOFF PASS (22 files).
+A plain `make signoff` (no `RUN`, twelve threads) of 185f61a, whose design,
+constraint and flow files are 2e0a38b's, ran as run local-185f61aca8c4 in 163
+minutes. It gave SIGNOFF PASS at both levels (28 and 29 checks passed), which
+are the levels that `runs/signoff.csv` records, and 37 of 37 project steps.
+Its figures and worst paths are clean-24's. A plain `make handoff` in the same
+clone then checked the build against that run's digests and gave HANDOFF PASS
+(22 files).
 
 `make handoff` on clean-24's build, in a clone of 4b253b4, gives HANDOFF PASS (22 files, each delivered SDC read in a fresh session). `signoff run --release` was not run on release 1.6. CI on a
 clean clone of 2e0a38b gave 18 passed, 0 failed in 23 minutes (at low
@@ -173,6 +174,12 @@ Thin places and known limits:
   equivalent by `tests/formal/prove_top_mutants.py`.
 - Power and IR drop rest on the typical-only views of the register files, as
   in every release, so they are estimates.
+- Release 1.6's runs were made on twelve threads (`NUM_CORES=12`), so that
+  they can be compared. A bare `make signoff` uses eight, and the routed
+  result at eight threads has not been run; it may differ from clean-24's.
+- CI tests the hand-off's run name and digest check on stand-in files (`make
+  handoff-stand-in`), whose later steps fail, as they are not databases. The
+  whole hand-off runs only on a real build, outside CI.
 - Every `global_connect` warns (ODB-0383) that it skips the dont_touch spare
   and strap cells; their supplies are connected once after they are placed.
 
